@@ -1,0 +1,874 @@
+=============================================
+Rockport-KF Kalman Refit Block: Specification
+=============================================
+
+1 Design
+========
+
+The Rockport-KF block refits electron candidates for one phi sector of the
+Level-1 correlator. A candidate carries a seed helix, six stub addresses and a
+matched calorimeter cluster. The block stores the sector's stubs in a ring of
+2,048 entries, hands each candidate to one of 16 identical Kalman lanes
+(tiles), runs six stub updates and one cluster update there, and returns the
+refit track with its chi-square. The correlator carries nine blocks, one per
+phi sector.
+
+The block is a hierarchical hard macro on ASAP7 with one clock (``clk``) and
+one reset (``rst_n``). Its ports, handshakes and the words seen at them are
+given in *Rockport-KF Interface*. This document gives the function, the
+arithmetic, rate and latency, reset, clocking, floorplan and test. The
+reference model ``model/kf_model.py`` is the executable form of sections 2
+and 3, and the two must agree.
+
+1.1 Hierarchy
+-------------
+
+The hierarchy has two levels. Their module and instance names are fixed
+because the sign-off limits use them.
+
+=====================  ==========  ===========================  =============
+Level                  Module      Instances                    Planned cells
+=====================  ==========  ===========================  =============
+Tile (Kalman lane)     kf_tile     16, u_tile_00 to u_tile_15   25,000 each
+Top                    kf_refit    1                            17,000 own
+=====================  ==========  ===========================  =============
+
+Tiles u_tile_00 to u_tile_07 form the north row and u_tile_08 to u_tile_15
+the south row, each numbered from west to east. The top holds nine SRAM
+macros behind two wrapper modules, listed below.
+
+==================  ================  ===========================  ==========================
+Wrapper             Macro             Instances                    Contents
+==================  ================  ===========================  ==========================
+kf_stub_bank        fakeram_256x64    8, u_bank_0 to u_bank_7      stub ring, 256 x 64 each
+kf_coef_memory      fakeram7_64x256   1, u_coef                    one coefficient row per
+                                                                   eta bin
+==================  ================  ===========================  ==========================
+
+1.2 Parameters
+--------------
+
+The parameters below are set in ``kf_pkg``. Only ``MULTIPLIERS`` is chosen
+by the designers, and it changes rate and latency, never a result.
+
+=====================  ==============================  =======================================
+Parameter              Value                           Meaning
+=====================  ==============================  =======================================
+MULTIPLIERS            **[chosen value: set after      multiply-add units per tile (6, 7 or 8),
+                       first synthesis]**              section 10
+II                     ceil(36 / MULTIPLIERS)          initiation interval of the step engine
+STEP_LATENCY (L)       15 at 6 and 7 multipliers       cycles from issue to write-back
+RELEASE_TO_RESPONSE    3                               cycles from a stub release to its
+                                                       response at the tile
+R_CAL                  2580 (1290 mm)                  radius code of the cluster update
+=====================  ==============================  =======================================
+
+
+2 Function
+==========
+
+2.1 Data flow
+-------------
+
+Stubs arrive from the stub router two per cycle and are written into the
+ring. Candidates and configuration packets arrive from the track-cluster
+matcher on one valid/ready stream and are decoded in arrival order. For each
+candidate the dispatcher reads the coefficient row of its eta bin, picks a
+tile with a free track context and loads the candidate into it in two beats.
+
+The tile requests the six stubs of the candidate one at a time from the top.
+The top reads them from the banks and holds each in a per-track buffer until
+the tile releases it into its step. The tile runs seven steps per track, one
+for each stub (steps 1 to 6, in the order of the stub addresses in the
+packet) and one for the cluster (step 7). After step 7 the tile sends the
+result word to the merge, which passes results from all 16 tiles to the
+result port. The context is freed when the merge takes its result.
+
+2.2 Candidate stream
+--------------------
+
+The type field of a candidate stream word selects one of four actions.
+
+=====  =========================  ============================================
+Type   Packet                     Action
+=====  =========================  ============================================
+01     candidate                  refit, with the coefficient row of its eta
+                                  bin as it stands when the packet is decoded
+10     coefficient lower half     held in the staging register
+11     coefficient upper half     writes the row if it matches the staged row
+00     unknown                    accepted and dropped
+=====  =========================  ============================================
+
+The staging register holds the lower half, its row number and a valid bit.
+The coefficient memory is written only by the pair of a lower half and an
+upper half with the same row number, so a row is never written from the
+halves of two different rows. The rules are:
+
+- A lower half replaces the staged half and row number and sets the valid
+  bit.
+- An upper half whose row number equals the staged one, while the valid bit
+  is set, writes the full row and clears the valid bit.
+- An upper half with another row number, or with the valid bit clear, is
+  dropped. The staged half is kept.
+- A candidate never reads the staging register. A candidate that arrives
+  between the two halves of a row reads the old row, and a candidate after
+  the upper half reads the new row.
+
+For example, the sequence lower(5), lower(9), upper(5), upper(9) leaves row 5
+unchanged and writes row 9. Packets take effect in arrival order. The
+coefficient memory is not initialized by reset, so each row that a
+candidate uses must be written after power-up.
+
+2.3 Stub ring
+-------------
+
+The ring holds 2,048 stubs. Stub address ``A`` selects bank ``A[2:0]`` and
+row ``A[10:3]``. Each accepted beat writes its even lane at the write
+pointer and its odd lane at the pointer plus one, and then advances the
+pointer by two. The two stubs of a beat therefore always fall in different
+banks. The start flag, the realignment and the overwrite check are given in
+section 5.
+
+A stub stays readable until the ring has advanced 1,024 beats past it. The
+window is counted to the cycle in which the block reads the stub, so the
+time a candidate waits at the port or in a tile counts against it. A stub
+that is written over before it is read is still used, and the result carries
+the overwrite status bit.
+
+2.4 Tile
+--------
+
+Each tile holds four track contexts. A context contains the state, the
+covariance, the chi-square, the coefficient row, the cluster, the stub
+addresses and the tag of one track. The tile requests the first stub of a
+track on the load header beat and the stub of step k + 1 when step k issues,
+with at most one outstanding request per track. It releases each requested
+stub exactly once, and the top delivers a stub that it already holds exactly
+RELEASE_TO_RESPONSE cycles after the release.
+
+The steps of all tracks share one step engine of ``MULTIPLIERS`` two-stage
+multiply-add units. The issue rules are given in section 4.2. After step 7
+the tile sends the result word and the context number to the merge. A
+finished context waits under back-pressure and is reused only after the top
+loads a new candidate into it.
+
+2.5 Result merge
+----------------
+
+The merge has one stage per tile column along the band and a two-entry
+output buffer at the east edge. A weighted round-robin gives every tile an
+equal share of the result port under back-pressure. Results of different
+tiles leave in the order the merge takes them, which need not be the
+candidate order.
+
+
+3 Arithmetic
+============
+
+The arithmetic is exact integer arithmetic and the RTL must match the
+reference model bit for bit. The number of multipliers does not change any
+result.
+
+3.1 Notation
+------------
+
+All state, covariance, measurement and coefficient values are 18-bit two's
+complement numbers (s18), and each product is a signed 18 x 18 product of
+two s18 operands. The two operators below define all rounding and limiting.
+
+- ``sat(x)`` limits ``x`` to the range -131,072 to 131,071. A ``sat`` that
+  changes its argument sets the saturation flag.
+- ``rnd(P, s) = floor((P + 2^(s-1)) / 2^s)`` for ``s >= 1`` rounds half up,
+  also for negative ``P`` (``rnd(-5, 1) = -2``, ``rnd(-7, 2) = -2``,
+  ``rnd(-2, 2) = 0``), and ``rnd(P, 0) = P``.
+
+Every sum inside one operation is exact, and only the final ``sat`` limits
+it.
+
+3.2 Scales
+----------
+
+The least significant bit of each quantity is listed below. Stub and cluster
+measurements use the scale of the matching state parameter, and radii are
+unsigned 12-bit codes.
+
+========================  ==================  ========================================
+Quantity                  Symbol              LSB
+========================  ==================  ========================================
+curvature                 k                   2^-28 rad/mm
+azimuth at the beam line  phi0                2^-17 rad
+tan lambda                t                   2^-14
+z at the beam line        z0                  2^-5 mm
+stub and cluster phi      m (r-phi)           2^-17 rad
+stub and cluster z        m (r-z)             2^-5 mm
+stub radius               r                   0.5 mm, unsigned 12 bits
+r-phi covariance          c_kk                (k LSB)^2 x 2^6
+                          c_kphi              k LSB x phi LSB x 2^3
+                          c_phiphi            (phi LSB)^2
+r-z covariance            c_tt                (t LSB)^2 x 2^4
+                          c_tz                t LSB x z LSB x 2^3
+                          c_zz                (z LSB)^2 x 2^2
+chi-square                chi                 1/16
+========================  ==================  ========================================
+
+The ranges follow from the LSBs. The curvature covers 4.9 x 10^-4 rad/mm,
+which is a transverse momentum of 1.2 GeV at 3.8 T. The z range of
+4,096 mm holds the cluster z at R_CAL up to tan lambda 3. A coefficient
+expands to a variance in the LSB of the covariance term that it adds to.
+
+3.3 Coefficient row and expansion
+---------------------------------
+
+A coefficient row holds seven updates of 36 bits. Update j (1 to 7) sits at
+row bits ``[36*(j-1) +: 36]`` with the fields below, and row bits 255 to 252
+are reserved.
+
+======  ==========  =================================================
+Bits    Field       Use in update j
+======  ==========  =================================================
+5:0     res_phi     R of the r-phi plane (measurement variance)
+11:6    res_z       R of the r-z plane
+17:12   scat_phi    Sc of the r-phi plane (scattering on c_kk)
+23:18   brem        E of the r-phi plane (bremsstrahlung, times abs(k))
+29:24   scat_z      Sc of the r-z plane
+35:30   scat_zt     E of the r-z plane (times abs(t))
+======  ==========  =================================================
+
+Update 1 has no noise term, so its four noise fields hold the seed variances
+instead (section 3.4). A 6-bit code ``c`` expands to
+
+``X(0) = 0``, ``X(c) = min((4 + c[1:0]) << c[5:2], 131071)`` for ``c > 0``.
+
+The expansion has two mantissa bits, so it spans 4 to 131,071 in steps of at
+most 25%. A few values are given below as a check.
+
+======  ======  ======  =======  =======  =======
+Code    1       4       45       59       60
+======  ======  ======  =======  =======  =======
+X       5       8       10,240   114,688  131,071
+======  ======  ======  =======  =======  =======
+
+3.4 Initial context
+-------------------
+
+At load the context takes the seed ``k``, ``phi0``, ``t`` and ``z0``, the
+chi-square and status are cleared, and the covariance is set from update 1
+of the row.
+
+=============  ==============  ==========  ================
+Plane          c_aa            c_ab        c_bb
+=============  ==============  ==========  ================
+r-phi          X(scat_phi_1)   0           X(brem_1)
+r-z            X(scat_z_1)     0           X(scat_zt_1)
+=============  ==============  ==========  ================
+
+3.5 Kalman step
+---------------
+
+The two planes have the same structure. In each plane ``a`` is the slope-like
+parameter and ``b`` the offset, with the constants below.
+
+=======  =====  ====  ==================  ====  ====  =====  ====  =======================
+Plane    a      b     h at the stub       SP    SH    SY2    SA    m
+=======  =====  ====  ==================  ====  ====  =====  ====  =======================
+r-phi    k      phi0  -r                  12    9     0      13    stub or cluster phi
+r-z      t      z0    +r                  10    9     2      15    stub or cluster z
+=======  =====  ====  ==================  ====  ====  =====  ====  =======================
+
+Steps 1 to 6 use the stub's radius code as ``r``, and step 7 uses R_CAL.
+Step j takes ``R = X(res_j)`` of the plane and the noise coefficients of
+update j + 1 (``Sc = X(scat_phi_{j+1})`` and ``E = X(brem_{j+1})`` in r-phi,
+``Sc = X(scat_z_{j+1})`` and ``E = X(scat_zt_{j+1})`` in r-z). Step 7 has
+``Sc = E = 0``. The magnitude operand is ``|a|c = min(|a|, 131071)``, and
+clamping ``a = -131072`` sets the saturation flag.
+
+Each plane computes the 18 operations below in dependency order, with one
+product each, so a step has 36 products. All values are taken before the
+step except where a later operation names an earlier result.
+
+====  ======  =================  =========================================  =========  =========
+No.   Result  Product            Operation                                  r-phi      r-z
+====  ======  =================  =========================================  =========  =========
+1     HC0     h x c_aa           sat(c_ab + rnd(h c_aa, SH))                s = 9      s = 9 
+2     HC1     h x c_ab           sat(c_bb + rnd(h c_ab, SH))                s = 9      s = 9 
+3     y       h x a              sat(m - b - rnd(h a, SP))                  s = 12     s = 10
+4     q       E x abs(a)c        sat(Sc + rnd(E abs(a)c, 17))               s = 17     s = 17
+5     S       h x HC0            sat(HC1 + R + rnd(h HC0, SH))              s = 9      s = 9 
+6     y2      y x y              sat(rnd(y y, SY2))                         s = 0      s = 2
+7     d       Sn x y0            sat(2^17 - rnd(Sn y0, 17))                 s = 17     s = 17
+8     u0      HC0 x y0           sat(rnd(HC0 y0, 17 - e))                   17 - e     17 - e
+9     u1      HC1 x y0           sat(rnd(HC1 y0, 17 - e))                   17 - e     17 - e
+10    w       y2 x y0            sat(rnd(y2 y0, 25 - e))                    25 - e     25 - e
+11    K0      u0 x d             sat(rnd(u0 d, 16))                         s = 16     s = 16
+12    K1      u1 x d             sat(rnd(u1 d, 16))                         s = 16     s = 16
+13    a'      K0 x y             sat(a + rnd(K0 y, SA))                     s = 13     s = 15
+14    b'      K1 x y             sat(b + rnd(K1 y, 16))                     s = 16     s = 16
+15    c_aa'   K0 x HC0           sat(c_aa + q - rnd(K0 HC0, 16))            s = 16     s = 16
+16    c_ab'   K0 x HC1           sat(c_ab - rnd(K0 HC1, 16))                s = 16     s = 16
+17    c_bb'   K1 x HC1           sat(c_bb - rnd(K1 HC1, 16))                s = 16     s = 16
+18    X       w x d              rnd(w d, 20), not limited                  s = 20     s = 20
+====  ======  =================  =========================================  =========  =========
+
+Operation 4 is the process noise of the next update and enters the
+covariance in operation 15. The new chi-square is
+``chi' = sat(chi + X_rphi + X_rz)``, one limit for the pair. The operand
+ranges hold by construction: ``|h| <= 4095``, each operand is the output of
+a ``sat`` or a code expansion, ``Sn <= 131071`` and ``y0 <= 130056``.
+
+3.6 Reciprocal seed and Newton step
+-----------------------------------
+
+The gain divides by ``S`` through a normalized reciprocal. If ``S <= 0``
+then ``S' = 1`` and the clamp flag is set, else ``S' = S``. With
+``msb = floor(log2 S')`` (0 to 16) and ``e = 16 - msb``, the normalized value
+is ``Sn = S' << e``, so ``2^16 <= Sn < 2^17``. Its bits 15 to 10 select the
+seed ``y0 = TABLE[(Sn >> 10) & 63]``, where
+
+``TABLE[i] = floor((2^34 + D) / (2 D))``, ``D = 2^16 + 1024 i + 512``.
+
+This is 2^33 / D rounded half up, the reciprocal at the centre of each of the
+64 intervals of ``Sn``. The first and last entries are 130,056 and 65,793.
+The table is generated into ``tests/cases/recip_table.hex``, against which
+the RTL table is checked.
+
+The seed is within 1/128 of ``2^33 / Sn``, because the interval half-width
+512 is at most 1/128 of ``Sn``. Operation 7 forms the Newton factor
+``d = 2^16 (2 - Sn y0 / 2^33)``, which lies between 65,029 and 66,044 for
+all values of ``Sn``. The gain products 8, 9, 11 and 12 apply ``y0 d / 2^16``, the
+Newton-corrected reciprocal, whose relative error is at most 6.6 x 10^-5
+over all ``Sn``. The shifts ``17 - e`` and ``25 - e`` undo the normalization,
+so ``K0 = 2^16 HC0 / S`` and ``K1 = 2^16 HC1 / S`` to that accuracy, and
+``w = 2^8 y2 / S``.
+
+3.7 Chi-square
+--------------
+
+Each plane adds ``X = rnd(w d, 20)``, which is ``16 y2 / S`` in units of
+1/16. In the r-z plane ``y2`` carries the factor 2^-2 that matches the LSB
+of ``c_zz``, so both terms are squared residuals over their variance. The
+chi-square is never negative, because ``y2``, ``y0`` and ``d`` are positive
+and ``rnd`` of a non-negative product is non-negative.
+
+A term is at most ``rnd(131071 x 66044, 20) = 8,255``, so 14 terms reach at
+most 115,570, below 131,071. The limit on ``chi'`` is kept in the
+arithmetic but cannot clip. A track with all 14 terms near one degree of
+freedom ends near chi = 224 (14.0).
+
+3.8 Status and result word
+--------------------------
+
+Three status bits are accumulated over the seven steps of a track, listed
+below.
+
+=====  ===============================  =================================================
+Bit    Name                             Set when
+=====  ===============================  =================================================
+98     stub overwritten                 the overwrite check (section 5.4) flags any of the
+                                        track's six stub reads
+99     innovation variance clamped      ``S <= 0`` in any step of either plane
+100    arithmetic saturation            any ``sat`` or the ``|a|c`` limit clipped in any
+                                        step, including ``chi'``
+=====  ===============================  =================================================
+
+The result word is sent after step 7 with the fields below. The reference
+model predicts bits 99 and 100 but not bit 98, which depends on timing.
+
+==========  ==============  ==============================================
+Bits        Field           Contents
+==========  ==============  ==============================================
+7:0         tag             tag of the candidate
+25:8        k               final curvature
+43:26       phi0            final phi0
+61:44       t               final tan lambda
+79:62       z0              final z0
+97:80       chi             chi-square, LSB 1/16, never negative
+98          overwritten     status bit 98
+99          clamp           status bit 99
+100         saturation      status bit 100
+127:101     zero
+==========  ==============  ==============================================
+
+
+4 Rate and Latency
+==================
+
+4.1 Rate
+--------
+
+A step has 36 products on ``MULTIPLIERS`` units, so the step engine starts a
+step every ``II = ceil(36 / MULTIPLIERS)`` cycles when it is full. A
+candidate takes seven steps, so a tile takes a candidate every 7 x II
+cycles and the block takes 16 candidates per 7 x II cycles. The values for
+the allowed multiplier counts are given below.
+
+===========  ====  ===============  ==================  ========================
+MULTIPLIERS  II    Cycles per       Block rate          Products used per slot
+                   candidate        (candidates/cycle)
+===========  ====  ===============  ==================  ========================
+6            6     42               0.381               36 of 36
+7            6     42               0.381               36 of 42
+8            5     35               0.457               36 of 40
+===========  ====  ===============  ==================  ========================
+
+The rate holds only if the grid of issue slots stays full. A track can
+issue again at the first grid slot at least L + 1 = 16 cycles after its
+last issue. At II = 6 that is the third slot (18 cycles), so three busy
+tracks fill the grid and the fourth context may be idle. A context is busy
+for at least 7 x 18 = 126 cycles per candidate and then idle while its
+result leaves and the next candidate is loaded. The grid stays full while
+at most one context is idle on average, which holds for an idle time of up
+to 126 / 3 = 42 cycles per candidate.
+
+At II = 5 the next slot 16 cycles on is the fourth (20 cycles), so all four
+contexts must be busy all the time. With L = 15 the rate at 8 multipliers
+is then limited to (140 + idle time) / 4 cycles per candidate, which exceeds
+35. Eight multipliers therefore need L <= 14, so that a track issues every
+third slot (15 cycles), and the schedule generator sets L for that count.
+
+4.2 Issue grid and slot reservation
+-----------------------------------
+
+Issue cycle 0 of a step reads the context and the stub in the tile's port
+register, and the step writes back in cycle L. The issue rules are:
+
+- A dependent step of the same track issues at L + 1 cycles after the
+  previous one at the earliest.
+- Two steps in flight at the same time have issue cycles that differ by a
+  multiple of II (the grid). When no step is in flight and none is
+  reserved, the grid restarts on the next ready track, so a lone track is
+  never delayed by the grid.
+- A track reserves its next slot when it issues, as the earliest grid slot
+  at least L + 1 cycles after its issue that no other track holds. After a
+  load it reserves the first free slot. Reservations of other tracks are
+  never taken.
+- The track releases its stub exactly RELEASE_TO_RESPONSE + 1 = 4 cycles
+  before its slot. A stub that the top already holds is then in the port
+  register in the issue cycle.
+- A stub that arrives after its slot has passed takes the next free slot.
+  Among unreserved competitors the oldest stub goes first.
+
+4.3 Step latency
+----------------
+
+The step latency is counted from the cycle a stub is registered at the tile
+port to the cycle its state and covariance are written back, and is capped
+at 20 cycles. A stub that the top holds when its release is sent arrives in
+the issue cycle and takes exactly L = 15 cycles. L is budgeted at 15 so that
+a stub that is late by up to II - 1 cycles, and finds the next slot free,
+stays within L + II - 1 = 20 cycles at II = 6 (19 at II = 5).
+
+Under full load the next slots can be held by the other three tracks. A
+late stub then waits until the first slot that none of them holds, which
+can be up to 4 x II - 1 cycles, so the 20-cycle cap holds only for stubs
+that are in the top's buffer when they are released. The request for step
+k + 1 is sent when step k issues, at least 12 cycles before its release.
+Of the 9-cycle stub path, 3 cycles follow the release, so bank arbitration
+can delay a stub by about 6 cycles before it is late.
+
+4.4 Lone-candidate latency
+--------------------------
+
+A result must leave at most 160 cycles after its candidate enters when no
+other candidate competes. The budget of a lone candidate is given below. It
+counts from the cycle the candidate is accepted at the port to the cycle
+its result is accepted at the result port.
+
+==================================================================  ======
+Segment                                                             Cycles
+==================================================================  ======
+candidate port register, decode, coefficient read                   4
+two load beats and transport to the tile                            4
+first stub (requested on the header beat, arbitration, bank read,   9
+crossbar, port register)
+six stub steps at 16 cycles and the cluster step at 15              111
+result pack, merge chain, result port register                      12
+total                                                               140
+==================================================================  ======
+
+The lone track issues every L + 1 = 16 cycles because the grid restarts
+for it, so the budget is the same at 6, 7 and 8 multipliers and leaves 20
+cycles of margin against 160.
+
+4.5 Bank traffic
+----------------
+
+The stub banks see 2 writes per cycle (one beat) and, at 42 cycles per 16
+candidates, 16 x 6 / 42 = 2.3 reads per cycle. Of the 8 bank slots per
+cycle this uses 54% (59% at 35 cycles). Consecutive beats write bank pairs
+0-1, 2-3, 4-5 and 6-7 in turn, so each bank is written every fourth cycle.
+The load bus carries one candidate per two cycles against 0.38 (0.46) per
+cycle needed.
+
+
+5 Stub Ring, Start Flag and Overwrite Check
+===========================================
+
+5.1 Start flag
+--------------
+
+Bit 63 of the even-lane stub of a beat is the start flag. The bit is
+stored with the stub, and bit 63 of the odd lane has no meaning. The rules
+for the stub router are:
+
+- The router sets the flag on every beat that its own count places at
+  address 0, which is every 1,024 beats, and on the first beat after the
+  sector's reset.
+- In normal operation the flag is set only on a beat that is written at
+  address 0.
+
+After a reset the block drops all beats until the first flagged beat. A
+flagged beat is always written at addresses 0 and 1 and leaves the pointer
+at 2. Because the router flags every beat at address 0, a reset of the block
+alone costs at most the 1,024 beats up to the next flag, and the ring and
+the matcher's count never drift apart. The matcher restarts its own count
+at the same flagged beat.
+
+The first stub beat that the block can accept after ``rst_n`` rises is the
+one in cycle **N_ACCEPT = [cycle number set from the RTL]**, counted from
+the first rising edge of ``clk`` at which the synchronizer samples ``rst_n``
+high (cycle 0). It is accepted only if it is flagged.
+
+5.2 Realignment
+---------------
+
+A flagged beat that arrives while the pointer is not 0 is a realignment.
+It happens when the router restarts its count while the block's pointer
+is elsewhere, for example after a reset of the router alone. The beat is
+written at addresses 0 and 1 like any flagged beat, and all candidate
+references held in the block are marked stale (section 5.3).
+
+5.3 References
+--------------
+
+The top keeps a 12-bit write counter ``WC``, which advances by 2 for each
+written beat. Its bits 10 to 0 are the write pointer, so a flagged beat
+sets them to 0 before it is written. Bit 11 counts laps.
+
+A candidate records ``ref = WC`` in the cycle it first appears at the port,
+which is when ``candidate_valid`` rises or stays high with a new packet
+after a transfer. The reference and a sticky stale bit travel with the
+candidate through the skid buffer, the decode pipeline and the per
+(tile, context) table used by the crossbar. Every held reference is checked
+in each cycle, and its stale bit is set on any of the events below.
+
+- A full lap has passed, ``(WC - ref) mod 4096 >= 2048``.
+- A realignment is written.
+- The candidate was already valid at the port in or before the cycle of
+  the first flagged beat after reset, so its addresses refer to the ring
+  before the flag.
+
+The check runs in each cycle while ``WC`` advances by at most 2, so a lap is
+seen before the difference wraps at 4,096.
+
+5.4 Overwrite test
+------------------
+
+At each stub read of address ``A`` the crossbar computes
+
+``overwritten = stale | ((A - ref[10:0]) mod 2048 < (WC - ref) mod 2048)``,
+
+where ``WC`` is the count after the last completed write in the cycle of
+the bank read. The stubs written since the candidate appeared occupy
+addresses ``ref[10:0]`` onward, so the test is true exactly when ``A`` has
+been written again. The result of the read goes to the tile as
+``response_overwritten`` and sets status bit 98 of the track.
+
+A candidate must be presented no earlier than the cycle after the beat that
+carries its last stub. A candidate presented earlier reads its last stub as
+overwritten, because that stub is written after ``ref`` was recorded.
+
+
+6 Reset
+=======
+
+6.1 Reset path
+--------------
+
+``rst_n`` is asynchronous at the pin and active low. A two-flop
+synchronizer (``kf_reset_sync``, plain flip-flops outside the scan chains)
+samples it for both assertion and release, so the handshake outputs
+change only on ``clk``. In test mode (``test_mode = 1``) the pin drives the
+reset directly instead of the synchronizer output, so the scan test
+controls it. The synchronized reset starts a register pipeline with one
+branch per tile column, and each tile receives a synchronous ``rst_n``
+that it registers at its edge. Only control state (valid bits, counters,
+pointers and state machines) is reset.
+
+6.2 Effect at each port
+-----------------------
+
+A reset of the block alone has the effects below. The router and the matcher
+keep running through it.
+
+================  ==================================================================
+Port              Behaviour in and after reset
+================  ==================================================================
+candidate         ``candidate_ready`` is low from the first clocked reset cycle. It
+                  stays low until all tiles have left reset and the first flagged
+                  beat after reset has been written. Packets held in the skid
+                  buffer and decode pipeline are discarded.
+stub              Writes stop from the first clocked reset cycle. After release,
+                  beats are dropped until the first flagged beat (section 5.1).
+result            ``result_valid`` is low from the first clocked reset cycle, and
+                  results held in the merge and output buffer are discarded.
+                  Candidates in flight at reset produce no result.
+================  ==================================================================
+
+The ports are gated from registered reset state that closes them no later
+than the first internal register enters reset. Every track context is
+cleared, because its valid bit and step count sit on ungated flip-flops with
+synchronous reset and each context clock gate is enabled while reset is
+asserted. The coefficient memory and the stub banks keep their contents,
+but the ring's contents are unusable until the next flag. A candidate that
+was waiting at the port across the first flag is accepted with its stale
+bit set, so its result reports status bit 98.
+
+6.3 Minimum length
+------------------
+
+The minimum reset length is 32 cycles of ``clk`` at the pin. The reset must
+reach each control flip-flop while all partitions are in reset at the same
+time, and each transfer that started before the reset must end inside it.
+The components of the length are given below.
+
+==============================================================  ======
+Component                                                       Cycles
+==============================================================  ======
+synchronizer, including one cycle of sampling uncertainty       3
+reset pipeline to the farthest tile column and the tile edge    5
+longest transfer between partitions (result pack, merge chain   12
+and result port register)
+one clock edge with all partitions in reset                      1
+total                                                           21
+==============================================================  ======
+
+The 32 cycles leave 11 cycles of margin. The reset pipeline and the tile
+edge register must together stay within 5 cycles for this margin to hold.
+Step engine pipelines need no extra time, because their valid bits are
+cleared on the first edge in reset.
+
+
+7 Clocking
+==========
+
+The block has one clock, ``clk``. Two timing modes are defined below.
+
+=======  ===========  =========  =============  ==========================
+Mode     Period       scan_en    test_mode      Use
+=======  ===========  =========  =============  ==========================
+func     1.0 ns       0          0              normal operation
+shift    10 ns        1          1              scan shift at 100 MHz
+=======  ===========  =========  =============  ==========================
+
+The clock enters at the southwest corner, where the correlator's clock spine
+ends. A trunk on M7 and M6 runs to the centre of the band, and a balanced
+H-tree then reaches the 16 tile clock pins and the top's registers. The
+top's registers and SRAM clock pins are balanced to the arrival at the
+tile's registers, not at the tile pin. The insertion delay at the slow
+corner is budgeted below against the limit of 595 ps.
+
+================================================  =========  ======
+Segment                                           Distance   ps
+================================================  =========  ======
+port to band centre                               470 um     170
+band centre to the farthest tile clock pin        300 um     110
+inside the tile (measured 260 to 300 ps at size)  -          260
+total                                                        540
+================================================  =========  ======
+
+The port-to-centre distance is the Manhattan path from the southwest
+corner to the middle of the outline (317 + 156 um). The centre-to-pin
+distance runs to the clock pin of a corner tile, in the middle of its
+band-facing edge (273 um along the band and 43 um across). The 55 ps of
+margin leaves no room for a stock tree, so the trunk and H-tree use large
+buffers with their wires set to M6 and M7.
+
+The skew limit of 100 ps over all tiles is budgeted as 25 ps between tile
+clock pins and 45 ps inside a tile, which leaves 30 ps.
+
+
+8 Floorplan
+===========
+
+8.1 Arrangement
+---------------
+
+The outline is a rectangle about twice as wide as tall. Two rows of eight
+tiles flank a central band that runs from west to east. Each tile faces the
+band with the edge that holds all its pins, so the south row is mirrored
+(MX). The band is arranged by the data flow. Candidate and stub inputs sit
+on the west edge with their port registers beside them, the coefficient
+memory and the dispatcher sit just west of the centre, and the eight stub
+banks sit at the centre in one row. The banks are placed in mirrored pairs
+so that their pin edges (M4, on the west side in R0) face a shared channel
+that holds the arbiters and read multiplexers. The result merge runs along
+the band from west to east, one stage per tile column, and results leave
+from the east edge.
+
+8.2 Tile size
+-------------
+
+The tile size is derived from its planned cell count. The first estimate
+is given below and is replaced at RTL freeze by the measured area.
+
+========================================================  ===========
+Item                                                      Area (um2)
+========================================================  ===========
+5,500 scan flip-flops at 0.3645 um2 (SDFHx1)              2,005
+19,500 other cells at 0.089 um2 (about a two-input gate)  1,736
+clock tree and repair, 15%                                561
+tile cell area                                            4,302
+outline at 58% utilization                                7,417
+========================================================  ===========
+
+The outline is 68 um wide along the band and 110 um deep (7,480 um2,
+57.5%). The band-facing edge carries 454 signal and clock pins on M5. The
+edge has 1,416 M5 tracks at 48 nm, so a pin on every second track uses 64%
+of it. The clock pin sits at the middle of that edge.
+
+8.3 Band height
+---------------
+
+The band height is set by routing, not by the macros. A vertical cut
+through the bank row must pass the wires listed below.
+
+==========================  =====
+Wires across the cut        Count
+==========================  =====
+bank read data              512
+stub requests               240
+load bus                    233
+stub writes                 138
+result merge                130
+total                       1,253
+==========================  =====
+
+The horizontal layers are M2 (36 nm pitch), M4 (48 nm) and M6 (64 nm).
+Where a bank blocks M1 to M4 over its 42 um height, only M6 crosses the
+cut. With 72% of the tracks usable after power and vias, the cut holds the
+tracks below.
+
+=========  =================  ===================  ===========  =========
+Band       Over the bank      Beside the bank      Usable       Load
+height     (M6, 42 um)        (M2, M4, M6)         tracks
+=========  =================  ===================  ===========  =========
+60 um      656                1,156 (18 um)        1,305        96%
+85 um      656                2,762 (43 um)        2,461        51%
+=========  =================  ===================  ===========  =========
+
+At 60 um the cut would be full before clock and repair, so the band is
+85 um high and the cut is at about half of its tracks.
+
+8.4 Outline and channels
+------------------------
+
+Channels between neighbouring tiles are 10 um wide, under the limit of
+12 um, and hold no cells. The outline follows from the tile, band and
+channel sizes.
+
+==========  ====================================================  =====
+Dimension   Sum                                                   um
+==========  ====================================================  =====
+width       8 tiles x 68 + 7 channels x 10 + 2 edges x 10         634
+height      2 tiles x 110 + band 85 + 2 edges x 4                 313
+==========  ====================================================  =====
+
+The ratio of 634 to 313 is 2.03. The farthest tile is 317 um from the band
+centre along the band, so the crossbar and merge wires reach at most half
+the block width.
+
+8.5 Pins
+--------
+
+The block pins are placed by interface. Candidate pins (194) and stub pins
+(129) sit on the west edge with ``rst_n``, ``scan_en``, ``test_mode`` and
+the 32 scan pins. The result pins (130) sit on the east edge, and ``clk``
+sits at the southwest corner.
+
+8.6 Routing layers and power
+----------------------------
+
+Tiles route signals on M1 to M6, and the top routes on M1 to M7. M8 and M9
+carry power. In the tile, power uses M1 and M2 rails with M5 and M6 straps,
+and the tile's supply pins are its M6 straps. The top adds M7 straps over
+tiles and band and a mesh on M8 and M9.
+
+The static IR drop limit of 3% per rail is shared between the levels,
+because their drops add. The tile takes 1.5% and the top 1.5%, which is
+10.5 mV each at 0.7 V. The top's analysis counts 3 mW for each of the eight
+stub banks and 5 mW for the coefficient memory, 29 mW in all.
+
+
+9 Test
+======
+
+Every flip-flop is a scan flip-flop except the two reset synchronizer
+flops. The design uses synchronous resets, because the ASAP7 scan
+flip-flops have no asynchronous reset. Clock gates are integrated gating
+cells behind the ``kf_clock_gate`` wrapper, with their test enable on
+``scan_en``.
+
+The block has 16 scan chains. Chain i runs through the top's own segment
+i, then through the four chains of tile i in order (0 to 3), and leaves at
+``scan_out[i]``. In the RTL, tile i receives
+``{tile_i.scan_out[2:0], scan_in[i]}`` and ``scan_out[i]`` is
+``tile_i.scan_out[3]``, and the flow inserts the flip-flops of the chains.
+With about 5,500 flip-flops per tile and a sixteenth of the top's, a chain
+holds about 5,750 flip-flops and takes 57.5 us to load at 100 MHz.
+
+
+10 Choice of MULTIPLIERS
+========================
+
+``MULTIPLIERS`` is set once after the first synthesis of the tile, to the
+value among 6, 7 and 8 that brings the tile nearest 25,000 cells. Fewer than
+6 units are excluded, because at II of 8 or 9 the late-stub margin
+L + II - 1 would need L of 12 or less. If no value comes near 25,000 cells,
+the planned size is corrected and the function is kept.
+
+The chosen value is **MULTIPLIERS = [set after first synthesis]**, which
+gives II = **[ceil(36 / MULTIPLIERS)]** and 7 x II = **[cycles]** cycles per
+16 candidates.
+
+
+11 Reference Model and Vectors
+==============================
+
+The reference model ``model/kf_model.py`` implements the arithmetic of
+section 3 and the packet handling of sections 2.2 and 2.3. Its functions
+``expand``, ``step`` and ``refit_track`` cover one track, and its
+``RefitBlock`` class takes stub beats and candidate stream words in arrival
+order and returns the result word of each candidate without timing. The
+model does not predict status bit 98. ``--self-test`` checks hand-computed
+values, and ``--check`` recomputes a vector directory.
+
+The generator ``model/gen_cases.py`` writes the seeded vectors below into
+``tests/cases``. All files are hexadecimal text, one word per line, most
+significant digit first, with a leading comment line, readable by
+``$readmemh``.
+
+=======================  ============  ==========================================
+File                     Word (bits)   Contents
+=======================  ============  ==========================================
+stub_ring.hex            64            2,048 ring entries served by the tile bench
+tile_tracks.hex          224, 224,     per track, load beats 0 and 1 (context
+                         128           bits 0) and the expected result
+tile_steps.hex           256           per track, the context after each of the
+                                       seven steps, with clamp and saturation so
+                                       far in bits 198 and 199
+refit_beats.hex          128           stub beats from reset on, flagged at
+                                       beats 0, 1,024 and 2,048
+refit_coef.hex           192           lower then upper half of rows 0 to 63
+refit_candidates.hex     192           candidate packets
+refit_present.hex        32            per candidate, the beat index after
+                                       which it may be presented
+refit_expected.hex       128           per candidate, the expected result
+recip_table.hex          18            the 64 reciprocal seeds
+=======================  ============  ==========================================
+
+The tracks are straight in r-phi and r-z at the scales of section 3.2, with
+transverse momentum of 2 to 50 GeV, stubs at the outer tracker radii of 230
+to 1,100 mm and resolutions of 27 um in r-phi and 0.43 mm (inner layers) or
+4 mm (outer layers) in z. The tile set adds tracks that saturate, one whose
+zero codes clamp S, and one with zero noise codes. Every candidate of the
+block set is free of status bits.
