@@ -1,0 +1,238 @@
+=========================
+Rockport-KF Design Review
+=========================
+
+1 Method
+========
+
+The plan of the block was reviewed before design work by readings that had
+no part in writing it. Each reading worked concrete cases through the plan
+step by step, among them area and pin counts against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans, and the
+block's own hazards, and recomputed its budgets. Only faults that could be
+shown with a failing case were kept. The plan was then fixed.
+
+Findings R1 to R14 come from the first reading. A second reading of the
+plan, after the first fixes, found S1 to S6. Later changes to the
+architecture get the same kind of reading, and their findings are kept in
+section 3.
+
+Tests are named by their testbench and run, for example
+``kf_refit_tb +test=reset`` for the top-level testbench and
+``kf_tile_tb +test=late`` for the tile testbench. A flow run is named by
+its stage and report. A test marked open does not exist yet.
+
+
+2 Findings
+==========
+
+The findings are listed below with their failing case, severity, fix and
+covering test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 35 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Steps started only on a free-running grid of II cycles, and the
+       budget left out the wait for the first grid point. At L = 18 a
+       lone candidate took 160 cycles at 6 or 7 multipliers, 163 at 4,
+       173 at 8 and about 200 at 5.
+     - high
+     - The grid restarts for a lone track, L is budgeted at 15 and
+       MULTIPLIERS is chosen among 6, 7 and 8 (narrowed by S6). The lone
+       budget is 140 of 160 cycles.
+     - kf_refit_tb +test=lone (result_latency_cycles)
+   * - R2
+     - With a ready registered on both sides of the tile edge, the tile
+       sees ready one cycle late, so a result taken in cycle c is still
+       offered in c + 1 and taken twice. The dispatcher then counts a
+       fifth free context for four, and a later load overwrites a live
+       track. A granted stub request repeats the same way.
+     - high
+     - The request and result ports cross the tile edge with credits,
+       two-entry receiver buffers and registered credit pulses. Contexts
+       are allocated by number and only the numbered context is freed.
+     - kf_tile_tb +test=credits, kf_refit_tb +test=workload and
+       +test=backpressure (each tag once)
+   * - R3
+     - With stubs streaming and result_ready low for 2,000 cycles, a
+       waiting candidate is accepted after its stubs were written over
+       and reads newer stubs with a clean status. Even without
+       back-pressure, the sixth stub of a candidate accepted 1,000 beats
+       after its oldest stub is read about 117 cycles later, past the
+       window of 1,024 beats.
+     - high
+     - The window is counted to the read. Every stub read is compared
+       with a reference recorded for the candidate, and an overwritten
+       stub sets status bit 98. S3 moved the reference to the first
+       presentation.
+     - kf_refit_tb +test=overwrite, +test=collision and
+       +test=backpressure
+   * - R4
+     - A reset of the block alone for 32 cycles in mid-traffic restarts
+       the write pointer at 0 while the matcher keeps counting, so every
+       later candidate reads stubs about 1,470 entries away from its
+       own. The two sides can also leave reset one beat apart.
+     - high
+     - Bit 63 of the even-lane stub is a start flag, and a flagged beat
+       is written at address 0. After reset the block drops beats until
+       a flagged beat, and candidate_ready stays low until that beat is
+       written. S1 completes the fix.
+     - kf_refit_tb +test=reset
+   * - R5
+     - A context clock gate opens only on a load or a write-back, and
+       neither happens in reset. A context at step 3 therefore runs on
+       after reset and returns a stray result, and it stays unknown in a
+       four-state simulation.
+     - medium
+     - Valid bits and step counts sit on ungated flip-flops with
+       synchronous reset, and every context gate is enabled while reset
+       is asserted.
+     - kf_tile_tb +test=reset, four-state reset simulation (open)
+   * - R6
+     - The stub of step k + 1 was requested when step k issued and
+       arrived 9 cycles later, then waited for step k to write back and
+       for its slot. From the tile port to write-back took 27 to 33
+       cycles against the cap of 20.
+     - medium
+     - The stub reaches the tile port as its issue slot opens (S5). L is
+       budgeted at 15 so that L + II - 1 stays within 20, and ready
+       tracks are served in order of stub arrival.
+     - kf_tile_tb +test=lone (step_latency_cycles) and +test=delayed
+   * - R7
+     - At 8 multipliers (II = 5) and L = 18 a track needed four slots
+       per step, so only four busy contexts filled the grid. The idle
+       time between candidates gave 16 refits per 39 cycles instead of
+       35.
+     - medium
+     - L is budgeted at 15. This is not enough at II = 5, where the next
+       slot at least 16 cycles after an issue is still the fourth (S6).
+     - kf_refit_tb +test=workload (interval_cycles against
+       planned_interval_cycles)
+   * - R8
+     - A vertical cut through the bank row of a 60 um band must pass
+       about 1,253 wires. Over a 42 um bank only M6 crosses, which
+       leaves about 1,309 derated tracks, 96% used before clock and
+       power.
+     - high
+     - The band is 85 um high and the outline about 634 x 313 um, which
+       leaves the cut at about half of its tracks.
+     - top global route (flow run, overflow at the bank row), floorplan
+       check
+   * - R9
+     - The coefficient staging register had no row number or valid bit,
+       so lower(5), lower(9), upper(5) wrote row 5 with the lower half
+       of row 9.
+     - low
+     - The row number and a valid bit are kept, and an upper half for
+       another row is dropped.
+     - kf_refit_tb +test=config (that sequence, and an upper half
+       without a lower half)
+   * - R10
+     - The ports stayed open for the depth of the reset pipeline after
+       rst_n fell, so transfers went into logic that was being reset.
+     - low
+     - The ports close from the synchronized reset, before the first
+       internal register enters reset. S4 makes the closing registered.
+     - kf_refit_tb +test=reset (both ports from the first cycle of
+       reset)
+   * - R11
+     - candidate_ready stayed high while the decode pipeline was full.
+     - low
+     - candidate_ready falls on a full decode pipeline.
+     - kf_refit_tb +test=burst
+   * - R12
+     - The tile's clock budget of 190 ps was below the 260 to 300 ps of
+       clock trees of this size.
+     - low
+     - The tile gets 260 ps, 540 of 595 ps in all, with the block's own
+       trunk and H-tree on M6 and M7.
+     - clock tree run (insertion and skew per tile)
+   * - R13
+     - An allowance of 10% for clock tree and repair cells is exceeded
+       by the growth of 8 to 24% that these steps add to blocks of this
+       kind.
+     - low
+     - The allowance is 15%, and the outline is set at RTL freeze from
+       the measured area.
+     - placement run (utilization report)
+   * - R14
+     - The top's estimate of 17,000 cells leaves out the SRAM hold
+       buffers and the band repeaters.
+     - low
+     - None to the estimate, which is the requirement's. The count is
+       measured after synthesis and after routing, and the planned size
+       is corrected if it is off.
+     - synthesis and routing runs (cell counts in runs/)
+   * - S1
+     - After a reset of the block alone, a router that flags only its
+       first beat after its own reset never flags again. The block drops
+       every beat and candidate_ready stays low for good.
+     - high
+     - The router must flag every beat that its count places at address
+       0, so the block recovers within 1,024 beats of its reset. The
+       specification gives the first cycle after reset in which a beat
+       is accepted.
+     - kf_refit_tb +test=reset
+   * - S2
+     - A flag repeated at an orbit boundary restarts the ring at address
+       0 wherever the pointer is, which shortens the readable window of
+       the stubs written just before it.
+     - medium
+     - In normal operation the flag comes only on a beat that is written
+       at address 0 anyway. A flag at any other pointer is a realignment
+       and marks every held reference stale.
+     - kf_refit_tb +test=overwrite and +test=reset
+   * - S3
+     - Stubs written over before the candidate was accepted, a full lap
+       after its acceptance, across a reset of the block, or while it
+       waited in the decode pipeline were read with a clean status.
+     - high
+     - The reference is recorded when the candidate first appears at the
+       port, with a sticky stale bit that a full lap, a realignment, or
+       a presentation before the first flag after reset sets. Every held
+       reference is checked in every cycle.
+     - kf_refit_tb +test=overwrite and +test=collision
+   * - S4
+     - With reset asserted asynchronously, the handshake outputs could
+       change at any time in the cycle and drive neighbours that were
+       still running.
+     - high
+     - rst_n is synchronized for assertion as well as release, and the
+       ports are closed from registered reset state. The minimum of 32
+       cycles covers the extra cycles.
+     - kf_refit_tb +test=reset, with rst_n falling between clock edges
+   * - S5
+     - Under full load one late stub pushed the other tracks past the
+       step latency of 20 cycles.
+     - medium
+     - The top reads stubs early into a per-tile buffer. Each track
+       reserves its next issue slot and releases its stub
+       RELEASE_TO_RESPONSE + 1 = 4 cycles before it, so the stub is in
+       the tile's port register in the issue cycle. A stub that misses
+       its slot takes the next free slot and never displaces another
+       track. Such a stub can still wait up to 4 x II - 1 cycles under
+       full load, so its own step exceeds 20 cycles.
+     - kf_tile_tb +test=late and +test=delayed
+   * - S6
+     - At 8 multipliers (II = 5) and L = 15 the next slot at least 16
+       cycles after an issue is the fourth, so four contexts cannot keep
+       up 7 x II cycles per candidate once a context is idle between
+       candidates.
+     - medium
+     - MULTIPLIERS is chosen among 6 and 7 for rate. At 8 the block
+       still builds and computes the same results, but its rate is not
+       promised.
+     - kf_refit_tb +test=workload at the chosen value
+
+
+3 Findings on the Changed Plan
+==============================
+
+No finding of a reading of the changed plan has been recorded yet.

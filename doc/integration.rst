@@ -1,0 +1,211 @@
+=============================
+Rockport-KF Integration Notes
+=============================
+
+1 Block
+=======
+
+``kf_refit`` is the Kalman refit block of one phi sector, and the correlator
+carries nine of them. It is a hierarchical hard macro on ASAP7 with 16
+identical tiles (``kf_tile``) in two rows of eight around a central band
+that holds the top's logic and nine SRAM macros. The outline is a rectangle
+of about 634 x 313 um. This size is an estimate until RTL freeze, and the
+LEF gives the final one.
+
+The block has one clock and one reset. It takes candidates and
+configuration packets from the track-cluster matcher, stubs from the stub
+router, and sends refit tracks to the electron sorter. The ports, words and
+handshakes are given in *Rockport-KF Interface*, and the function, limits
+and budgets in the specification.
+
+2 Deliverables
+==============
+
+The chip's top-level owner receives the views below, built from the
+signed-off database of the block.
+
+==============  ==================================================  ================================
+View            Contents                                            Versions
+==============  ==================================================  ================================
+GDS             full layout of the block, tiles and SRAM macros     one
+                included
+LEF             abstract with pins, obstructions on M1 to M7 and    one
+                the supply pins on M8 and M9
+Liberty         timing model of the block at its pins               slow corner (SS, 0.63 V, 100 C)
+                                                                    and fast corner (FF)
+gate netlist    Verilog netlist of kf_refit and kf_tile, with scan  one
+                chains
+SPEF            parasitics of the routed block                      one per corner
+SDC             constraints of the block at its pins                modes func and shift
+==============  ==================================================  ================================
+
+The repository's Makefile builds these views, with the target
+**[Makefile: hand-off target]**. The SRAM macros (``fakeram_256x64`` and
+``fakeram7_64x256``) are abstract models, so their timing and power, and
+every figure of the block that rests on them, are estimates.
+
+3 Clock
+=======
+
+``clk`` enters at the southwest corner of the block, where the correlator's
+clock spine ends. It runs at 1.0 GHz in mode func and at 100 MHz in mode
+shift. The block's timing assumes a setup uncertainty of 30 ps, a hold
+uncertainty of 10 ps and 5% on-chip variation.
+
+The insertion delay from the ``clk`` pin to the register clock pins is at
+most 595 ps at the slow corner, and the neighbouring blocks are balanced to
+this figure. The plan uses 540 ps (specification, section 7). The skew over
+all tiles is at most 100 ps. The measured figures are listed below.
+
+==============================  ========================================
+Figure                          Value
+==============================  ========================================
+insertion delay, slow corner    **[clock tree run: insertion delay]**
+skew over all tiles             **[clock tree run: skew]**
+==============================  ========================================
+
+4 Port Timing
+=============
+
+The block is timed with the port budgets below. An input delay is the part
+of the clock period spent outside the block before the pin, and an output
+delay is the part spent outside after the pin. The block has the rest of
+the period. The minimum delay is 0 for every port.
+
+====================================  ==============  ==============  ======================
+Ports                                 Input delay     Output delay    Mode
+====================================  ==============  ==============  ======================
+candidate_valid, candidate_data       400 ps                          func
+candidate_ready                                       400 ps          func
+stub_valid, stub_data                 500 ps                          func
+result_ready                          450 ps                          func
+result_valid, result_data                             450 ps          func
+every other port                      500 ps          500 ps          func
+every port                            40%             40%             shift (period 10 ns)
+====================================  ==============  ==============  ======================
+
+Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output drives
+5 fF. The stub budget is the largest because the router sits across the
+die. ``candidate_ready`` and ``result_valid`` come straight from registers.
+
+5 Reset
+=======
+
+``rst_n`` is active low and asynchronous at the pin. The block synchronizes
+it for both assertion and release with two plain flip-flops, which are
+outside the scan chains, so the chip needs no synchronizer for it. The
+minimum low time is 32 cycles of a running ``clk`` at the pin.
+
+The neighbours see the following in and after a reset of the block.
+
+- Every output changes only on ``clk``, also when ``rst_n`` falls between
+  two edges.
+- A few cycles after ``rst_n`` falls, and no later than the first internal
+  register enters reset, ``candidate_ready`` and ``result_valid`` fall and
+  stub beats are no longer written. The cycle of each port is given in
+  *Rockport-KF Interface*, section 7.1.
+- Candidates held by the block and results that have not been taken are
+  lost, and no result is sent for them after the reset.
+- After release, beats are dropped until the first flagged beat, and
+  ``candidate_ready`` stays low until every tile has left reset and that
+  beat has been written. The first cycle in which a beat can be accepted is
+  given in the specification, section 5.1. Because the router flags every
+  1,024th beat, the block works again within 1,024 beats of the end of its
+  reset.
+- The coefficient memory keeps its rows across a reset of the block. It is
+  not initialized at power-up.
+
+With ``test_mode`` at 1, ``rst_n`` drives the reset directly, so the
+tester controls it.
+
+6 Stub Router
+=============
+
+The stub port has no ready, and the block takes a beat in every cycle in
+which ``stub_valid`` is high. The router must set the start flag, bit 63 of
+the even-lane stub, on every beat that its own count places at address 0,
+which is every 1,024 beats, and on its first beat after its own reset. In
+normal operation a flag therefore comes only on a beat that the block writes
+at address 0. A flag at any other point realigns the ring, and the results of
+the candidates in flight at that time carry status bit 98.
+
+7 Track-Cluster Matcher
+=======================
+
+The matcher restarts its stub count at each flagged beat, together with the
+block. It must present a candidate no earlier than the cycle after the beat
+that carries its last stub, because the block records the candidate's
+reference when the candidate first appears at the port. A stub stays
+readable until the ring has advanced 1,024 beats past it, counted to the
+cycle in which the block reads it. Waiting at the port or in a tile counts
+against this window, so a candidate whose oldest stub is near the end of the
+window when it is presented can return with status bit 98.
+
+Once ``candidate_valid`` is high it must stay high, with the data unchanged,
+until the block takes the word. Every coefficient row that a candidate uses
+must be written, lower half then upper half, after power-up and before the
+candidate. The block takes at most one candidate every two cycles at its
+port and refits 16 candidates per 7 x II cycles in steady state (42 cycles
+at 6 or 7 multipliers).
+
+8 Electron Sorter
+=================
+
+Results leave in any order and are matched to candidates by their tag, so
+tags of candidates in flight at the same time should differ. The sorter may
+hold ``result_ready`` low. Under a long back-pressure the block stops taking
+candidates while stubs keep arriving, so waiting candidates can lose their
+stubs and return with status bit 98. Status bits 98 to 100 are defined in the
+specification, section 3.8.
+
+9 Power
+=======
+
+The supply pins are on the block's M8 and M9 mesh. The static IR drop inside
+the block, from these pins to the cells, is limited to 3% per rail. The limit
+is shared between the two levels of the block, because their drops add. The
+tile takes 1.5% and the top 1.5%, which is 10.5 mV each at 0.7 V. The
+top's analysis counts 3 mW for each of the eight stub banks and 5 mW for the
+coefficient memory. The total power at the activity of the sustained
+workload is **[power run: total power]**.
+
+10 Pins and Routing Layers
+==========================
+
+The pins are placed by interface, as listed below.
+
+==============  ====================================================  ========
+Edge            Pins                                                  Count
+==============  ====================================================  ========
+west            candidate_valid, candidate_ready, candidate_data      194
+west            stub_valid, stub_data                                 129
+west            rst_n, scan_en, test_mode, scan_in, scan_out          35
+east            result_valid, result_ready, result_data               130
+southwest       clk                                                   1
+==============  ====================================================  ========
+
+The tiles route signals on M1 to M6 and the top on M1 to M7. M8 and M9
+carry the block's power mesh, which the chip's grid connects to. Chip
+signals must not cross the block on M1 to M7.
+
+11 Scan
+=======
+
+The block has 16 scan chains. Chain i runs from ``scan_in[i]`` through the
+top's own segment i and then through the four chains of tile i in order,
+and leaves at ``scan_out[i]``. A chain holds about 5,750 flip-flops and
+takes 57.5 us to load at 100 MHz. Shift runs in mode shift at 100 MHz with
+``scan_en`` and ``test_mode`` at 1. In mode func both are held at 0. Every
+flip-flop is a scan flip-flop except the two of the reset synchronizer, and
+the clock gates take their test enable from ``scan_en``.
+
+12 Status
+=========
+
+The block is not yet signed off. The views of section 2 have not yet been
+built from a signed-off database, and the marked figures in this document
+are not yet measured. The measured figures come from the table of runs in
+``runs/`` and from the table of targets against measured results in the
+README, and they are entered here from there. The number of multipliers per
+tile is chosen after the first synthesis (specification, section 10), and
+the outline is fixed at RTL freeze.
