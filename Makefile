@@ -1,0 +1,86 @@
+# ============================================================================
+# Makefile : Rockport-KF build, checks and sign-off
+# ============================================================================
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tb/bench.mk
+include flow/tile.mk
+include flow/top.mk
+
+# ============================================================================
+# Model and vectors
+# ============================================================================
+
+.PHONY: model check-model check-vectors
+
+# Regenerates tests/cases from the model
+model:
+	python3 model/gen_cases.py
+
+# The model's own self-test and a recomputation of every committed vector file
+check-model:
+	python3 model/kf_model.py --self-test
+	python3 model/kf_model.py --check tests/cases
+
+# The committed vectors are the generator's output, byte for byte
+check-vectors:
+	rm -rf build/cases
+	mkdir -p build/cases
+	python3 model/gen_cases.py --out build/cases
+	diff -r -x '*.txt' tests/cases build/cases
+
+# ============================================================================
+# Sign-off runs
+# ============================================================================
+
+.PHONY: signoff-function signoff-function-tile signoff-function-top early early-tile early-top
+
+signoff-function: signoff-function-tile signoff-function-top
+
+signoff-function-tile:
+	signoff run signoff/kf_tile.toml --only lock,design,bench --out build/signoff-function-tile
+
+signoff-function-top:
+	signoff run signoff/kf_refit.toml --only lock,design,bench --out build/signoff-function-top
+
+early: early-tile early-top
+
+early-tile: tile-early
+
+early-top:
+	signoff run signoff/kf_refit.toml --early build/flow/kf_refit/results/asap7/kf_refit/base/1_synth.v \
+		--out build/signoff-early-top
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+CI_LOGS ?= build/ci
+
+.PHONY: ci
+
+# The landing checks: model, benches under sign-off, the tile flow through
+# global placement with its floorplan check, and the early runs of both levels
+ci:
+	scripts/ci/run_checks.sh $(CI_LOGS) \
+	  model        '$(MAKE) --no-print-directory check-model check-vectors' \
+	  function     '$(MAKE) --no-print-directory signoff-function' \
+	  tile-place   '$(MAKE) --no-print-directory tile-place tile-check' \
+	  early-tile   '$(MAKE) --no-print-directory early-tile' \
+	  early-top    '$(MAKE) --no-print-directory top-synth early-top'
+
+# ============================================================================
+# Help
+# ============================================================================
+
+.PHONY: help
+help:
+	@echo "make ci                the landing checks (README)"
+	@echo "make check-model       model self-test and vector check"
+	@echo "make bench-tile        tile testbench runs"
+	@echo "make bench-top         block testbench runs"
+	@echo "make tile-place        tile flow through global placement"
+	@echo "make top-place         block flow through global placement"
+	@echo "make signoff-function  signoff lock, design and bench at both levels"

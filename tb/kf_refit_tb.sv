@@ -1,0 +1,1205 @@
+// ============================================================================
+// kf_refit_tb.sv : self-checking testbench of the refit block
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module kf_refit_tb;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam int MAX_BEATS        = 4096;
+  localparam int MAX_STREAM       = 8192;
+  localparam int MAX_CANDIDATES   = 1024;
+  localparam int COEF_PACKETS     = 128;
+  localparam int ROWS             = 64;
+  localparam int RING_BEATS       = 1024;
+  localparam int STUB_STEPS       = 6;
+  localparam int TAGS             = 256;
+  localparam int RESET_CYCLES     = 32;
+  localparam int NEVER            = 32'h3fff_ffff;
+
+  localparam logic [1:0] TYPE_UNKNOWN = 2'b00;
+  localparam logic [1:0] TYPE_LOWER   = 2'b10;
+  localparam logic [1:0] TYPE_UPPER   = 2'b11;
+
+  // Reset cycles at the pins, from the first edge that samples rst_n low
+  // (cycle 0 of the assertion) or high (cycle 0 of the release)
+  localparam int CANDIDATE_CLOSED = 2;
+  localparam int RESULT_CLOSED    = 4;
+  localparam int N_ACCEPT         = 5;
+  localparam int READY_AFTER_FLAG = 64;   // liveness bound on candidate_ready
+
+  // Workload
+  localparam int  BACKLOG_BEATS   = 400;
+  localparam int  WARMUP_CYCLES   = 300;
+  localparam real OFFERED_MARGIN  = 1.07;  // offered candidates over the planned rate
+
+  localparam int  STALL_CYCLES    = 4000;
+  localparam int  CYCLE_LIMIT     = 40000;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+
+  logic         clk;
+  logic         rst_n;
+  logic         candidate_valid;
+  logic         candidate_ready;
+  logic [191:0] candidate_data;
+  logic         stub_valid;
+  logic [127:0] stub_data;
+  logic         result_valid;
+  logic         result_ready;
+  logic [127:0] result_data;
+  logic         scan_en;
+  logic         test_mode;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  kf_refit dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .candidate_valid (candidate_valid),
+    .candidate_ready (candidate_ready),
+    .candidate_data  (candidate_data),
+    .stub_valid      (stub_valid),
+    .stub_data       (stub_data),
+    .result_valid    (result_valid),
+    .result_ready    (result_ready),
+    .result_data     (result_data),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  typedef struct packed {
+    logic [191:0] word;
+    logic [127:0] expected;
+    int           index;       // candidate whose stubs it uses, -1 for other packets
+    int           after;       // beats driven before it may be presented
+    logic         must_set;    // status bit 98 required
+  } packet_t;
+
+  // Vectors
+  logic [127:0] beats        [MAX_BEATS];
+  logic [191:0] coefficients [COEF_PACKETS];
+  logic [191:0] candidates   [MAX_CANDIDATES];
+  logic [31:0]  present      [MAX_CANDIDATES];
+  logic [127:0] expected     [MAX_CANDIDATES];
+  int           beat_count;
+  int           candidate_count;
+  int           stub_beat    [MAX_CANDIDATES][STUB_STEPS];
+  int           oldest_beat  [MAX_CANDIDATES];
+  int           oldest_step  [MAX_CANDIDATES];
+
+  // Run settings
+  string        test_name;
+  int unsigned  seed;
+  real          period_ns;
+  logic [31:0]  random_state;
+
+  // Time and outcome
+  int           cycle;
+  int           errors;
+  realtime      last_rise;
+  int           last_progress;
+
+  // Stub beats
+  bit           beats_on;
+  bit           throttle;
+  int           beat_start;
+  int           beat_limit;
+  int           beats_driven;
+  int           beat_pauses;
+  int           beat_cycle   [MAX_STREAM];
+  int           protect      [MAX_STREAM];
+  int           flag_cycle;
+
+  // Candidate port
+  packet_t      send_queue   [$];
+  bit           port_valid;
+  packet_t      port_packet;
+  int           port_appear;
+  int           port_beats;
+  int           skipped;
+  int           accepted;
+  int           last_accept;
+
+  // Result port
+  int           ready_percent;
+  int           ready_low_until;
+  bit           ready_hold_low;
+  bit           result_held;
+  logic [127:0] held_data;
+
+  // Scoreboard by tag
+  bit           pending        [TAGS];
+  packet_t      pending_packet [TAGS];
+  int           pending_appear [TAGS];
+  int           pending_accept [TAGS];
+  int           pending_count;
+  int           results_taken;
+  int           results_set;
+  int           worst_latency;
+  int           result_cycles  [$];
+  int           last_set_bit;
+
+  // Reset at the pins
+  int           edges_low;
+  bit           closed;
+  bit           result_closed;
+  bit           awaiting_flag;
+  bit           beats_at_rise;
+  int           rise_cycle;
+  bit           rise_seen;
+  bit           ready_after_flag;
+  real          reset_phase;
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+
+  function automatic int unsigned next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int pick(input int low, input int high);
+    if (high <= low) begin
+      return low;
+    end
+    return low + int'(next_random() % unsigned'(high - low + 1));
+  endfunction
+
+  function automatic bit chance(input int percent);
+    return int'(next_random() % 100) < percent;
+  endfunction
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 20) begin
+      $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    end
+  endtask
+
+  // Beats past the file repeat its second lap with the phi fields changed,
+  // so that a stub written over never reads back as the same value.
+  function automatic logic [127:0] beat_word(input int beat);
+    logic [127:0] word;
+
+    if (beat < beat_count) begin
+      return beats[beat];
+    end
+    word = beats[RING_BEATS + beat % RING_BEATS];
+    word[17:0]  = word[17:0] ^ 18'h15555;
+    word[81:64] = word[81:64] ^ 18'h0aaaa;
+    return word;
+  endfunction
+
+  function automatic bit is_candidate(input packet_t packet);
+    return packet.index >= 0;
+  endfunction
+
+  function automatic int tag_of(input packet_t packet);
+    return int'(packet.word[7:0]);
+  endfunction
+
+  // Stubs of a candidate are gone once the beat a lap later was driven
+  function automatic int first_rewrite(input int index, input int from_cycle);
+    int found;
+    int rewrite;
+
+    found = NEVER;
+    for (int step = 0; step < STUB_STEPS; step++) begin
+      rewrite = stub_beat[index][step] + RING_BEATS;
+      if (rewrite < MAX_STREAM && beat_cycle[rewrite] >= from_cycle && beat_cycle[rewrite] < found) begin
+        found = beat_cycle[rewrite];
+      end
+    end
+    return found;
+  endfunction
+
+  function automatic bit stubs_intact(input int index);
+    return first_rewrite(index, 0) == NEVER;
+  endfunction
+
+  task automatic protect_stubs(input int index, input int change);
+    for (int step = 0; step < STUB_STEPS; step++) begin
+      protect[stub_beat[index][step]] += change;
+    end
+  endtask
+
+  function automatic packet_t candidate_packet(input int index);
+    packet_t packet;
+
+    packet.word     = candidates[index];
+    packet.expected = expected[index];
+    packet.index    = index;
+    packet.after    = int'(present[index]);
+    packet.must_set = 1'b0;
+    return packet;
+  endfunction
+
+  // Same stubs and seed, another eta bin and tag
+  function automatic packet_t derived_packet(input int index, input int eta, input int tag);
+    packet_t packet;
+
+    packet = candidate_packet(index);
+    packet.word[13:8]    = 6'(eta);
+    packet.word[7:0]     = 8'(tag);
+    packet.expected[7:0] = 8'(tag);
+    return packet;
+  endfunction
+
+  // Half of the row content of one eta bin, written under another row number
+  function automatic packet_t coefficient_packet(input logic [1:0] kind, input int row, input int content);
+    packet_t packet;
+
+    packet.word          = '0;
+    packet.word[191:190] = kind;
+    packet.word[127:0]   = coefficients[2*content + (kind == TYPE_UPPER ? 1 : 0)][127:0];
+    packet.word[133:128] = 6'(row);
+    packet.expected      = '0;
+    packet.index         = -1;
+    packet.after         = 0;
+    packet.must_set      = 1'b0;
+    return packet;
+  endfunction
+
+  function automatic packet_t unknown_packet();
+    packet_t packet;
+
+    packet.word          = {next_random(), next_random(), next_random(), next_random(), next_random(), next_random()};
+    packet.word[191:190] = TYPE_UNKNOWN;
+    packet.expected      = '0;
+    packet.index         = -1;
+    packet.after         = 0;
+    packet.must_set      = 1'b0;
+    return packet;
+  endfunction
+
+  task automatic send(input packet_t packet);
+    if (is_candidate(packet)) begin
+      protect_stubs(packet.index, 1);
+    end
+    send_queue.push_back(packet);
+  endtask
+
+  task automatic send_candidate(input int index);
+    send(candidate_packet(index));
+  endtask
+
+  task automatic send_coefficients();
+    for (int line = 0; line < COEF_PACKETS; line++) begin
+      send(coefficient_packet(coefficients[line][191:190], int'(coefficients[line][133:128]), line / 2));
+    end
+  endtask
+
+  // ==========================================================================
+  // Clock
+  // ==========================================================================
+
+  initial begin
+    period_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      last_rise = $realtime;
+      clk = 1'b1;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // Registered handshake outputs move only with a rising clock edge
+  always @(candidate_ready or result_valid) begin
+    if ($realtime > period_ns && $realtime != last_rise) begin
+      fail($sformatf("handshake output changed at %0.3f ns, between clock edges", $realtime));
+    end
+  end
+
+  // ==========================================================================
+  // Ports: beats, candidates and results
+  // ==========================================================================
+
+  // At each rising edge the transfers of the cycle that ends there are taken,
+  // and the inputs of the next cycle (cycle + 1) are driven. The sequences
+  // only change queues and settings at the falling edge, and rst_n anywhere.
+
+  // edges_low counts the rising edges that saw rst_n low, so the cycle that
+  // ends at an edge is cycle edges_low - 2 of the assertion.
+  task automatic track_reset();
+    if (!rst_n) begin
+      if (edges_low == 0) begin
+        rise_seen     = 1'b0;
+        awaiting_flag = 1'b1;
+        flag_cycle    = NEVER;
+        if (port_valid && is_candidate(port_packet)) begin
+          port_packet.must_set = 1'b1;
+        end
+      end
+      edges_low++;
+      if (edges_low - 2 >= CANDIDATE_CLOSED) begin
+        closed = 1'b1;
+      end
+      if (edges_low - 2 >= RESULT_CLOSED && !result_closed) begin
+        drop_pending();
+      end
+    end else if (edges_low > 0) begin
+      rise_seen     = 1'b1;
+      rise_cycle    = cycle + 1;
+      edges_low     = 0;
+      result_closed = 1'b0;
+      if (beats_at_rise) begin
+        beats_at_rise = 1'b0;
+        beats_on      = 1'b1;
+        beat_start    = rise_cycle + N_ACCEPT;
+      end
+    end
+  endtask
+
+  // Every candidate in flight is lost when the result port closes
+  task automatic drop_pending();
+    result_closed = 1'b1;
+    for (int tag = 0; tag < TAGS; tag++) begin
+      if (pending[tag]) begin
+        protect_stubs(pending_packet[tag].index, -1);
+        pending[tag] = 1'b0;
+      end
+    end
+    pending_count = 0;
+  endtask
+
+  task automatic check_closed();
+    if (result_closed && result_valid) begin
+      fail("result_valid high in reset");
+    end
+    if (!closed) begin
+      return;
+    end
+    if (candidate_ready) begin
+      fail("candidate_ready high in reset or before the first flagged beat was written");
+    end
+    if (flag_cycle != NEVER && cycle >= flag_cycle) begin
+      closed           = 1'b0;
+      ready_after_flag = 1'b0;
+    end
+  endtask
+
+  task automatic check_reopened();
+    if (closed || flag_cycle == NEVER || ready_after_flag) begin
+      return;
+    end
+    if (candidate_ready) begin
+      ready_after_flag = 1'b1;
+    end else if (cycle > flag_cycle + READY_AFTER_FLAG) begin
+      fail($sformatf("candidate_ready still low %0d cycles after the flagged beat", READY_AFTER_FLAG));
+      ready_after_flag = 1'b1;
+    end
+  endtask
+
+  task automatic take_result();
+    int           tag;
+    packet_t      packet;
+    logic [127:0] wanted;
+    int           rewrite;
+
+    // Held results keep their word; a reset may drop them
+    if (edges_low == 0 && rise_seen) begin
+      if (result_valid && pending_count == 0) begin
+        fail($sformatf("result_valid with no candidate in flight (data %h)", result_data));
+      end
+      if (result_held && !result_valid) begin
+        fail("result_valid fell before the result was taken");
+      end else if (result_held && result_data !== held_data) begin
+        fail($sformatf("result word changed under back-pressure: %h then %h", held_data, result_data));
+      end
+      result_held = result_valid && !result_ready;
+      held_data   = result_data;
+    end else begin
+      result_held = 1'b0;
+    end
+
+    if (!(result_valid && result_ready)) begin
+      return;
+    end
+    tag = int'(result_data[7:0]);
+    last_progress = cycle;
+    if (!pending[tag]) begin
+      fail($sformatf("result with tag %0d, which is not in flight (data %h)", tag, result_data));
+      return;
+    end
+    packet = pending_packet[tag];
+    if (result_data[127:101] != '0) begin
+      fail($sformatf("tag %0d: bits 127 to 101 not zero (%h)", tag, result_data));
+    end
+
+    if (result_data[98]) begin
+      results_set++;
+      last_set_bit = 1;
+      rewrite = first_rewrite(packet.index, pending_appear[tag]);
+      if (!packet.must_set && rewrite > cycle) begin
+        fail($sformatf("tag %0d: status bit 98 set, but no stub of it was written over", tag));
+      end
+    end else begin
+      last_set_bit = 0;
+      wanted = packet.expected;
+      wanted[98] = 1'b0;
+      if (packet.must_set) begin
+        fail($sformatf("tag %0d: status bit 98 clear, but a stub was written over before acceptance", tag));
+      end else if (result_data !== wanted) begin
+        fail($sformatf("tag %0d (candidate %0d): result %h, expected %h", tag, packet.index, result_data, wanted));
+      end
+    end
+
+    if (cycle - pending_accept[tag] > worst_latency) begin
+      worst_latency = cycle - pending_accept[tag];
+    end
+    result_cycles.push_back(cycle);
+    protect_stubs(packet.index, -1);
+    pending[tag] = 1'b0;
+    pending_count--;
+    results_taken++;
+  endtask
+
+  task automatic take_candidate();
+    int tag;
+
+    if (!(candidate_valid && candidate_ready)) begin
+      return;
+    end
+    last_progress = cycle;
+    last_accept   = cycle;
+    accepted++;
+    port_valid = 1'b0;
+    if (!is_candidate(port_packet)) begin
+      return;
+    end
+
+    // Taken after rst_n fell: discarded with no result
+    if (edges_low > 0) begin
+      protect_stubs(port_packet.index, -1);
+      return;
+    end
+
+    // A stub written over between appearance and acceptance is read after it
+    tag = tag_of(port_packet);
+    if (first_rewrite(port_packet.index, port_appear) <= cycle) begin
+      port_packet.must_set = 1'b1;
+    end
+    pending[tag]        = 1'b1;
+    pending_packet[tag] = port_packet;
+    pending_appear[tag] = port_appear;
+    pending_accept[tag] = cycle;
+    pending_count++;
+  endtask
+
+  task automatic drive_candidate();
+    packet_t head;
+
+    if (!port_valid && send_queue.size() > 0) begin
+      head = send_queue[0];
+      if (is_candidate(head) && !stubs_intact(head.index)) begin
+        void'(send_queue.pop_front());
+        protect_stubs(head.index, -1);
+        skipped++;
+      end else if (head.after <= beats_driven && !(is_candidate(head) && pending[tag_of(head)])) begin
+        port_packet = send_queue.pop_front();
+        port_valid  = 1'b1;
+        port_appear = cycle + 1;
+        port_beats  = beats_driven;
+        if (awaiting_flag && is_candidate(port_packet)) begin
+          port_packet.must_set = 1'b1;
+        end
+      end
+    end
+
+    candidate_valid <= port_valid;
+    if (port_valid) begin
+      candidate_data <= port_packet.word;
+    end else begin
+      candidate_data <= {next_random(), next_random(), next_random(), next_random(), next_random(), next_random()};
+    end
+  endtask
+
+  task automatic drive_beat();
+    int beat;
+    bit allowed;
+
+    beat = beats_driven;
+    allowed = beats_on && cycle + 1 >= beat_start && beat < beat_limit && beat < MAX_STREAM;
+    if (allowed && throttle && beat >= RING_BEATS && protect[beat - RING_BEATS] != 0) begin
+      allowed = 1'b0;
+      beat_pauses++;
+    end
+
+    if (!allowed) begin
+      stub_valid <= 1'b0;
+      stub_data  <= {next_random(), next_random(), next_random(), next_random()};
+      return;
+    end
+    stub_valid <= 1'b1;
+    stub_data  <= beat_word(beat);
+    beat_cycle[beat] = cycle + 1;
+    beats_driven++;
+
+    // The first flagged beat after a reset
+    if (awaiting_flag && beat % RING_BEATS == 0) begin
+      awaiting_flag = 1'b0;
+      flag_cycle    = cycle + 1;
+      if (rise_seen && cycle + 1 != rise_cycle + N_ACCEPT) begin
+        fail($sformatf("bench: flagged beat in cycle %0d after the rise, not %0d", cycle + 1 - rise_cycle, N_ACCEPT));
+      end
+    end
+  endtask
+
+  task automatic drive_result_ready();
+    bit ready;
+
+    if (ready_hold_low) begin
+      ready = 1'b0;
+    end else if (cycle + 1 < ready_low_until) begin
+      ready = 1'b0;
+    end else begin
+      ready = chance(ready_percent);
+      if (ready_percent < 100 && chance(1)) begin
+        ready_low_until = cycle + pick(20, 150);
+      end
+    end
+    result_ready <= ready;
+  endtask
+
+  always @(posedge clk) begin : ports
+    track_reset();
+    check_closed();
+    check_reopened();
+    take_result();
+    take_candidate();
+    drive_candidate();
+    drive_beat();
+    drive_result_ready();
+
+    if (cycle - last_progress > STALL_CYCLES) begin
+      fail($sformatf("no transfer for %0d cycles (%0d in flight, %0d queued)", STALL_CYCLES, pending_count, send_queue.size()));
+      finish_run();
+    end
+  end
+
+  // ==========================================================================
+  // Sequences
+  // ==========================================================================
+
+  task automatic finish_run();
+    $display("refit bench %s: %0d beats (%0d throttled), %0d packets accepted, %0d results (%0d with bit 98), %0d skipped, %0d errors",
+             test_name, beats_driven, beat_pauses, accepted, results_taken, results_set, skipped, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_quiet();
+    while (send_queue.size() > 0 || port_valid || pending_count > 0) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic wait_beats(input int count);
+    while (beats_driven < count) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // rst_n moves at a random point between two rising edges, and a reset lasts
+  // whole periods from that point.
+  task automatic pin_reset_fall();
+    reset_phase = 0.1 + 0.8 * real'(pick(0, 100)) / 100.0;
+    @(posedge clk);
+    #(period_ns * reset_phase);
+    rst_n = 1'b0;
+  endtask
+
+  task automatic pin_reset_rise(input int cycles);
+    @(posedge clk);
+    repeat (cycles - 1) @(posedge clk);
+    #(period_ns * reset_phase);
+    rst_n = 1'b1;
+  endtask
+
+  // Beat 0 lands in the first cycle that can take it
+  task automatic power_up();
+    reset_phase   = 0.1 + 0.8 * real'(pick(0, 100)) / 100.0;
+    beats_at_rise = 1'b1;
+    pin_reset_rise(RESET_CYCLES + pick(0, 8));
+    send_coefficients();
+  endtask
+
+  // A reset of RESET_CYCLES timed so that the flagged beat at flag lands in
+  // the first cycle that can take a beat, with the beats running through it
+  task automatic reset_into_flag(input int flag);
+    int fall_beat;
+
+    fall_beat = flag - RESET_CYCLES - 1 - N_ACCEPT;
+    wait_beats(fall_beat - 8);
+    throttle = 1'b0;
+    wait_beats(fall_beat);
+    pin_reset_fall();
+    pin_reset_rise(RESET_CYCLES);
+  endtask
+
+  // Candidates in file order, each once its stubs are written
+  task automatic send_range(input int first, input int last, input int earliest);
+    packet_t packet;
+
+    for (int index = first; index <= last && index < candidate_count; index++) begin
+      packet = candidate_packet(index);
+      if (packet.after < earliest) begin
+        packet.after = earliest;
+      end
+      send(packet);
+    end
+  endtask
+
+  // Queued candidates that use stubs from before beat first are dropped
+  task automatic drop_queued_before(input int first);
+    for (int position = send_queue.size() - 1; position >= 0; position--) begin
+      if (is_candidate(send_queue[position]) && oldest_beat[send_queue[position].index] < first) begin
+        protect_stubs(send_queue[position].index, -1);
+        send_queue.delete(position);
+      end
+    end
+  endtask
+
+  // The next candidate that can still come at its earliest cycle
+  function automatic int next_fresh(input int from, input bit first_step_oldest);
+    for (int index = from; index < candidate_count; index++) begin
+      if (int'(present[index]) > beats_driven + 1 && stubs_intact(index) &&
+          (!first_step_oldest || oldest_step[index] == 0)) begin
+        return index;
+      end
+    end
+    return -1;
+  endfunction
+
+  // The next candidate whose oldest stub has not been written again yet
+  function automatic int next_unwritten(input int from, input bit first_step_oldest);
+    for (int index = from; index < candidate_count; index++) begin
+      if (oldest_beat[index] + RING_BEATS > beats_driven && (!first_step_oldest || oldest_step[index] == 0)) begin
+        return index;
+      end
+    end
+    return -1;
+  endfunction
+
+  // A candidate alone in the block, presented when beat count is reached
+  task automatic lone_candidate(input packet_t packet);
+    send(packet);
+    wait_quiet();
+  endtask
+
+  task automatic end_run();
+    wait_quiet();
+    wait_cycles(300);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // Steady state with a backlog of candidates at the port. The vectors hold
+  // fewer candidates per beat than the block takes, so each one is offered
+  // several times under fresh tags: same stubs, same window, same word.
+  task automatic run_workload();
+    int  window_start;
+    int  window_end;
+    int  count;
+    int  copies;
+    int  tag;
+    real file_rate;
+    packet_t packet;
+
+    power_up();
+    file_rate = real'(candidate_count) / real'(present[candidate_count-1] - present[0] + 1);
+    copies = int'(OFFERED_MARGIN * 16.0 / (7.0 * real'(kf_pkg::II)) / file_rate + 0.5);
+    if (copies < 1) begin
+      copies = 1;
+    end
+    tag = 0;
+    for (int index = 0; index < candidate_count; index++) begin
+      for (int copy = 0; copy < copies; copy++) begin
+        packet = derived_packet(index, int'(candidates[index][13:8]), tag);
+        if (packet.after < BACKLOG_BEATS) begin
+          packet.after = BACKLOG_BEATS;
+        end
+        send(packet);
+        tag = (tag + 1) % TAGS;
+      end
+    end
+    wait_beats(BACKLOG_BEATS);
+    window_start = cycle + WARMUP_CYCLES;
+
+    // Saturated while a presentable candidate waits at the port
+    while (send_queue.size() > 0 && (port_valid || send_queue[0].after <= beats_driven)) begin
+      @(negedge clk);
+    end
+    window_end = cycle;
+    wait_quiet();
+
+    count = 0;
+    foreach (result_cycles[position]) begin
+      if (result_cycles[position] >= window_start && result_cycles[position] < window_end) begin
+        count++;
+      end
+    end
+    $display("workload: %0d copies of each candidate, steady state from cycle %0d to %0d with %0d results",
+             copies, window_start, window_end, count);
+    if (count < 160) begin
+      fail("steady state too short to measure the interval");
+    end else begin
+      $display("FIGURE interval_cycles %0.2f", 16.0 * real'(window_end - window_start) / real'(count));
+    end
+    $display("FIGURE planned_interval_cycles %0d", 7 * kf_pkg::II);
+    $display("FIGURE multipliers %0d", kf_pkg::MULTIPLIERS);
+    end_run();
+  endtask
+
+  // One candidate in the block at a time, each at the earliest cycle it may come
+  task automatic run_lone();
+    int index;
+
+    power_up();
+    wait_quiet();
+    index = 0;
+    for (int lone = 0; lone < 12; lone++) begin
+      index = next_fresh(index, 1'b0);
+      if (index < 0) begin
+        fail($sformatf("only %0d lone candidates", lone));
+        break;
+      end
+      lone_candidate(candidate_packet(index));
+      wait_cycles(pick(0, 10));
+      index += pick(2, 10);
+    end
+    $display("FIGURE result_latency_cycles %0d", worst_latency);
+    end_run();
+  endtask
+
+  // Random result_ready with long low stretches
+  task automatic run_backpressure();
+    power_up();
+    ready_percent = 35;
+    send_range(0, 239, 0);
+    wait_quiet();
+    ready_percent = 100;
+    end_run();
+  endtask
+
+  // Coefficient halves interleaved with candidates
+  task automatic run_config();
+    int source [6];
+    int eta    [6];
+    int found;
+    int tag;
+    int bin_twelve;
+    bit fresh;
+
+    power_up();
+
+    // Sources with distinct eta bins away from the rows rewritten here
+    found = 0;
+    for (int index = 0; index < 80 && found < 6; index++) begin
+      fresh = !(int'(candidates[index][13:8]) inside {5, 9, 12, 20, 21});
+      for (int other = 0; other < found; other++) begin
+        if (eta[other] == int'(candidates[index][13:8])) begin
+          fresh = 1'b0;
+        end
+      end
+      if (fresh) begin
+        source[found] = index;
+        eta[found]    = int'(candidates[index][13:8]);
+        found++;
+      end
+    end
+    tag = 200;
+    bin_twelve = 0;
+    while (bin_twelve < candidate_count - 1 && candidates[bin_twelve][13:8] != 6'd12) begin
+      bin_twelve++;
+    end
+
+    // Row 5 takes the content of row eta[0] from a proper pair
+    send(coefficient_packet(TYPE_LOWER, 5, eta[0]));
+    send(unknown_packet());
+    send(coefficient_packet(TYPE_UPPER, 5, eta[0]));
+    send(derived_packet(source[0], 5, tag++));
+
+    // lower(5), lower(9), upper(5) leaves row 5 alone, and upper(9) then writes row 9
+    send(coefficient_packet(TYPE_LOWER, 5, eta[1]));
+    send(coefficient_packet(TYPE_LOWER, 9, eta[2]));
+    send(coefficient_packet(TYPE_UPPER, 5, eta[1]));
+    send(derived_packet(source[0], 5, tag++));
+    send(coefficient_packet(TYPE_UPPER, 9, eta[2]));
+    send(derived_packet(source[2], 9, tag++));
+    send(derived_packet(source[0], 5, tag++));
+
+    // An upper half with no lower half is dropped
+    send(coefficient_packet(TYPE_UPPER, 9, eta[3]));
+    send(derived_packet(source[2], 9, tag++));
+    send(coefficient_packet(TYPE_UPPER, 12, eta[3]));
+    send(derived_packet(bin_twelve, 12, tag++));
+
+    // A candidate between the halves reads the old row, one after them the new
+    send(coefficient_packet(TYPE_LOWER, 5, eta[4]));
+    send(derived_packet(source[0], 5, tag++));
+    send(coefficient_packet(TYPE_UPPER, 5, eta[4]));
+    send(derived_packet(source[4], 5, tag++));
+
+    // A mismatched upper half keeps the staged half
+    send(coefficient_packet(TYPE_LOWER, 20, eta[5]));
+    send(coefficient_packet(TYPE_UPPER, 21, eta[3]));
+    send(unknown_packet());
+    send(coefficient_packet(TYPE_UPPER, 20, eta[5]));
+    send(derived_packet(source[5], 20, tag++));
+    send(derived_packet(source[2], 9, tag++));
+
+    // Ordinary candidates on untouched rows, with unknown packets between
+    for (int index = 80; index < 200 && index < candidate_count; index++) begin
+      if (!(int'(candidates[index][13:8]) inside {5, 9, 12, 20, 21})) begin
+        send_candidate(index);
+        if (chance(20)) begin
+          send(unknown_packet());
+        end
+      end
+    end
+    end_run();
+  endtask
+
+  // The oldest stub of a lone candidate is written again around its read.
+  // Written before the read sets bit 98, after it leaves the word exact.
+  task automatic run_collision();
+    int index;
+    int trial;
+    int outcome  [32];
+    int distance [32];
+    int latest_set;
+    int earliest_clear;
+
+    power_up();
+    wait_quiet();
+    throttle = 1'b0;
+    index = 0;
+    trial = 0;
+
+    for (int offset = 2; offset <= 28; offset++) begin
+      index = next_unwritten(index, 1'b1);
+      if (index < 0) begin
+        break;
+      end
+
+      // Ring full up to the beat before the one that writes the oldest stub again
+      beat_limit = oldest_beat[index] + RING_BEATS;
+      wait_beats(beat_limit);
+      send(candidate_packet(index));
+      while (pending_count == 0) begin
+        @(negedge clk);
+      end
+      wait_cycles(offset - 1);
+      beat_limit = oldest_beat[index] + RING_BEATS + 1;
+      wait_quiet();
+      distance[trial] = beat_cycle[oldest_beat[index] + RING_BEATS] - last_accept;
+      outcome[trial]  = last_set_bit;
+      trial++;
+      index++;
+    end
+    beat_limit = MAX_STREAM;
+
+    latest_set     = -NEVER;
+    earliest_clear = NEVER;
+    for (int position = 0; position < trial; position++) begin
+      if (outcome[position] == 1 && distance[position] > latest_set) begin
+        latest_set = distance[position];
+      end
+      if (outcome[position] == 0 && distance[position] < earliest_clear) begin
+        earliest_clear = distance[position];
+      end
+    end
+    $display("collision sweep: %0d trials, bit 98 set with the write up to %0d cycles after acceptance, clear from %0d",
+             trial, latest_set, earliest_clear);
+    if (trial < 20) begin
+      fail($sformatf("only %0d collision trials", trial));
+    end
+    if (latest_set >= earliest_clear) begin
+      fail("status bit 98 does not follow the order of write and read");
+    end
+    if (latest_set == -NEVER || earliest_clear == NEVER) begin
+      fail("the sweep did not cross the read of the stub");
+    end
+    throttle = 1'b1;
+    end_run();
+  endtask
+
+  // Reset alone in mid-traffic; beat 1024 is the first that can be taken
+  task automatic run_reset();
+    packet_t packet;
+    int      results_before;
+
+    power_up();
+    ready_percent = 80;
+    send_range(0, candidate_count - 1, 0);
+    reset_into_flag(RING_BEATS);
+
+    // A candidate with stubs from before the flag waits at the port across it
+    drop_queued_before(RING_BEATS);
+    if (!port_valid) begin
+      packet = candidate_packet(next_fresh(0, 1'b0));
+      packet.after = 0;
+      protect_stubs(packet.index, 1);
+      send_queue.push_front(packet);
+    end
+    results_before = results_taken;
+    wait_beats(RING_BEATS + 1);
+    throttle = 1'b1;
+    wait_quiet();
+    if (results_taken - results_before < 100) begin
+      fail($sformatf("only %0d results after the reset", results_taken - results_before));
+    end
+    end_run();
+  endtask
+
+  // Stubs written over: at the edges of the window, and while waiting at the port
+  task automatic run_overwrite();
+    int index;
+    packet_t packet;
+    int victim;
+
+    power_up();
+    wait_quiet();
+
+    // Presented in the cycle of its last stub's beat: that stub counts as new
+    index = next_fresh(0, 1'b0);
+    packet = candidate_packet(index);
+    packet.after    = packet.after - 1;
+    packet.must_set = 1'b1;
+    lone_candidate(packet);
+    index = next_fresh(index + 1, 1'b0);
+    lone_candidate(candidate_packet(index));
+
+    // Last beat before the oldest stub is written again: clear, then set
+    throttle = 1'b0;
+    index = next_unwritten(index + 1, 1'b0);
+    beat_limit = oldest_beat[index] + RING_BEATS;
+    wait_beats(beat_limit);
+    lone_candidate(candidate_packet(index));
+    index = next_unwritten(index + 1, 1'b0);
+    beat_limit = oldest_beat[index] + RING_BEATS;
+    wait_beats(beat_limit);
+    send(candidate_packet(index));
+    beat_limit = oldest_beat[index] + RING_BEATS + 1;
+    wait_quiet();
+    if (results_set != 2) begin
+      fail($sformatf("%0d results with bit 98 at the window edges, expected 2", results_set));
+    end
+    beat_limit = MAX_STREAM;
+
+    // Results held back until a waiting candidate's stubs are gone
+    ready_hold_low = 1'b1;
+    send_range(index + 1, candidate_count - 1, 0);
+    while (!port_valid || cycle - port_appear < 100) begin
+      @(negedge clk);
+    end
+    // Past two laps the address test wraps, and only the stale bit is left
+    victim = port_packet.index;
+    wait_beats(port_beats + 2 * RING_BEATS + 40);
+    if (!port_valid || port_packet.index != victim) begin
+      fail("the waiting candidate was taken while the results were held");
+    end
+    ready_hold_low = 1'b0;
+    wait_beats(beats_driven + 200);
+    throttle = 1'b1;
+    end_run();
+  endtask
+
+  // Back-to-back candidates with configuration and unknown packets between
+  task automatic run_burst();
+    int row;
+
+    power_up();
+    for (int index = 0; index < 200 && index < candidate_count; index++) begin
+      send_range(index, index, BACKLOG_BEATS / 2);
+      if (chance(10)) begin
+        send(unknown_packet());
+      end
+      if (chance(4)) begin
+        row = pick(0, ROWS - 1);
+        send(coefficient_packet(TYPE_LOWER, row, row));
+        send(coefficient_packet(TYPE_UPPER, row, row));
+      end
+    end
+    end_run();
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    // Every variable starts known, also where a run begins from random state
+    cycle           = 0;
+    errors          = 0;
+    last_rise       = 0;
+    last_progress   = 0;
+    beats_on        = 1'b0;
+    throttle        = 1'b1;
+    beat_start      = NEVER;
+    beat_limit      = MAX_STREAM;
+    beats_driven    = 0;
+    beat_pauses     = 0;
+    flag_cycle      = NEVER;
+    port_valid      = 1'b0;
+    port_packet     = '0;
+    port_appear     = 0;
+    port_beats      = 0;
+    skipped         = 0;
+    accepted        = 0;
+    last_accept     = 0;
+    ready_percent   = 100;
+    ready_low_until = 0;
+    ready_hold_low  = 1'b0;
+    result_held     = 1'b0;
+    held_data       = '0;
+    pending_count   = 0;
+    results_taken   = 0;
+    results_set     = 0;
+    worst_latency   = 0;
+    last_set_bit    = 0;
+    edges_low       = 0;
+    closed          = 1'b0;
+    result_closed   = 1'b0;
+    awaiting_flag   = 1'b0;
+    beats_at_rise   = 1'b0;
+    rise_cycle      = NEVER;
+    rise_seen       = 1'b0;
+    ready_after_flag = 1'b1;
+    reset_phase     = 0.5;
+    for (int beat = 0; beat < MAX_STREAM; beat++) begin
+      beat_cycle[beat] = -1;
+      protect[beat]    = 0;
+    end
+    for (int tag = 0; tag < TAGS; tag++) begin
+      pending[tag]        = 1'b0;
+      pending_packet[tag] = '0;
+      pending_appear[tag] = 0;
+      pending_accept[tag] = 0;
+    end
+
+    rst_n           = 1'b0;
+    candidate_valid = 1'b0;
+    candidate_data  = '0;
+    stub_valid      = 1'b0;
+    stub_data       = '0;
+    result_ready    = 1'b0;
+    scan_en         = 1'b0;
+    test_mode       = 1'b0;
+    scan_in         = '0;
+
+    test_name = "workload";
+    seed      = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h85eb_ca6b ^ (seed * 32'h0101_0101);
+    if (random_state == 0) begin
+      random_state = 1;
+    end
+
+    // Vectors
+    for (int beat = 0; beat < MAX_BEATS; beat++) begin
+      beats[beat] = '1;
+    end
+    for (int index = 0; index < MAX_CANDIDATES; index++) begin
+      candidates[index] = '1;
+      present[index]    = '1;
+      expected[index]   = '1;
+    end
+    for (int line = 0; line < COEF_PACKETS; line++) begin
+      coefficients[line] = '1;
+    end
+    $readmemh("tests/cases/refit_beats.hex", beats);
+    $readmemh("tests/cases/refit_coef.hex", coefficients);
+    $readmemh("tests/cases/refit_candidates.hex", candidates);
+    $readmemh("tests/cases/refit_present.hex", present);
+    $readmemh("tests/cases/refit_expected.hex", expected);
+    beat_count = 0;
+    while (beat_count < MAX_BEATS && beats[beat_count] !== '1) begin
+      beat_count++;
+    end
+    candidate_count = 0;
+    while (candidate_count < MAX_CANDIDATES && present[candidate_count] !== '1) begin
+      candidate_count++;
+    end
+    if (beat_count < 2 * RING_BEATS || candidate_count < 256 || coefficients[COEF_PACKETS-1] === '1) begin
+      fail($sformatf("vectors missing or short: %0d beats, %0d candidates", beat_count, candidate_count));
+      finish_run();
+    end
+
+    // Beat of each stub: the latest one before presentation at its ring address
+    for (int index = 0; index < candidate_count; index++) begin
+      oldest_beat[index] = NEVER;
+      oldest_step[index] = 0;
+      for (int step = 0; step < STUB_STEPS; step++) begin
+        int address;
+        address = int'(candidates[index][86 + 11*step +: 11]);
+        stub_beat[index][step] = int'(present[index]) - 1 -
+                                 ((int'(present[index]) - 1 - address / 2) % RING_BEATS);
+        if (stub_beat[index][step] < oldest_beat[index]) begin
+          oldest_beat[index] = stub_beat[index][step];
+          oldest_step[index] = step;
+        end
+      end
+    end
+
+    case (test_name)
+      "workload":     run_workload();
+      "lone":         run_lone();
+      "backpressure": run_backpressure();
+      "config":       run_config();
+      "collision":    run_collision();
+      "reset":        run_reset();
+      "overwrite":    run_overwrite();
+      "burst":        run_burst();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+  end
+
+  // Watchdog, also for a clock that stops
+  initial begin
+    #1;
+    #(CYCLE_LIMIT * period_ns);
+    fail("watchdog: the run did not finish");
+    finish_run();
+  end
+
+endmodule
