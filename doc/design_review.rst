@@ -235,4 +235,133 @@ covering test.
 3 Findings on the Changed Plan
 ==============================
 
-No finding of a reading of the changed plan has been recorded yet.
+The changes of S1 to S6 (stub release port, synchronized reset assertion,
+start-flag duty, references at first presentation, fixed-point definition)
+were read again against the requirements only. The findings are listed below
+with their failing case, severity, fix and covering test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 35 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - A stub that reaches the top after the slot reserved for it has
+       passed waits for the next free slot, and under full load the other
+       tracks hold the next three, so its step takes up to 38 cycles.
+     - High
+     - The tile holds a late stub in its context and moves the reservation
+       by exactly II, a slot no other track can hold yet because slots are
+       decided five cycles ahead. The wait is then at most II − 1 and the
+       step latency at most L + II − 1 = 20.
+     - ``kf_tile_tb +test=late``, ``+test=delayed`` (worst 20 cycles)
+   * - C2
+     - The shifts of h x c_aa, h x c_ab and h x HC0 (15 and 11) did not
+       match the stated LSBs, so S came out 42 times too small in r-phi and
+       every realistic track saturated.
+     - High
+     - SH = 9 in both planes, and the r-z c_tz LSB is t LSB x z LSB x 2^3.
+       The model checks a noise-free track against the seed offset.
+     - ``model/kf_model.py --self-test``; every bench run
+   * - C3
+     - A candidate presented in the cycle after its last stub's beat took
+       its reference from the count of written beats, while that beat was
+       still in the write pipeline, so its own stub read as overwritten.
+     - High
+     - The reference counts the beat in the stub port register. A read is
+       compared with the count of the cycle before it.
+     - ``kf_refit_tb +test=overwrite``, ``+test=collision``
+   * - C4
+     - After a reset of the block alone, a candidate of the matcher (not
+       reset) may name stubs of the old count that the block dropped, and
+       the read returned an older stub with a clean status.
+     - High
+     - A fill level counts addresses written since the first flag after
+       reset; while it is below 2,048 a read at or above it is flagged.
+     - ``kf_refit_tb +test=reset``
+   * - C5
+     - On a realignment the write count kept its old low bits, so later
+       overwrites were compared against the wrong pointer.
+     - High
+     - The low 11 bits of the write count are the write address, and a
+       flagged beat sets them to 0.
+     - ``kf_refit_tb +test=overwrite``
+   * - C6
+     - Reserving the earliest slot for the oldest stub left idle slots
+       after each reload, and the rate fell to about 45 cycles per
+       candidate.
+     - High
+     - Slots are decided five cycles ahead, and tracks compete in load
+       order. Measured 42.23 cycles for 42 planned.
+     - ``kf_refit_tb +test=workload``
+   * - C7
+     - At 8 multipliers (II = 5) a track steps every fourth slot, so four
+       contexts reach about 38.8 cycles per candidate against 35.
+     - Medium
+     - MULTIPLIERS is 6. At 8 the results are the same and the rate is not
+       promised (S6).
+     - ``kf_refit_tb +test=workload`` at 6
+   * - C8
+     - An older late response sent ahead of an on-time one made the
+       on-time stub miss its slot in turn.
+     - Medium
+     - A response due exactly three cycles after its release goes first.
+     - ``kf_tile_tb +test=late``; open at the block level
+   * - C9
+     - L = 15 leaves no slack at 6 multipliers if normalizing takes two
+       cycles and the multiply-add needs a third stage.
+     - Medium
+     - The schedule generator proves L = 14 is the shortest at 6 and 7
+       with two-stage units and a two-cycle normalize, and L = 15 is used.
+       Stage timing is checked at placement.
+     - ``scripts/gen_schedule.py --check``; tile placement runs
+   * - C10
+     - The largest curvature variance (131,071 LSB) is sigma_k of about
+       4% of k at 2 GeV, below the spread that bremsstrahlung gives, so
+       c_kk and then S saturate for soft electrons.
+     - Medium
+     - None yet. The saturation status bit marks such tracks. A wider S
+       before normalizing and a coarser c_kk LSB would remove it, at a
+       change of the arithmetic.
+     - Open
+   * - C11
+     - The seed table's first entry was quoted as 130,055, while its
+       formula gives 130,056.
+     - Medium
+     - The formula is the definition and tests/cases/recip_table.hex
+       holds the 64 values.
+     - ``model/kf_model.py --self-test``; engine unit test
+   * - C12
+     - rst_n is asynchronous at the pin, so the first accepted beat after
+       reset is uncertain by one cycle, and a flag in that cycle may be
+       dropped, which costs up to 1,024 beats.
+     - Medium
+     - The specification gives N_ACCEPT as the first cycle in which a
+       beat is always accepted, and the router must not send its first
+       flag earlier. Otherwise the block recovers at the next flag.
+     - ``kf_refit_tb +test=reset``
+   * - C13
+     - Transfers in the two cycles before the synchronized reset closes
+       the ports are accepted and then lost, and result_valid falls
+       without a handshake.
+     - Low
+     - Stated in the interface document as the behaviour at reset.
+     - ``kf_refit_tb +test=reset``
+   * - C14
+     - The per-tile stub buffers and the reference table were not in the
+       top's 17,000-cell estimate.
+     - Low
+     - The top's cells are measured at synthesis and recorded in runs/.
+     - Synthesis record in runs/
+   * - C15
+     - A flag at an orbit boundary lands on a pointer other than 0 (89,100
+       cycles is not a multiple of 1,024), which would mark every held
+       reference stale in each orbit.
+     - Low
+     - The router flags only beats that its count places at address 0.
+       This is a duty of the router, stated in the integration notes.
+     - Open (router side)
