@@ -1,0 +1,86 @@
+# ============================================================================
+# kf_tile_shift.sdc : kf_tile constraints, scan shift mode
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+
+set clk_period 10000
+
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold  10 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ----------------------------------------------------------------------------
+# Test inputs
+# ----------------------------------------------------------------------------
+
+# scan_en is held at 1 while the chains shift, which also opens every clock gate
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Port drive and load
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# The top keeps the same 65% share of the period as in functional mode
+# (6500 ps of 10000 ps), since the paths across the tile edge are the same.
+set outside_share 0.65
+set outside_max   [expr {$outside_share * $clk_period}]
+set outside_min   0
+
+set outside [at_mean_arrival clk]
+
+# Control
+set control_inputs [get_ports {rst_n}]
+set_input_delay {*}$outside -max $outside_max $control_inputs
+set_input_delay {*}$outside -min $outside_min $control_inputs
+
+# Load from the dispatcher
+set load_inputs [get_ports {load_valid load_data[*]}]
+set_input_delay {*}$outside -max $outside_max $load_inputs
+set_input_delay {*}$outside -min $outside_min $load_inputs
+
+# Stub requests and releases to the crossbar
+set request_inputs  [get_ports {request_credit}]
+set request_outputs [get_ports {request_valid request_address[*] request_track[*] release_valid release_track[*]}]
+set_input_delay  {*}$outside -max $outside_max $request_inputs
+set_input_delay  {*}$outside -min $outside_min $request_inputs
+set_output_delay {*}$outside -max $outside_max $request_outputs
+set_output_delay {*}$outside -min $outside_min $request_outputs
+
+# Stub responses from the crossbar
+set response_inputs [get_ports {response_valid response_track[*] response_data[*] response_overwritten}]
+set_input_delay {*}$outside -max $outside_max $response_inputs
+set_input_delay {*}$outside -min $outside_min $response_inputs
+
+# Results to the merge
+set refit_inputs  [get_ports {refit_credit}]
+set refit_outputs [get_ports {refit_valid refit_track[*] refit_data[*]}]
+set_input_delay  {*}$outside -max $outside_max $refit_inputs
+set_input_delay  {*}$outside -min $outside_min $refit_inputs
+set_output_delay {*}$outside -max $outside_max $refit_outputs
+set_output_delay {*}$outside -min $outside_min $refit_outputs
+
+# Scan
+set scan_inputs  [get_ports {scan_en scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay  {*}$outside -max $outside_max $scan_inputs
+set_input_delay  {*}$outside -min $outside_min $scan_inputs
+set_output_delay {*}$outside -max $outside_max $scan_outputs
+set_output_delay {*}$outside -min $outside_min $scan_outputs

@@ -1,0 +1,69 @@
+# ============================================================================
+# config.mk : ORFS settings for the kf_tile hard macro
+# ============================================================================
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+TILE_FLOW := $(PROJECT_ROOT)/flow/kf_tile
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME     = kf_tile
+export DESIGN_NICKNAME = kf_tile
+export SDC_FILE        = $(PROJECT_ROOT)/constraints/kf_tile_func.sdc
+
+# Sources as the design description lists them
+TILE_RTL             ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c \
+	"import json; print(' '.join(json.load(open('$(PROJECT_ROOT)/designs/kf_tile.json'))['files']))"))
+export VERILOG_FILES  = $(TILE_RTL)
+
+# The functional SDC holds scan_en at 0 unless this is set, and the flow
+# leaves it free so that shift paths get hold repair.
+export FREE_SCAN_ENABLE = 1
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# Hierarchy is kept down to the small modules, so that the multiply-add units
+# and clock-gate wrappers keep their names and are mapped one by one.
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The outline is derived from the synthesized area at 58% utilization, with
+# the aspect of 68 x 110 um from the block floorplan. The 68 um edge faces the
+# band and holds every signal pin on M5, so the south row is the mirror image.
+export PRE_FLOORPLAN_TCL    = $(TILE_FLOW)/floorplan.tcl
+export TILE_UTILIZATION     = 0.58
+export TILE_GROWTH          = 1.15
+export TILE_ASPECT          = 110 68
+export FOOTPRINT_TCL        = $(TILE_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/scan_swap.tcl
+
+# Power grid: M1 and M2 rails, M5 and M6 straps, supply pins on M6. The pin
+# script reads the M5 strap pitch and offset so that no pin lies under one.
+export PDN_TCL              = $(TILE_FLOW)/pdn.tcl
+export STRAP_PITCH          = 10.8
+export STRAP_OFFSET         = 2.7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS                   = 4
+export PLACE_DENSITY_LB_ADDON        = 0.20
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M6

@@ -1,0 +1,36 @@
+# ============================================================================
+# pdn.tcl : kf_tile power grid, rails to M6 supply pins
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Grid
+# ----------------------------------------------------------------------------
+
+# The M6 straps are the tile's supply pins, reached from the top's M7 straps.
+# The M5 strap pitch and offset are shared with the pin script.
+define_pdn_grid -name tile -voltage_domains CORE -pins M6
+
+# Rails
+add_pdn_stripe -grid tile -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid tile -layer M2 -width 0.018 -followpins
+
+# Straps
+add_pdn_stripe -grid tile -layer M5 -width 0.12  -spacing 0.072 \
+    -pitch $::env(STRAP_PITCH) -offset $::env(STRAP_OFFSET)
+add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 \
+    -pitch $::env(STRAP_PITCH) -offset $::env(STRAP_OFFSET)
+
+# Vias
+add_pdn_connect -grid tile -layers {M1 M2}
+add_pdn_connect -grid tile -layers {M2 M5}
+add_pdn_connect -grid tile -layers {M5 M6}

@@ -1,0 +1,85 @@
+# ============================================================================
+# kf_refit.toml : sign-off configuration of the kf_refit block
+# ============================================================================
+
+include = "signoff/kf_refit.limits.toml"
+design  = "designs/kf_refit.json"
+
+# Flow variants of the top and of the hardened tile it places
+[vars]
+variant      = "base"
+tile_variant = "m6"
+
+[files]
+synth = "build/flow/kf_refit/results/asap7/kf_refit/$variant/1_2_yosys.v"
+odb   = "build/flow/kf_refit/results/asap7/kf_refit/$variant/6_final.odb"
+gds   = "build/flow/kf_refit/results/asap7/kf_refit/$variant/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/kf_refit_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/kf_refit_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# Stub banks and coefficient memory, typical view only, no layout of their own
+[[macro]]
+name  = "fakeram_256x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
+model = ["rtl/sim/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
+model = ["rtl/sim/fakeram7_64x256.sv"]
+
+# The hardened tile, views written one corner per session
+[[macro]]
+name  = "kf_tile"
+lef   = "build/flow/kf_tile/results/asap7/kf_tile/$tile_variant/kf_tile.lef"
+gds   = "build/flow/kf_tile/results/asap7/kf_tile/$tile_variant/6_final.gds"
+model = ["rtl/kf_pkg.sv", "rtl/kf_schedule_pkg.sv", "rtl/kf_mac.sv", "rtl/kf_step.sv",
+         "rtl/kf_clock_gate.sv", "rtl/kf_tile_context.sv", "rtl/kf_tile_control.sv",
+         "rtl/kf_tile.sv"]
+
+[macro.lib]
+slow    = "build/flow/kf_tile/results/asap7/kf_tile/$tile_variant/kf_tile_slow.lib"
+typical = "build/flow/kf_tile/results/asap7/kf_tile/$tile_variant/kf_tile_typical.lib"
+fast    = "build/flow/kf_tile/results/asap7/kf_tile/$tile_variant/kf_tile_fast.lib"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps the top's flip-flops for scan flip-flops and inserts its chain segments ahead of the tiles' chains"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "rst_n is asynchronous at the pin; two plain flip-flops sample it for assertion and release"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "test_mode passes rst_n around the synchronizer as a tester pin that is static while the chains shift"
