@@ -38,7 +38,7 @@
       "tests/cases/refit_present.hex",
       "tests/cases/refit_expected.hex"
     ],
-    "seconds": 30,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=lone",

@@ -19,7 +19,7 @@
     "files": ["tb/kf_tile_tb.sv"],
     "inc": [],
     "data": ["tests/cases/stub_ring.hex", "tests/cases/tile_tracks.hex"],
-    "seconds": 10,
+    "seconds": 2,
     "plusargs": [
       "+test=workload",
       "+test=lone",
@@ -27,7 +27,8 @@
       "+test=late +seed=4",
       "+test=credits +seed=5",
       "+test=reset +seed=6",
-      "+test=reset +seed=7"
+      "+test=reset +seed=7",
+      "+test=order +seed=8"
     ]
   },
   "spec": "doc/spec.rst",

@@ -8,6 +8,7 @@ import math
 import os
 import random
 import sys
+from dataclasses import replace
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -24,7 +25,11 @@ REFIT_BEATS       = 2600
 RING_BEATS        = model.RING_SIZE // 2
 FLAG_INTERVAL     = 1024
 STUB_WINDOW       = 48
-CANDIDATE_GAP     = (3, 12)
+CANDIDATE_GAP     = (2, 3)
+
+# Search for the tracks that reach the edges of the arithmetic
+EDGE_TRIALS       = 6000
+CARRY_OFFSET      = 8
 
 # Units of the fixed-point words
 PHI_LSB           = 2.0 ** -17
@@ -253,7 +258,174 @@ def edge_tracks(rng, first_tag):
     track.row = model.pack_row([{name: 63 for name in model.CODE_FIELDS}] * model.STEPS)
     tracks.append(track)
 
+    # Seed tan lambda at the negative limit
+    track = physical_track(rng, first_tag + 7)
+    track.t = model.S18_MIN
+    tracks.append(track)
+
     return tracks
+
+
+# ============================================================================
+# Arithmetic edges
+# ============================================================================
+
+# The model's plane step calls rnd and sat once for each operation, in the
+# order of the operation table of the specification (sat is not called for
+# the chi-square term), so counting the calls names the operation.
+OPERATIONS = ("hc0", "hc1", "y", "q", "s", "y2", "d", "u0", "u1", "w",
+              "k0", "k1", "a", "b", "c_aa", "c_ab", "c_bb", "chi")
+
+# Operations that subtract the rounded product
+SUBTRACTED = ("y", "d", "c_aa", "c_ab", "c_bb")
+
+
+def carry_offset(operation):
+    # The value below the rounding bit moves up by CARRY_OFFSET, which
+    # lowers the rounded product of a subtracting operation
+    return -CARRY_OFFSET if operation in SUBTRACTED else CARRY_OFFSET
+
+
+class OperationProbe:
+    """Records each operation of a refit and can disturb one of them."""
+
+    def __init__(self, fault=None):
+        self.fault = fault
+        self.records = {}
+
+    def __enter__(self):
+        self.saved = (model.step, model.plane_step, model.rnd, model.sat)
+        step, plane_step, rnd, sat = self.saved
+        place = {"step": -1, "plane": None, "rounded": 0, "limited": 0}
+
+        def probe_step(*arguments):
+            place["step"] += 1
+            return step(*arguments)
+
+        def probe_plane_step(plane, *arguments):
+            place.update(plane=plane.name, rounded=0, limited=0)
+            try:
+                return plane_step(plane, *arguments)
+            finally:
+                place["plane"] = None
+
+        def probe_rnd(product, shift):
+            if place["plane"] is None:
+                return rnd(product, shift)
+            key = (place["step"], place["plane"], OPERATIONS[place["rounded"]])
+            place["rounded"] += 1
+            self.records[key] = [product, shift, False]
+            if self.fault == key + ("carry",):
+                product += carry_offset(key[2])
+            return rnd(product, shift)
+
+        def probe_sat(value, status):
+            if place["plane"] is None:
+                return sat(value, status)
+            key = (place["step"], place["plane"], OPERATIONS[place["limited"]])
+            place["limited"] += 1
+            clipped = not model.S18_MIN <= value <= model.S18_MAX
+            self.records[key][2] = clipped
+            if clipped and self.fault == key + ("clip",):
+                return model.signed(value)
+            return sat(value, status)
+
+        model.step, model.plane_step, model.rnd, model.sat = (probe_step, probe_plane_step,
+                                                              probe_rnd, probe_sat)
+        return self
+
+    def __exit__(self, *exception):
+        model.step, model.plane_step, model.rnd, model.sat = self.saved
+        return False
+
+
+def result_word(track):
+    refit = model.refit_track(track)
+    return model.pack_result(track.tag, refit.context, refit.status)
+
+
+def reached_edges(track, known=frozenset()):
+    """Edges of the track, other than the known ones, whose disturbance
+    changes the result word.
+
+    An edge is a plane, an operation, its shift and one of two cases: the
+    sum clips in sat(), or the rounding changes when CARRY_OFFSET is added
+    below the rounding bit.
+    """
+    with OperationProbe() as probe:
+        expected = result_word(track)
+    edges = set()
+    for key, (product, shift, clipped) in probe.records.items():
+        step, plane, operation = key
+        cases = []
+        if clipped:
+            cases.append("clip")
+        elif shift > CARRY_OFFSET.bit_length():
+            rest = (product + (1 << (shift - 1))) % (1 << shift)
+            if carry_offset(operation) > 0:
+                on_edge = rest >= (1 << shift) - CARRY_OFFSET
+            else:
+                on_edge = rest < CARRY_OFFSET
+            if on_edge:
+                cases.append("carry")
+        for case in cases:
+            if (plane, operation, shift, case) in known:
+                continue
+            with OperationProbe(key + (case,)):
+                if result_word(track) != expected:
+                    edges.add((plane, operation, shift, case))
+    return edges
+
+
+def wild_track(rng, tag):
+    # A physical track with some codes, radii, measurements and seeds drawn
+    # over their full ranges
+    track = physical_track(rng, tag)
+    if rng.random() < 0.7:
+        updates = [model.row_codes(track.row, update) for update in range(1, model.STEPS + 1)]
+        for codes in updates:
+            for name in model.CODE_FIELDS:
+                if rng.random() < 0.5:
+                    codes[name] = rng.randint(0, 63)
+        track.row = model.pack_row(updates)
+    for index, stub in enumerate(track.stubs):
+        radius, phi, z = stub.radius, stub.phi, stub.z
+        if rng.random() < 0.3:
+            radius = rng.randint(1, 300) if rng.random() < 0.5 else rng.randint(1, 4095)
+        if rng.random() < 0.15:
+            phi = rng.randint(model.S18_MIN, model.S18_MAX)
+            z = rng.randint(model.S18_MIN, model.S18_MAX)
+        track.stubs[index] = Stub(phi, z, radius)
+    if rng.random() < 0.3:
+        track.k = rng.randint(model.S18_MIN, model.S18_MAX)
+    if rng.random() < 0.3:
+        track.t = rng.randint(model.S18_MIN, model.S18_MAX)
+    return track
+
+
+def arithmetic_edge_tracks(rng, first_tag):
+    # Every operation clips and rounds on its edge in some track, at every
+    # shift that the trials reach, so that each multiply-add unit and shift
+    # of any schedule sees both.
+    found = []
+    covered = set()
+    for trial in range(EDGE_TRIALS):
+        track = wild_track(rng, first_tag)
+        edges = reached_edges(track, covered)
+        if edges:
+            covered |= edges
+            found.append((track, reached_edges(track)))
+
+    # Fewest tracks that keep every edge, largest sets first
+    chosen = []
+    left = set(covered)
+    while left:
+        track, edges = max(found, key=lambda item: len(item[1] & left))
+        chosen.append(track)
+        left -= edges
+    for number, track in enumerate(chosen):
+        track.tag = (first_tag + number) & 0xff
+    return chosen, covered
 
 
 # ============================================================================
@@ -263,6 +435,8 @@ def edge_tracks(rng, first_tag):
 def tile_vectors(rng):
     tracks = [physical_track(rng, tag) for tag in range(TILE_TRACKS)]
     tracks += edge_tracks(rng, TILE_TRACKS)
+    arithmetic, edges = arithmetic_edge_tracks(rng, len(tracks))
+    tracks += arithmetic
 
     # Scatter the stubs over the ring
     addresses = list(range(model.RING_SIZE))
@@ -281,7 +455,7 @@ def tile_vectors(rng):
         loaded.stubs = [model.unpack_stub(ring[address]) for address in loaded.addresses]
         if model.refit_track(loaded).context != model.refit_track(track).context:
             raise RuntimeError(f"load beats of track {track.tag} do not decode back")
-    return tracks, refits, ring
+    return tracks, refits, ring, edges
 
 
 # ============================================================================
@@ -296,6 +470,21 @@ def ring_address(beat, lane):
     return 2 * (beat % RING_BEATS) + lane
 
 
+def clean_refit(track):
+    status = model.refit_track(track).status
+    return not (status.saturation or status.clamp)
+
+
+def second_match(rng, track, tag):
+    # The same stubs and seed with another cluster nearby
+    cluster_phi = track.cluster_phi + round(rng.gauss(0.0, CLUSTER_PHI_RAD) / PHI_LSB)
+    cluster_z = track.cluster_z + round(rng.gauss(0.0, CLUSTER_Z_MM) / Z_LSB)
+    return replace(track,
+                   tag=tag & 0xff,
+                   cluster_phi=max(model.S18_MIN, min(model.S18_MAX, cluster_phi)),
+                   cluster_z=max(model.S18_MIN, min(model.S18_MAX, cluster_z)))
+
+
 def refit_vectors(rng):
     slots = [[None, None] for _ in range(REFIT_BEATS)]
     candidates = []
@@ -304,25 +493,35 @@ def refit_vectors(rng):
     beat = STUB_WINDOW + rng.randint(*CANDIDATE_GAP)
     tag = 0
     while beat < REFIT_BEATS:
-        track = physical_track(rng, tag)
-        if model.refit_track(track).status.saturation:
-            continue
-
-        # The last stub sits in the beat just before presentation
         free = [(b, lane) for b in range(beat - STUB_WINDOW, beat)
                 for lane in (0, 1) if slots[b][lane] is None]
         last = [(b, lane) for (b, lane) in free if b == beat - 1]
-        if not last:
-            beat += 1
-            continue
-        chosen = [rng.choice(last)]
-        others = [slot for slot in free if slot != chosen[0]]
-        chosen += rng.sample(others, model.STUB_STEPS - 1)
-        rng.shuffle(chosen)
 
-        for (b, lane), stub in zip(chosen, track.stubs):
-            slots[b][lane] = stub
-        track.addresses = [ring_address(b, lane) for (b, lane) in chosen]
+        # A beat carries two stubs and a track six, so at this density some
+        # tracks are matched to a second cluster and come back as a second
+        # candidate on the same stubs.
+        if not last or len(free) < model.STUB_STEPS:
+            recent = [index for index in range(len(candidates)) if present[index] >= beat - STUB_WINDOW]
+            if not recent:
+                beat += 1
+                continue
+            track = second_match(rng, candidates[rng.choice(recent)], tag)
+            if not clean_refit(track):
+                continue
+        else:
+            track = physical_track(rng, tag)
+            if not clean_refit(track):
+                continue
+
+            # The last stub sits in the beat just before presentation
+            chosen = [rng.choice(last)]
+            others = [slot for slot in free if slot != chosen[0]]
+            chosen += rng.sample(others, model.STUB_STEPS - 1)
+            rng.shuffle(chosen)
+            for (b, lane), stub in zip(chosen, track.stubs):
+                slots[b][lane] = stub
+            track.addresses = [ring_address(b, lane) for (b, lane) in chosen]
+
         candidates.append(track)
         present.append(beat)
         tag += 1
@@ -391,7 +590,7 @@ def main():
     rng = random.Random(SEED)
 
     # Tile
-    tracks, refits, ring = tile_vectors(rng)
+    tracks, refits, ring, edges = tile_vectors(rng)
     tile_lines = []
     step_lines = []
     for track, refit in zip(tracks, refits):
@@ -425,6 +624,8 @@ def main():
     low, median, high = chi_range(tile_results)
     print(f"tile:  {len(tracks)} tracks, {saturating} saturating, {clamping} clamping, "
           f"chi-square {low:.2f} / {median:.2f} / {high:.2f} (min / median / max)")
+    clips = sum(1 for edge in edges if edge[3] == "clip")
+    print(f"       {len(edges)} arithmetic edges ({clips} clipping, {len(edges) - clips} rounding)")
     normal = [word for word, refit in zip(tile_results, refits)
               if not refit.status.saturation and not refit.status.clamp]
     low, median, high = chi_range(normal)

@@ -60,21 +60,17 @@ module kf_candidate_port (
   // Reference at first presentation
   // ==========================================================================
 
-  // A packet is new when valid rises or when the previous one was taken. Its
-  // reference is the count including the beat in the stub port register,
-  // because the sender may present it in the cycle after its last stub.
+  // The reference counts the beat in the stub port register, because the
+  // sender may present a candidate in the cycle after its last stub
   assign push  = candidate_valid & ready_q;
   assign first = candidate_valid & (!previous_valid_q | previous_accept_q);
 
-  // A full lap of the ring since the reference makes it stale. The count
-  // moves by one beat per cycle at most, so the lap is seen as the count
-  // reaching the reference plus 1024 beats. It is taken from the registered
-  // count, which equals the reference in the cycle after presentation.
+  // Lap check by equality, as the count moves one beat per cycle at most
   assign held_lap = count == {!held_reference_q[10], held_reference_q[9:0]};
   assign head_lap = count == {!head_reference_q[10], head_reference_q[9:0]};
   assign tail_lap = count == {!tail_reference_q[10], tail_reference_q[9:0]};
 
-  // A candidate seen before the first flagged beat after reset stays stale
+  // Stale before the first flag
   assign port_reference = first ? count_next : held_reference_q;
   assign port_stale     = (first ? 1'b0 : held_stale_q | held_lap | realign_next)
                         | !flag_seen_next;

@@ -85,9 +85,7 @@ module kf_crossbar #(
   // Reference table
   // ==========================================================================
 
-  // One entry per tile and context, in beats like the write count, checked
-  // every cycle. The count moves by one beat per cycle at most, so a full lap
-  // is seen as the count reaching the reference plus 1024.
+  // Lap check by equality, as the count moves one beat per cycle at most
   for (genvar tile = 0; tile < TILES; tile++) begin : g_table_tile
     for (genvar slot = 0; slot < 4; slot++) begin : g_table_context
       logic        hit;
@@ -126,7 +124,7 @@ module kf_crossbar #(
   // ==========================================================================
 
   // The north tile c and the south tile c + COLUMNS share one read slot and
-  // one fill bus per cycle, taking turns when both wait
+  // one fill bus, taking turns when both wait
   for (genvar column = 0; column < COLUMNS; column++) begin : g_column
     localparam int NORTH = column;
     localparam int SOUTH = column + COLUMNS;
@@ -155,23 +153,25 @@ module kf_crossbar #(
       end
     end
 
-    // The stubs written since the reference occupy the beats from the
-    // reference up to the write pointer, wrapping once at most because a
-    // full lap has already made the entry stale. Beats at or above the fill
-    // level were not written since reset. The count already restarted in the
-    // cycle before a realignment reaches the table, so that cycle is flagged
-    // here.
+    // Overwrite check
     assign reference = pick_south[column] ? reference_q[SOUTH][column_track[column]]
                                           : reference_q[NORTH][column_track[column]];
     assign stale     = pick_south[column] ? stale_q[SOUTH][column_track[column]]
                                           : stale_q[NORTH][column_track[column]];
 
+    // Written since the reference: the beats from it up to the pointer,
+    // wrapping once at most because a full lap makes the entry stale. The
+    // count of this cycle holds every write that reaches a bank before a read
+    // granted now.
     assign beat            = column_address[column][10:1];
     assign after_reference = beat >= reference[9:0];
     assign before_pointer  = beat < count[9:0];
     assign same_lap        = count[10] == reference[10];
-    assign unwritten       = !fill_full & (beat >= fill);
 
+    // Beats at or above the fill level were not written since reset
+    assign unwritten = !fill_full & (beat >= fill);
+
+    // The count restarts one cycle before a realignment reaches the table
     assign overwritten[column] = stale | realign | unwritten
                                | (same_lap ? (after_reference & before_pointer)
                                            : (after_reference | before_pointer));
@@ -181,10 +181,7 @@ module kf_crossbar #(
   // Bank arbiters
   // ==========================================================================
 
-  // The stub write takes its two banks first; the rest go round robin over
-  // the columns, starting after the last column served. A column offers one
-  // request, so it wins at most one bank per cycle. The write count of this
-  // cycle holds every write that reaches a bank ahead of a read granted now.
+  // Write first, then round robin over columns
   function automatic logic [COLUMNS-1:0] lowest_one(input logic [COLUMNS-1:0] value);
     logic seen;
     seen = 1'b0;
@@ -267,8 +264,7 @@ module kf_crossbar #(
   // Read pipeline per column
   // ==========================================================================
 
-  // Stage 1 holds the command cycle, stage 2 the macro read, stage 3 the bank
-  // output register. The bank travels one-hot for the multiplexer.
+  // Command, macro read, bank output register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read1_valid_q <= '0;

@@ -79,9 +79,8 @@ module kf_dispatch #(
   // Decode
   // ==========================================================================
 
-  // A candidate stays at the head of the skid buffer for two cycles: the row
-  // read in the issue cycle and the header beat in the next, after which it
-  // leaves. Other packets leave in the cycle they are decoded.
+  // A candidate leaves the skid buffer after its header cycle, other packets
+  // at once
   assign head_type  = head_data[TYPE_LSB +: 2];
   assign row_match  = staging_valid_q & (staging_row_q == head_data[ROW_LSB +: 6]);
   assign issue      = head_valid & (head_type == TYPE_CANDIDATE) & offer_valid_q & !header_q;
@@ -92,9 +91,8 @@ module kf_dispatch #(
   // Coefficient staging and memory port
   // ==========================================================================
 
-  // A lower half waits with its row number; an upper half for another row is
-  // dropped. The memory port is driven from the head itself, so packets use
-  // it in arrival order and each candidate reads its row exactly once.
+  // The memory port is driven from the head itself, so packets use it in
+  // arrival order and each candidate reads its row once
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       staging_valid_q <= 1'b0;
@@ -126,9 +124,7 @@ module kf_dispatch #(
   // Context allocation
   // ==========================================================================
 
-  // Contexts are freed by number when the merge takes a result, so a stray
-  // result can only mark a free context free again. Bit 4t+c is context c of
-  // tile t.
+  // Bit 4t+c is context c of tile t
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_map_q <= '1;
@@ -145,7 +141,7 @@ module kf_dispatch #(
     end
   end
 
-  // Round robin over tiles with a free context, starting after the last one
+  // Round robin over free tiles
   always_comb begin
     logic [2*TILES-1:0] doubled;
     logic [2*TILES-1:0] masked;
@@ -175,8 +171,8 @@ module kf_dispatch #(
     end
   end
 
-  // The offer is one cycle old. The header cycle blocks the next issue, so an
-  // offer never names a context that was just taken.
+  // The offer is one cycle old, and the header cycle blocks the next issue so
+  // that it never names a context just taken
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       offer_valid_q <= 1'b0;
@@ -230,7 +226,6 @@ module kf_dispatch #(
     upper_row_q <= coef_read_data[255:40];
   end
 
-  // Header fields in load order: addresses, cluster z and phi, seed, tag
   kf_clock_gate u_load_gate (
     .clk         (clk),
     .enable      (header_q | second_q),
@@ -238,6 +233,7 @@ module kf_dispatch #(
     .gated_clk   (load_clk)
   );
 
+  // Header beat, fields in load order
   always_ff @(posedge load_clk) begin
     if (header_q) begin
       load_data_q <= {coef_read_data[39:0], head_data[151:86], head_data[187:152],
@@ -263,7 +259,7 @@ module kf_dispatch #(
   assign load_valid = load_valid_q;
   assign load_data  = load_data_q;
 
-  // The reference table takes the candidate with its header beat
+  // Reference table entry
   assign table_write     = header_q;
   assign table_tile      = load_tile_q;
   assign table_context   = load_context_q;

@@ -105,8 +105,10 @@ module kf_mac #(
     int               count;
     int               reduced;
 
-    rows  = partial;
-    next  = partial;
+    for (int j = 0; j < ROWS; j++) begin
+      rows[j] = partial[j];
+      next[j] = partial[j];
+    end
     count = ROWS;
     while (count > 2) begin
       reduced = 0;
@@ -119,7 +121,9 @@ module kf_mac #(
         next[reduced] = rows[j];
         reduced       = reduced + 1;
       end
-      rows  = next;
+      for (int j = 0; j < ROWS; j++) begin
+        rows[j] = next[j];
+      end
       count = reduced;
     end
     sum_row   = rows[0];
@@ -197,6 +201,8 @@ module kf_mac #(
     logic [WIDTH-1:0] low;
     logic [WIDTH-1:0] high;
 
+    low      = '0;
+    high     = '0;
     window   = '0;
     overflow = 1'b0;
     for (int k = 0; k < 26; k++) begin

@@ -43,8 +43,7 @@ module kf_merge_receive #(
     end
   end
 
-  // Each entry is written through its own clock gate. The merge stage selects
-  // the head entry together with its other inputs in one multiplexer.
+  // The merge stage selects the head entry in its own multiplexer
   for (genvar index = 0; index < 2; index++) begin : g_entry
     logic             entry_clk;
     logic [WIDTH-1:0] data_q;

@@ -100,8 +100,7 @@ module kf_merge_stage #(
     .head_pop     (pick_south)
   );
 
-  // A taken result frees its context by number and an emptied entry returns
-  // a credit to its tile
+  // Context free and credit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       north_free_valid_q <= 1'b0;
@@ -205,7 +204,7 @@ module kf_merge_stage #(
     .gated_clk   (stage_clk)
   );
 
-  // One AND-OR over the four receive entries and the upstream stage
+  // Receive entries and upstream
   always_ff @(posedge stage_clk) begin
     stage_data_q <= ({WIDTH{pick_north & !north_index}} & north_entry[0])
                   | ({WIDTH{pick_north &  north_index}} & north_entry[1])

@@ -1,5 +1,5 @@
 // ============================================================================
-// kf_pkg.sv : refit block sizes, word fields and helpers
+// kf_pkg.sv : refit block sizes, word fields and functions
 // ============================================================================
 
 package kf_pkg;
@@ -11,7 +11,7 @@ package kf_pkg;
   localparam int MULTIPLIERS         = 6;
   localparam int II                  = (36 + MULTIPLIERS - 1) / MULTIPLIERS;
   localparam int SCHEDULE            = MULTIPLIERS - 6;
-  localparam int STEP_LATENCY        = kf_schedule_pkg::SCHEDULE_LATENCY[SCHEDULE];
+  localparam int STEP_LATENCY        = kf_schedule_pkg::schedule_latency(SCHEDULE);
   localparam int RELEASE_TO_RESPONSE = 3;
   localparam int STEPS               = 7;
   localparam int CONTEXTS            = 4;
@@ -103,7 +103,7 @@ package kf_pkg;
   localparam int RESULT_SATURATION  = 100;
 
   // ==========================================================================
-  // Helpers
+  // Functions
   // ==========================================================================
 
   // X(c): (4 + c[1:0]) << c[5:2], limited to WORD_MAX, and X(0) = 0

@@ -15,21 +15,19 @@ module kf_recip_seed (
   // Seed table
   // ==========================================================================
 
-  typedef logic [16:0] seed_table_t [64];
-
   // TABLE[i] = floor((2^34 + D) / (2 D)) with D = 2^16 + 1024 i + 512
-  function automatic seed_table_t seed_values();
-    seed_table_t table_values;
-    longint      divisor;
+  function automatic logic [64*17-1:0] seed_values();
+    logic [64*17-1:0] table_values;
+    longint           divisor;
 
     for (int i = 0; i < 64; i++) begin
-      divisor         = 64'sd65536 + 64'sd1024 * i + 64'sd512;
-      table_values[i] = 17'(((64'sd1 <<< 34) + divisor) / (2 * divisor));
+      divisor                  = 64'sd65536 + 64'sd1024 * i + 64'sd512;
+      table_values[17*i +: 17] = 17'(((64'sd1 <<< 34) + divisor) / (2 * divisor));
     end
     return table_values;
   endfunction
 
-  localparam seed_table_t SEED = seed_values();
+  localparam logic [64*17-1:0] SEED = seed_values();
 
   // ==========================================================================
   // Cycle 1: clamp and leading one
@@ -68,7 +66,7 @@ module kf_recip_seed (
 
   assign shifted    = positive_q << shift_q;
   assign normalized = {1'b0, shifted};
-  assign seed       = {1'b0, SEED[shifted[15:10]]};
+  assign seed       = {1'b0, SEED[17*shifted[15:10] +: 17]};
   assign exponent   = shift_q;
 
 endmodule

@@ -165,8 +165,7 @@ module kf_refit (
   // Candidate port and dispatcher
   // ==========================================================================
 
-  // Candidates wait until every tile runs and the first flagged beat is in
-  // the banks
+  // Open once tiles run and the ring is ready
   assign dispatch_open = columns_running & ring_ready & context_free;
 
   kf_candidate_port u_candidate_port (

@@ -9,12 +9,13 @@ package kf_schedule_pkg;
   // Sizes
   // ==========================================================================
 
-  localparam int OPERATIONS = 36;
-  localparam int VALUES     = 65;
-  localparam int PORTS      = 5;
-  localparam int SCHEDULES  = 3;
-  localparam int UNITS_MAX  = 8;
+  localparam int OPERATIONS  = 36;
+  localparam int VALUES      = 65;
+  localparam int PORTS       = 5;
+  localparam int SCHEDULES   = 3;
+  localparam int UNITS_MAX   = 8;
   localparam int WINDOWS_MAX = 3;
+  localparam int SHIFTS      = 26;
 
   // operand ports of a unit
   localparam int PORT_A        = 0;
@@ -100,9 +101,17 @@ package kf_schedule_pkg;
   localparam int VALUE_X_Z          = 64;
   localparam int VALUE_NONE         = -1;
 
-  localparam int VALUE_SOURCE [VALUES] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 3, 3, 3, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 3, 3, 3, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2};
-  localparam int VALUE_WIDTH  [VALUES] = '{18, 18,  2, 18, 18, 18, 18, 18, 18, 18, 18, 18, 18, 18, 18,  5, 18, 18, 18, 18, 18, 18, 18, 18, 18, 18, 18, 18,  5, 18, 18, 18, 18, 18, 18, 18, 18, 18, 18, 18, 18, 18, 18, 18, 18, 18, 18, 18, 18, 18, 18, 18, 18, 18, 18, 18, 18, 18, 18, 18, 18, 18, 18, 18, 18};
-  localparam int VALUE_PRODUCER [VALUES] = '{-1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1,  4,  4,  4, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, 22, 22, 22,  0,  1,  2,  3,  4,  5,  6,  7,  8,  9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21, 22, 23, 24, 25, 26, 27, 28, 29, 30, 31, 32, 33, 34, 35};
+  localparam logic [519:0] VALUE_SOURCE_TABLE = {
+      8'd2,   8'd2,   8'd2,   8'd2,   8'd2,   8'd2,   8'd2,   8'd2,   8'd2,   8'd2,   8'd2,   8'd2,   8'd2,   8'd2,   8'd2,   8'd2,   8'd2,   8'd2,   8'd2,   8'd2,   8'd2,   8'd2,   8'd2,   8'd2,   8'd2,   8'd2,   8'd2,   8'd2,   8'd2,   8'd2,   8'd2,   8'd2,   8'd2,   8'd2,   8'd2,   8'd2,   8'd3,   8'd3,   8'd3,   8'd1,   8'd1,   8'd1,   8'd1,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd3,   8'd3,   8'd3,   8'd1,   8'd1,   8'd1,   8'd1,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0
+  };
+
+  localparam logic [519:0] VALUE_WIDTH_TABLE = {
+     8'd18,  8'd18,  8'd18,  8'd18,  8'd18,  8'd18,  8'd18,  8'd18,  8'd18,  8'd18,  8'd18,  8'd18,  8'd18,  8'd18,  8'd18,  8'd18,  8'd18,  8'd18,  8'd18,  8'd18,  8'd18,  8'd18,  8'd18,  8'd18,  8'd18,  8'd18,  8'd18,  8'd18,  8'd18,  8'd18,  8'd18,  8'd18,  8'd18,  8'd18,  8'd18,  8'd18,   8'd5,  8'd18,  8'd18,  8'd18,  8'd18,  8'd18,  8'd18,  8'd18,  8'd18,  8'd18,  8'd18,  8'd18,  8'd18,   8'd5,  8'd18,  8'd18,  8'd18,  8'd18,  8'd18,  8'd18,  8'd18,  8'd18,  8'd18,  8'd18,  8'd18,  8'd18,   8'd2,  8'd18,  8'd18
+  };
+
+  localparam logic [519:0] VALUE_PRODUCER_TABLE = {
+     8'd35,  8'd34,  8'd33,  8'd32,  8'd31,  8'd30,  8'd29,  8'd28,  8'd27,  8'd26,  8'd25,  8'd24,  8'd23,  8'd22,  8'd21,  8'd20,  8'd19,  8'd18,  8'd17,  8'd16,  8'd15,  8'd14,  8'd13,  8'd12,  8'd11,  8'd10,   8'd9,   8'd8,   8'd7,   8'd6,   8'd5,   8'd4,   8'd3,   8'd2,   8'd1,   8'd0,  8'd22,  8'd22,  8'd22, -8'sd1, -8'sd1, -8'sd1, -8'sd1, -8'sd1, -8'sd1, -8'sd1, -8'sd1, -8'sd1, -8'sd1,   8'd4,   8'd4,   8'd4, -8'sd1, -8'sd1, -8'sd1, -8'sd1, -8'sd1, -8'sd1, -8'sd1, -8'sd1, -8'sd1, -8'sd1, -8'sd1, -8'sd1, -8'sd1
+  };
 
   // ==========================================================================
   // Operations
@@ -146,119 +155,151 @@ package kf_schedule_pkg;
   localparam int OP_X_Z          = 35;
 
   // value read by each port, VALUE_NONE for zero
-  localparam int OP_PORT_TABLE [OPERATIONS * PORTS] = '{
-     0,  5,  6, -1, -1,  // hc0_phi
-     0,  6,  7, -1, -1,  // hc1_phi
-     0,  3,  8,  4, -1,  // y_phi
-    12,  9, 11, -1, -1,  // q_phi
-     0, 29, 30, 10, -1,  // s_phi
-    31, 31, -1, -1, -1,  // y2_phi
-    13, 14, -1, -1, -1,  // d_phi
-    29, 14, -1, -1, 15,  // u0_phi
-    30, 14, -1, -1, 15,  // u1_phi
-    34, 14, -1, -1, 15,  // w_phi
-    36, 35, -1, -1, -1,  // k0_phi
-    37, 35, -1, -1, -1,  // k1_phi
-    39, 31,  3, -1, -1,  // a_new_phi
-    40, 31,  4, -1, -1,  // b_new_phi
-    39, 29,  5, 32, -1,  // c_aa_new_phi
-    39, 30,  6, -1, -1,  // c_ab_new_phi
-    40, 30,  7, -1, -1,  // c_bb_new_phi
-    38, 35, -1, -1, -1,  // x_phi
-     0, 18, 19, -1, -1,  // hc0_z
-     0, 19, 20, -1, -1,  // hc1_z
-     0, 16, 21, 17, -1,  // y_z
-    25, 22, 24, -1, -1,  // q_z
-     0, 47, 48, 23, -1,  // s_z
-    49, 49, -1, -1, -1,  // y2_z
-    26, 27, -1, -1, -1,  // d_z
-    47, 27, -1, -1, 28,  // u0_z
-    48, 27, -1, -1, 28,  // u1_z
-    52, 27, -1, -1, 28,  // w_z
-    54, 53, -1, -1, -1,  // k0_z
-    55, 53, -1, -1, -1,  // k1_z
-    57, 49, 16, -1, -1,  // a_new_z
-    58, 49, 17, -1, -1,  // b_new_z
-    57, 47, 18, 50, -1,  // c_aa_new_z
-    57, 48, 19, -1, -1,  // c_ab_new_z
-    58, 48, 20, -1, -1,  // c_bb_new_z
-    56, 53, -1, -1, -1  // x_z
+  localparam logic [1439:0] OP_PORT_TABLE = {
+    -8'sd1, -8'sd1, -8'sd1,  8'd53,  8'd56,
+    -8'sd1, -8'sd1,  8'd20,  8'd48,  8'd58,
+    -8'sd1, -8'sd1,  8'd19,  8'd48,  8'd57,
+    -8'sd1,  8'd50,  8'd18,  8'd47,  8'd57,
+    -8'sd1, -8'sd1,  8'd17,  8'd49,  8'd58,
+    -8'sd1, -8'sd1,  8'd16,  8'd49,  8'd57,
+    -8'sd1, -8'sd1, -8'sd1,  8'd53,  8'd55,
+    -8'sd1, -8'sd1, -8'sd1,  8'd53,  8'd54,
+     8'd28, -8'sd1, -8'sd1,  8'd27,  8'd52,
+     8'd28, -8'sd1, -8'sd1,  8'd27,  8'd48,
+     8'd28, -8'sd1, -8'sd1,  8'd27,  8'd47,
+    -8'sd1, -8'sd1, -8'sd1,  8'd27,  8'd26,
+    -8'sd1, -8'sd1, -8'sd1,  8'd49,  8'd49,
+    -8'sd1,  8'd23,  8'd48,  8'd47,   8'd0,
+    -8'sd1, -8'sd1,  8'd24,  8'd22,  8'd25,
+    -8'sd1,  8'd17,  8'd21,  8'd16,   8'd0,
+    -8'sd1, -8'sd1,  8'd20,  8'd19,   8'd0,
+    -8'sd1, -8'sd1,  8'd19,  8'd18,   8'd0,
+    -8'sd1, -8'sd1, -8'sd1,  8'd35,  8'd38,
+    -8'sd1, -8'sd1,   8'd7,  8'd30,  8'd40,
+    -8'sd1, -8'sd1,   8'd6,  8'd30,  8'd39,
+    -8'sd1,  8'd32,   8'd5,  8'd29,  8'd39,
+    -8'sd1, -8'sd1,   8'd4,  8'd31,  8'd40,
+    -8'sd1, -8'sd1,   8'd3,  8'd31,  8'd39,
+    -8'sd1, -8'sd1, -8'sd1,  8'd35,  8'd37,
+    -8'sd1, -8'sd1, -8'sd1,  8'd35,  8'd36,
+     8'd15, -8'sd1, -8'sd1,  8'd14,  8'd34,
+     8'd15, -8'sd1, -8'sd1,  8'd14,  8'd30,
+     8'd15, -8'sd1, -8'sd1,  8'd14,  8'd29,
+    -8'sd1, -8'sd1, -8'sd1,  8'd14,  8'd13,
+    -8'sd1, -8'sd1, -8'sd1,  8'd31,  8'd31,
+    -8'sd1,  8'd10,  8'd30,  8'd29,   8'd0,
+    -8'sd1, -8'sd1,  8'd11,   8'd9,  8'd12,
+    -8'sd1,   8'd4,   8'd8,   8'd3,   8'd0,
+    -8'sd1, -8'sd1,   8'd7,   8'd6,   8'd0,
+    -8'sd1, -8'sd1,   8'd6,   8'd5,   8'd0
   };
 
-  localparam bit OP_NEGATE           [OPERATIONS] = '{1, 1, 1, 0, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
-  localparam bit OP_SUBTRACT_SECOND  [OPERATIONS] = '{0, 0, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
-  localparam bit OP_SUBTRACT_PRODUCT [OPERATIONS] = '{0, 0, 1, 0, 0, 0, 1, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 0, 0, 0, 1, 0, 0, 0, 1, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 0};
-  localparam bit OP_ADDEND_CONSTANT  [OPERATIONS] = '{0, 0, 0, 0, 0, 0, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
-  localparam bit OP_SHIFT_VARIABLE   [OPERATIONS] = '{0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 0, 0, 0, 0, 0, 0, 0, 0};
+  localparam logic [35:0] OP_NEGATE           = 36'b000000000000000000000000000000010111;
+  localparam logic [35:0] OP_SUBTRACT_SECOND  = 36'b000000000000000100000000000000000100;
+  localparam logic [35:0] OP_SUBTRACT_PRODUCT = 36'b011100000001000100011100000001000100;
+  localparam logic [35:0] OP_ADDEND_CONSTANT  = 36'b000000000001000000000000000001000000;
+  localparam logic [35:0] OP_SHIFT_VARIABLE   = 36'b000000001110000000000000001110000000;
+
   // fixed shift, or the base from which e is taken
-  localparam int OP_SHIFT            [OPERATIONS] = '{ 9,  9, 12, 17,  9,  0, 17, 17, 17, 25, 16, 16, 13, 16, 16, 16, 16, 20,  9,  9, 10, 17,  9,  2, 17, 17, 17, 25, 16, 16, 15, 16, 16, 16, 16, 20};
+  localparam logic [287:0] OP_SHIFT_TABLE = {
+     8'd20,  8'd16,  8'd16,  8'd16,  8'd16,  8'd15,  8'd16,  8'd16,  8'd25,  8'd17,  8'd17,  8'd17,   8'd2,   8'd9,  8'd17,  8'd10,   8'd9,   8'd9,  8'd20,  8'd16,  8'd16,  8'd16,  8'd16,  8'd13,  8'd16,  8'd16,  8'd25,  8'd17,  8'd17,  8'd17,   8'd0,   8'd9,  8'd17,  8'd12,   8'd9,   8'd9
+  };
 
   // ==========================================================================
   // Schedules (index 0, 1, 2 for 6, 7, 8 multipliers)
   // ==========================================================================
 
-  localparam int SCHEDULE_MULTIPLIERS [SCHEDULES] = '{ 6,  7,  8};
-  localparam int SCHEDULE_INTERVAL    [SCHEDULES] = '{ 6,  6,  5};
-  localparam int SCHEDULE_LATENCY     [SCHEDULES] = '{15, 15, 15};
-
-  localparam int OP_UNIT_TABLE [SCHEDULES * OPERATIONS] = '{
-     2,  3,  4,  1,  4,  5,  5,  0,  1,  0,  2,  3,  0,  1,  2,  3,  4,  5,  4,  2,  3,  5,  3,  1,  5,  0,  1,  0,  4,  2,  0,  1,  2,  3,  4,  5,
-     1,  2,  5,  4,  3,  2,  6,  0,  0,  0,  5,  1,  0,  1,  3,  2,  2,  1,  3,  4,  3,  5,  4,  0,  6,  1,  2,  1,  2,  3,  0,  3,  4,  5,  6,  4,
-     4,  5,  1,  6,  4,  2,  7,  0,  1,  0,  2,  3,  0,  5,  2,  3,  4,  1,  7,  3,  0,  6,  5,  3,  7,  0,  1,  1,  6,  2,  2,  3,  4,  5,  6,  7
+  localparam logic [23:0] SCHEDULE_INTERVAL_TABLE = {
+      8'd5,   8'd6,   8'd6
   };
 
-  localparam int OP_START_TABLE [SCHEDULES * OPERATIONS] = '{
-     0,  0,  1,  2,  2,  3,  6,  6,  6,  8,  8,  8, 10, 10, 10, 10, 10, 10,  0,  1,  1,  2,  3,  3,  7,  7,  7,  9,  9,  9, 11, 11, 11, 11, 11, 11,
-     0,  0,  0,  1,  2,  2,  6,  6,  7,  8,  8,  9, 10, 11, 10, 10, 11, 10,  0,  0,  1,  1,  2,  3,  7,  7,  7,  8,  9,  9, 11, 11, 11, 11, 11, 10,
-     0,  0,  0,  1,  3,  3,  7,  7,  7,  9,  9,  9, 11, 11, 11, 11, 11, 11,  0,  0,  0,  3,  3,  3,  8,  8,  8,  9, 10, 10, 12, 12, 12, 12, 12, 11
+  localparam logic [23:0] SCHEDULE_LATENCY_TABLE = {
+     8'd16,  8'd15,  8'd15
   };
 
-  // age at which a value is first readable, and its holding windows
-  localparam int VALUE_AGE_TABLE [SCHEDULES * VALUES] = '{
-     0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  5,  5,  5,  0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  6,  6,  6,  2,  2,  3,  4,  4,  5,  8,  8,  8, 10, 10, 10, 12, 12, 12, 12, 12, 12,  2,  3,  3,  4,  5,  5,  9,  9,  9, 11, 11, 11, 13, 13, 13, 13, 13, 13,
-     0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  5,  5,  5,  0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  5,  5,  5,  2,  2,  2,  3,  4,  4,  8,  8,  9, 10, 10, 11, 12, 13, 12, 12, 13, 12,  2,  2,  3,  3,  4,  5,  9,  9,  9, 10, 11, 11, 13, 13, 13, 13, 13, 12,
-     0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  6,  6,  6,  0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  6,  6,  6,  2,  2,  2,  3,  5,  5,  9,  9,  9, 11, 11, 11, 13, 13, 13, 13, 13, 13,  2,  2,  2,  5,  5,  5, 10, 10, 10, 11, 12, 12, 14, 14, 14, 14, 14, 13
+  localparam logic [863:0] OP_UNIT_TABLE = {
+      8'd7,   8'd6,   8'd5,   8'd4,   8'd3,   8'd2,   8'd2,   8'd6,   8'd1,   8'd1,   8'd0,   8'd7,   8'd3,   8'd5,   8'd6,   8'd0,   8'd3,   8'd7,   8'd1,   8'd4,   8'd3,   8'd2,   8'd5,   8'd0,   8'd3,   8'd2,   8'd0,   8'd1,   8'd0,   8'd7,   8'd2,   8'd4,   8'd6,   8'd1,   8'd5,   8'd4,
+      8'd4,   8'd6,   8'd5,   8'd4,   8'd3,   8'd0,   8'd3,   8'd2,   8'd1,   8'd2,   8'd1,   8'd6,   8'd0,   8'd4,   8'd5,   8'd3,   8'd4,   8'd3,   8'd1,   8'd2,   8'd2,   8'd3,   8'd1,   8'd0,   8'd1,   8'd5,   8'd0,   8'd0,   8'd0,   8'd6,   8'd2,   8'd3,   8'd4,   8'd5,   8'd2,   8'd1,
+      8'd5,   8'd4,   8'd3,   8'd2,   8'd1,   8'd0,   8'd2,   8'd4,   8'd0,   8'd1,   8'd0,   8'd5,   8'd1,   8'd3,   8'd5,   8'd3,   8'd2,   8'd4,   8'd5,   8'd4,   8'd3,   8'd2,   8'd1,   8'd0,   8'd3,   8'd2,   8'd0,   8'd1,   8'd0,   8'd5,   8'd5,   8'd4,   8'd1,   8'd4,   8'd3,   8'd2
   };
 
-  localparam int VALUE_WINDOWS_TABLE [SCHEDULES * VALUES] = '{
-     1,  3,  3,  2,  2,  2,  2,  2,  1,  1,  1,  1,  1,  1,  1,  1,  2,  2,  2,  2,  2,  1,  1,  1,  1,  1,  1,  1,  1,  2,  2,  2,  1,  0,  1,  1,  0,  0,  0,  0,  0,  1,  1,  1,  1,  1,  1,  2,  2,  2,  2,  0,  1,  1,  0,  0,  0,  0,  0,  1,  1,  1,  1,  1,  1,
-     1,  3,  3,  2,  2,  2,  2,  2,  0,  1,  1,  1,  1,  1,  1,  1,  2,  2,  2,  2,  2,  1,  1,  1,  1,  1,  1,  1,  1,  2,  2,  2,  2,  0,  1,  1,  0,  0,  0,  0,  0,  1,  1,  1,  1,  1,  1,  2,  2,  2,  2,  0,  1,  1,  0,  0,  0,  0,  0,  1,  1,  1,  1,  1,  1,
-     1,  3,  3,  3,  3,  3,  3,  3,  0,  1,  1,  1,  1,  1,  1,  1,  3,  3,  3,  3,  3,  0,  1,  1,  1,  1,  1,  1,  1,  2,  2,  2,  2,  0,  1,  1,  0,  0,  0,  0,  0,  1,  1,  1,  1,  1,  1,  2,  2,  2,  2,  0,  1,  1,  0,  0,  0,  0,  0,  0,  0,  0,  0,  0,  1
+  localparam logic [863:0] OP_START_TABLE = {
+     8'd12,  8'd13,  8'd13,  8'd13,  8'd13,  8'd13,  8'd11,  8'd11,  8'd10,   8'd9,   8'd9,   8'd9,   8'd4,   8'd4,   8'd4,   8'd1,   8'd1,   8'd1,  8'd12,  8'd12,  8'd12,  8'd12,  8'd12,  8'd12,  8'd10,  8'd10,  8'd10,   8'd8,   8'd8,   8'd8,   8'd4,   8'd4,   8'd2,   8'd1,   8'd1,   8'd1,
+     8'd11,  8'd12,  8'd12,  8'd12,  8'd12,  8'd12,  8'd10,  8'd10,   8'd9,   8'd8,   8'd8,   8'd8,   8'd4,   8'd3,   8'd2,   8'd2,   8'd1,   8'd1,  8'd11,  8'd12,  8'd11,  8'd11,  8'd12,  8'd11,  8'd10,   8'd9,   8'd9,   8'd8,   8'd7,   8'd7,   8'd3,   8'd3,   8'd2,   8'd1,   8'd1,   8'd1,
+     8'd12,  8'd12,  8'd12,  8'd12,  8'd12,  8'd12,  8'd10,  8'd10,  8'd10,   8'd8,   8'd8,   8'd8,   8'd4,   8'd4,   8'd3,   8'd2,   8'd2,   8'd1,  8'd11,  8'd11,  8'd11,  8'd11,  8'd11,  8'd11,   8'd9,   8'd9,   8'd9,   8'd7,   8'd7,   8'd7,   8'd4,   8'd3,   8'd3,   8'd2,   8'd1,   8'd1
+  };
+
+  // age at which a value is first readable
+  localparam logic [1559:0] VALUE_AGE_TABLE = {
+     8'd14,  8'd15,  8'd15,  8'd15,  8'd15,  8'd15,  8'd13,  8'd13,  8'd12,  8'd11,  8'd11,  8'd11,   8'd6,   8'd6,   8'd6,   8'd3,   8'd3,   8'd3,  8'd14,  8'd14,  8'd14,  8'd14,  8'd14,  8'd14,  8'd12,  8'd12,  8'd12,  8'd10,  8'd10,  8'd10,   8'd6,   8'd6,   8'd4,   8'd3,   8'd3,   8'd3,   8'd7,   8'd7,   8'd7,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd7,   8'd7,   8'd7,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,
+     8'd13,  8'd14,  8'd14,  8'd14,  8'd14,  8'd14,  8'd12,  8'd12,  8'd11,  8'd10,  8'd10,  8'd10,   8'd6,   8'd5,   8'd4,   8'd4,   8'd3,   8'd3,  8'd13,  8'd14,  8'd13,  8'd13,  8'd14,  8'd13,  8'd12,  8'd11,  8'd11,  8'd10,   8'd9,   8'd9,   8'd5,   8'd5,   8'd4,   8'd3,   8'd3,   8'd3,   8'd6,   8'd6,   8'd6,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd6,   8'd6,   8'd6,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,
+     8'd14,  8'd14,  8'd14,  8'd14,  8'd14,  8'd14,  8'd12,  8'd12,  8'd12,  8'd10,  8'd10,  8'd10,   8'd6,   8'd6,   8'd5,   8'd4,   8'd4,   8'd3,  8'd13,  8'd13,  8'd13,  8'd13,  8'd13,  8'd13,  8'd11,  8'd11,  8'd11,   8'd9,   8'd9,   8'd9,   8'd6,   8'd5,   8'd5,   8'd4,   8'd3,   8'd3,   8'd7,   8'd7,   8'd7,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd6,   8'd6,   8'd6,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0
+  };
+
+  // holding windows of II cycles after that age
+  localparam logic [1559:0] VALUE_WINDOWS_TABLE = {
+      8'd1,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd1,   8'd1,   8'd0,   8'd2,   8'd2,   8'd2,   8'd2,   8'd1,   8'd1,   8'd1,   8'd1,   8'd1,   8'd1,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd1,   8'd1,   8'd0,   8'd2,   8'd2,   8'd2,   8'd2,   8'd1,   8'd1,   8'd1,   8'd1,   8'd1,   8'd1,   8'd1,   8'd1,   8'd3,   8'd3,   8'd3,   8'd3,   8'd3,   8'd1,   8'd1,   8'd1,   8'd1,   8'd1,   8'd1,   8'd1,   8'd1,   8'd3,   8'd3,   8'd3,   8'd3,   8'd3,   8'd3,   8'd3,   8'd1,
+      8'd1,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd1,   8'd1,   8'd0,   8'd2,   8'd2,   8'd2,   8'd2,   8'd1,   8'd0,   8'd1,   8'd1,   8'd0,   8'd1,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd1,   8'd1,   8'd0,   8'd2,   8'd2,   8'd2,   8'd2,   8'd1,   8'd1,   8'd1,   8'd1,   8'd1,   8'd1,   8'd1,   8'd1,   8'd2,   8'd2,   8'd2,   8'd2,   8'd2,   8'd1,   8'd1,   8'd1,   8'd1,   8'd1,   8'd1,   8'd1,   8'd1,   8'd2,   8'd2,   8'd2,   8'd2,   8'd2,   8'd3,   8'd3,   8'd1,
+      8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd1,   8'd1,   8'd0,   8'd2,   8'd2,   8'd2,   8'd2,   8'd1,   8'd1,   8'd1,   8'd1,   8'd1,   8'd1,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd1,   8'd1,   8'd0,   8'd1,   8'd2,   8'd2,   8'd2,   8'd1,   8'd1,   8'd1,   8'd1,   8'd1,   8'd1,   8'd1,   8'd1,   8'd2,   8'd2,   8'd2,   8'd2,   8'd2,   8'd1,   8'd1,   8'd1,   8'd1,   8'd1,   8'd1,   8'd1,   8'd1,   8'd2,   8'd2,   8'd2,   8'd2,   8'd2,   8'd3,   8'd3,   8'd1
   };
 
   // shifts each unit must support
-  localparam logic [25:0] UNIT_SHIFT_MASK_TABLE [SCHEDULES * UNITS_MAX] = '{
-    26'h3fffffe, 26'h003fffe, 26'h0010200, 26'h0010600, 26'h0011200, 26'h0120001, 26'h0000000, 26'h0000000,
-    26'h3fffffe, 26'h3fffffe, 26'h003ffff, 26'h0010600, 26'h0130200, 26'h0031000, 26'h0030000, 26'h0000000,
-    26'h3fffffe, 26'h3fffffe, 26'h0018001, 26'h0010204, 26'h0010200, 26'h0010200, 26'h0030000, 26'h0120200
+  localparam logic [623:0] UNIT_SHIFT_MASK_TABLE = {
+    26'h0120200, 26'h0030000, 26'h0010200, 26'h0010200, 26'h0010204, 26'h0018001, 26'h3fffffe, 26'h3fffffe,
+    26'h0000000, 26'h0030000, 26'h0031000, 26'h0130200, 26'h0010600, 26'h003ffff, 26'h3fffffe, 26'h3fffffe,
+    26'h0000000, 26'h0000000, 26'h0120001, 26'h0011200, 26'h0010600, 26'h0010200, 26'h003fffe, 26'h3fffffe
   };
 
   // ==========================================================================
-  // Lookup by schedule
+  // Lookup
   // ==========================================================================
 
-  function automatic int op_unit(input int schedule, input int index);
-    return OP_UNIT_TABLE[schedule * OPERATIONS + index];
+  function automatic int value_source(input int value);
+    return int'(VALUE_SOURCE_TABLE[value * 8 +: 8]);
   endfunction
 
-  function automatic int op_start(input int schedule, input int index);
-    return OP_START_TABLE[schedule * OPERATIONS + index];
+  function automatic int value_width(input int value);
+    return int'(VALUE_WIDTH_TABLE[value * 8 +: 8]);
   endfunction
 
-  function automatic int value_age(input int schedule, input int index);
-    return VALUE_AGE_TABLE[schedule * VALUES + index];
-  endfunction
-
-  function automatic int value_windows(input int schedule, input int index);
-    return VALUE_WINDOWS_TABLE[schedule * VALUES + index];
-  endfunction
-
-  function automatic logic [25:0] unit_shift_mask(input int schedule, input int index);
-    return UNIT_SHIFT_MASK_TABLE[schedule * UNITS_MAX + index];
+  function automatic int value_producer(input int value);
+    return int'($signed(VALUE_PRODUCER_TABLE[value * 8 +: 8]));
   endfunction
 
   function automatic int op_port(input int operation, input int port);
-    return OP_PORT_TABLE[operation * PORTS + port];
+    return int'($signed(OP_PORT_TABLE[(operation * PORTS + port) * 8 +: 8]));
+  endfunction
+
+  function automatic int op_shift(input int operation);
+    return int'(OP_SHIFT_TABLE[operation * 8 +: 8]);
+  endfunction
+
+  function automatic int schedule_interval(input int schedule);
+    return int'(SCHEDULE_INTERVAL_TABLE[schedule * 8 +: 8]);
+  endfunction
+
+  function automatic int schedule_latency(input int schedule);
+    return int'(SCHEDULE_LATENCY_TABLE[schedule * 8 +: 8]);
+  endfunction
+
+  function automatic int op_unit(input int schedule, input int operation);
+    return int'(OP_UNIT_TABLE[(schedule * OPERATIONS + operation) * 8 +: 8]);
+  endfunction
+
+  function automatic int op_start(input int schedule, input int operation);
+    return int'(OP_START_TABLE[(schedule * OPERATIONS + operation) * 8 +: 8]);
+  endfunction
+
+  function automatic int value_age(input int schedule, input int value);
+    return int'(VALUE_AGE_TABLE[(schedule * VALUES + value) * 8 +: 8]);
+  endfunction
+
+  function automatic int value_windows(input int schedule, input int value);
+    return int'(VALUE_WINDOWS_TABLE[(schedule * VALUES + value) * 8 +: 8]);
+  endfunction
+
+  function automatic logic [SHIFTS-1:0] unit_shift_mask(input int schedule, input int unit);
+    return UNIT_SHIFT_MASK_TABLE[(schedule * UNITS_MAX + unit) * SHIFTS +: SHIFTS];
   endfunction
 
 endpackage

@@ -27,8 +27,8 @@ module kf_step
 );
 
   localparam int TABLE    = MULTIPLIERS - 6;
-  localparam int INTERVAL = SCHEDULE_INTERVAL[TABLE];
-  localparam int LATENCY  = SCHEDULE_LATENCY[TABLE];
+  localparam int INTERVAL = schedule_interval(TABLE);
+  localparam int LATENCY  = schedule_latency(TABLE);
   localparam int DONE_AGE = LATENCY - 1;
 
   // ==========================================================================
@@ -98,8 +98,8 @@ module kf_step
   logic            unit_clipped [MULTIPLIERS];
 
   for (genvar v = 0; v < VALUES; v++) begin : g_unit_value
-    if (VALUE_SOURCE[v] == SOURCE_UNIT) begin : g_result
-      assign transient[v] = unit_result[op_unit(TABLE, VALUE_PRODUCER[v])];
+    if (value_source(v) == SOURCE_UNIT) begin : g_result
+      assign transient[v] = unit_result[op_unit(TABLE, value_producer(v))];
     end
   end
 
@@ -135,13 +135,14 @@ module kf_step
   // Window w of a value holds it for the step whose age lies in
   // [age + 1 + w * II, age + (w + 1) * II]. Steps in flight are II apart or
   // more, so each window serves one step at a time and windows shift at
-  // fixed ages instead of being indexed by step.
+  // fixed ages instead of being indexed by step. Window 0 of an issue value
+  // is its issue register, because no product starts in the issue cycle.
   logic [WORD-1:0] hold [VALUES][WINDOWS_MAX];
 
   for (genvar v = 0; v < VALUES; v++) begin : g_value
     localparam int AGE   = value_age(TABLE, v);
     localparam int COUNT = value_windows(TABLE, v);
-    localparam int WIDTH = VALUE_WIDTH[v];
+    localparam int WIDTH = value_width(v);
 
     for (genvar w = 0; w < WINDOWS_MAX; w++) begin : g_window
       if (w < COUNT) begin : g_held
@@ -176,13 +177,23 @@ module kf_step
   // Operands
   // ==========================================================================
 
+  // Each operation has its own select flop, loaded one cycle ahead. A shared
+  // age flop would drive the operand multiplexers of every unit and need a
+  // deep buffer tree, so keep stops synthesis from merging the copies.
   logic [WORD-1:0] operand [OPERATIONS][PORTS];
   logic            selected [OPERATIONS];
 
   for (genvar op = 0; op < OPERATIONS; op++) begin : g_operation
     localparam int START = op_start(TABLE, op);
 
-    assign selected[op] = age_valid[START];
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        selected[op] <= 1'b0;
+      end else begin
+        selected[op] <= age_valid[START-1];
+      end
+    end
 
     for (genvar port = 0; port < PORTS; port++) begin : g_port
       localparam int V = op_port(op, port);
@@ -239,9 +250,9 @@ module kf_step
             addend_first = addend_first | {operand[op][PORT_ADDEND][WORD-1], operand[op][PORT_ADDEND]};
           end
           if (OP_SHIFT_VARIABLE[op]) begin
-            shift_select = shift_select | (26'(1) << (OP_SHIFT[op] - int'(operand[op][PORT_EXPONENT][4:0])));
+            shift_select = shift_select | (26'(1) << (op_shift(op) - int'(operand[op][PORT_EXPONENT][4:0])));
           end else begin
-            shift_select = shift_select | (26'(1) << OP_SHIFT[op]);
+            shift_select = shift_select | (26'(1) << op_shift(op));
           end
         end
       end

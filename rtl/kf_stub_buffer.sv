@@ -41,7 +41,7 @@ module kf_stub_buffer (
   logic [1:0]        release_track_q;
   logic [3:0]        released_q;
   logic [3:0]        full_q;
-  logic [5:0]        before_q;
+  logic [5:0]        release_order_q;
   wire  [63:0]       stub_q             [4];
   wire               stub_overwritten_q [4];
 
@@ -125,10 +125,9 @@ module kf_stub_buffer (
   // Release order
   // ==========================================================================
 
-  // A release registered in cycle n+1 that finds its stub here is on time and
-  // goes out in n+3 whatever else waits, because the tile issues the stub in
-  // that cycle. A stub released before it arrived is late and takes a cycle
-  // with no release on time, oldest release first.
+  // A release that finds its stub here goes out in n+3 ahead of any late
+  // stub, because the tile issues the stub in that cycle. Late stubs take the
+  // other cycles, oldest release first.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       release_valid_q <= 1'b0;
@@ -151,8 +150,7 @@ module kf_stub_buffer (
   assign on_time = release_now & full_q;
   assign late    = released_q & full_q;
 
-  // One bit per pair of tracks, set when the lower track was released first.
-  // Pairs (0,1) (0,2) (0,3) (1,2) (1,3) (2,3) take bits 0 to 5.
+  // One bit per track pair, set when the lower track was released first
   function automatic int pair_index(input int low, input int high);
     return (low == 0) ? high - 1 : low + high;
   endfunction
@@ -170,7 +168,7 @@ module kf_stub_buffer (
       blocked = 1'b0;
       for (int other = 0; other < 4; other++) begin
         if (other != track) begin
-          blocked = blocked | (late[other] & released_before(before_q, other, track));
+          blocked = blocked | (late[other] & released_before(release_order_q, other, track));
         end
       end
       oldest_late[track] = late[track] & !blocked;
@@ -194,9 +192,9 @@ module kf_stub_buffer (
     for (int low = 0; low < 4; low++) begin
       for (int high = 0; high < 4; high++) begin
         if (low < high && release_now[high]) begin
-          before_q[pair_index(low, high)] <= 1'b1;
+          release_order_q[pair_index(low, high)] <= 1'b1;
         end else if (low < high && release_now[low]) begin
-          before_q[pair_index(low, high)] <= 1'b0;
+          release_order_q[pair_index(low, high)] <= 1'b0;
         end
       end
     end
@@ -231,10 +229,8 @@ module kf_stub_buffer (
   // Response
   // ==========================================================================
 
-  // The choice is registered twice, and in cycle n+3 its second register
-  // selects the entry onto the response pins, where the tile registers it.
-  // The entry cannot change meanwhile, because the tile requests a track
-  // again only after its response.
+  // The entry cannot change before the second select register reaches it,
+  // because the tile requests a track again only after its response
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       select_first_q  <= '0;

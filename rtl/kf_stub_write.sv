@@ -45,7 +45,7 @@ module kf_stub_write (
   // Port register
   // ==========================================================================
 
-  // The gate closes the port from the first cycle of the synchronized reset
+  // Closed from the first synchronized reset cycle
   always_ff @(posedge clk) begin
     port_valid_q <= stub_valid & west_open;
     port_data_q  <= stub_data;
@@ -55,9 +55,8 @@ module kf_stub_write (
   // Start flag and write count
   // ==========================================================================
 
-  // Counts are in beats: bits 9 to 0 are the ring address without its lane
-  // bit and bit 10 counts laps. Beats are dropped after reset until the first
-  // flagged one, and a flag at a pointer other than zero is a realignment.
+  // Counts are in beats, so bits 9 to 0 are the write pointer without its
+  // lane bit and bit 10 counts laps
   assign flag   = port_data_q[FLAG_BIT];
   assign accept = port_valid_q & (synced_q | flag);
   assign beat   = flag ? 10'd0 : count_q[9:0];
@@ -91,9 +90,8 @@ module kf_stub_write (
   // Fill level
   // ==========================================================================
 
-  // Beats at or above the fill level have not been written since reset and
-  // still hold stubs of an earlier ring. The level follows the highest beat
-  // written, so a realignment leaves it in place.
+  // The level follows the highest beat written since reset, so a realignment
+  // leaves it in place
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_q      <= '0;
@@ -111,9 +109,7 @@ module kf_stub_write (
   // Bank write
   // ==========================================================================
 
-  // Beat k writes addresses 2k and 2k+1, which sit in banks 2p and 2p+1 of
-  // pair p = k mod 4, both at row k / 4. The arbiters see the write in the
-  // cycle after the port register and the banks take it one cycle later.
+  // Ring ready after the first flag
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ring_ready_q <= 1'b0;
@@ -122,14 +118,17 @@ module kf_stub_write (
     end
   end
 
+  assign ring_ready = ring_ready_q;
+
   always_ff @(posedge clk) begin
     write_data_q <= port_data_q;
   end
 
+  // The arbiters see the write in the cycle after the port register and the
+  // banks take it one cycle later. Beat k uses bank pair k mod 4, row k / 4.
   assign write_valid = accept;
   assign write_pair  = beat[1:0];
   assign write_row   = beat[9:2];
   assign write_data  = write_data_q;
-  assign ring_ready  = ring_ready_q;
 
 endmodule

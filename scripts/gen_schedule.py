@@ -21,6 +21,11 @@ DONE_READ = 1               # done register loads one cycle before the done cycl
 SHIFT_VALUES = 26
 NODE_LIMIT = 20000
 
+# The step engine registers every issue operand in the issue cycle, so no
+# product starts before cycle 1. A product started in the issue cycle would
+# put the tile's context multiplexer in front of the multiplier stage.
+FIRST_START = 1
+
 PLANES = ("phi", "z")
 SCALES = {
     "phi": {"SP": 12, "SH": 9, "SY2": 0, "SA": 13},
@@ -31,8 +36,8 @@ SCALES = {
 # Values
 # ============================================================================
 
-# source "issue": raw issue port, readable by a product started in the issue cycle
-# source "prepared": derived from the issue ports, readable from age 1
+# source "issue": issue port, registered at issue, readable from age 1
+# source "prepared": derived from the issue ports, registered at issue, readable from age 1
 # source "unit": result of a product, readable from start + UNIT_LATENCY
 # source "normalize": Sn, y0 and e, readable NORMALIZE_CYCLES after the S result
 
@@ -166,10 +171,7 @@ class Problem:
         self.order = sorted(range(PRODUCTS), key=lambda i: (self.earliest[i], self.latest[i], i))
 
     def minimum_start(self, operation):
-        start = 0
-        for name in operation.ports:
-            if name is not None and self.value[name].source == "prepared":
-                start = max(start, 1)
+        start = FIRST_START
         for j, gap in self.predecessors[self.operations.index(operation)]:
             start = max(start, self.minimum_start(self.operations[j]) + gap)
         return start
@@ -370,7 +372,7 @@ def check(problem, starts, units):
     """Re-derives every rule from the tables and raises on the first violation."""
     seen = set()
     for i, operation in enumerate(problem.operations):
-        if not 0 <= starts[i] <= problem.last_start:
+        if not FIRST_START <= starts[i] <= problem.last_start:
             raise ValueError(f"{operation.name} starts at {starts[i]}")
         key = (units[i], starts[i] % problem.interval)
         if key in seen:
@@ -381,7 +383,7 @@ def check(problem, starts, units):
                 continue
             value = problem.value[name]
             age = problem.value_age(name, starts)
-            earliest = age + (1 if value.source in ("prepared", "normalize") else 0)
+            earliest = age + (0 if value.source == "unit" else 1)
             if starts[i] < earliest:
                 raise ValueError(f"{operation.name} reads {name} at {starts[i]} before {earliest}")
     for name in DONE_VALUES:
@@ -399,16 +401,67 @@ def sv_name(name):
     return name.upper()
 
 
-def sv_array(items, width=4):
-    return "'{" + ", ".join(f"{item:>{width}}" for item in items) + "}"
+class Writer:
+    """Collects package lines. Tables are packed vectors with entry 0 in the
+    low bits, because several simulators take no unpacked array parameters."""
+
+    def __init__(self):
+        self.lines = []
+
+    def out(self, text=""):
+        self.lines.append(text)
+
+    def title(self, text):
+        self.out("  // ==========================================================================")
+        self.out(f"  // {text}")
+        self.out("  // ==========================================================================")
+        self.out("")
+
+    def table(self, name, rows, bits, note=None):
+        entries = sum(len(row) for row in rows)
+        if note:
+            self.out(f"  // {note}")
+        self.out(f"  localparam logic [{entries * bits - 1}:0] {name} = {{")
+        for k, row in enumerate(reversed(rows)):
+            items = []
+            for value in reversed(row):
+                if value < 0:
+                    items.append(f"-{bits}'sd{-value}")
+                else:
+                    items.append(f"{bits}'d{value}")
+            tail = "," if k < len(rows) - 1 else ""
+            self.out("    " + ", ".join(f"{item:>6}" for item in items) + tail)
+        self.out("  };")
+        self.out("")
+
+    def flags(self, name, values):
+        text = "".join(str(int(v)) for v in reversed(values))
+        self.out(f"  localparam logic [{len(values) - 1}:0] {name} = {len(values)}'b{text};")
+
+    def accessor(self, function, name, bits, index, signed=False, kind="int"):
+        value = f"{name}[{index} * {bits} +: {bits}]"
+        if kind == "int":
+            value = f"int'($signed({value}))" if signed else f"int'({value})"
+        arguments = ", ".join(f"input int {a}" for a in index_arguments(index))
+        self.out(f"  function automatic {kind} {function}({arguments});")
+        self.out(f"    return {value};")
+        self.out("  endfunction")
+        self.out("")
+
+
+def index_arguments(index):
+    return [word for word in ("schedule", "operation", "value", "unit", "port", "index")
+            if word in index.replace("(", " ").replace(")", " ").split()]
 
 
 def emit(problems, results, generator):
     first = problems[0]
     operations = first.operations
     values = first.values
-    lines = []
-    out = lines.append
+    count = len(problems)
+    units = max(MULTIPLIER_COUNTS)
+    w = Writer()
+    out = w.out
     out("// ============================================================================")
     out("// kf_schedule_pkg.sv : step schedule tables")
     out("// ============================================================================")
@@ -416,17 +469,15 @@ def emit(problems, results, generator):
     out("")
     out("package kf_schedule_pkg;")
     out("")
-    out("  // ==========================================================================")
-    out("  // Sizes")
-    out("  // ==========================================================================")
-    out("")
-    out(f"  localparam int OPERATIONS = {PRODUCTS};")
-    out(f"  localparam int VALUES     = {len(values)};")
-    out("  localparam int PORTS      = 5;")
-    out(f"  localparam int SCHEDULES  = {len(problems)};")
-    out(f"  localparam int UNITS_MAX  = {max(MULTIPLIER_COUNTS)};")
-    out(f"  localparam int WINDOWS_MAX = "
-        f"{max(max(first.windows(v.name, r[0]) for v in values) for r in results)};")
+    w.title("Sizes")
+    windows = max(max(p.windows(v.name, r[0]) for v in values) for p, r in zip(problems, results))
+    out(f"  localparam int OPERATIONS  = {PRODUCTS};")
+    out(f"  localparam int VALUES      = {len(values)};")
+    out("  localparam int PORTS       = 5;")
+    out(f"  localparam int SCHEDULES   = {count};")
+    out(f"  localparam int UNITS_MAX   = {units};")
+    out(f"  localparam int WINDOWS_MAX = {windows};")
+    out(f"  localparam int SHIFTS      = {SHIFT_VALUES};")
     out("")
     out("  // operand ports of a unit")
     out("  localparam int PORT_A        = 0;")
@@ -441,112 +492,74 @@ def emit(problems, results, generator):
     out("  localparam int SOURCE_UNIT      = 2;")
     out("  localparam int SOURCE_NORMALIZE = 3;")
     out("")
-    out("  // ==========================================================================")
-    out("  // Values")
-    out("  // ==========================================================================")
-    out("")
+    w.title("Values")
     width = max(len(sv_name(v.name)) for v in values) + 6
     for i, value in enumerate(values):
         out(f"  localparam int {('VALUE_' + sv_name(value.name)).ljust(width)} = {i:>2};")
-    out("  localparam int VALUE_NONE".ljust(width + 17) + " = -1;")
+    out(f"  localparam int {'VALUE_NONE'.ljust(width)} = -1;")
     out("")
     source_code = {"issue": 0, "prepared": 1, "unit": 2, "normalize": 3}
-    out("  localparam int VALUE_SOURCE [VALUES] = " +
-        sv_array([source_code[v.source] for v in values], 1) + ";")
-    out("  localparam int VALUE_WIDTH  [VALUES] = " + sv_array([v.width for v in values], 2) + ";")
-    out("  localparam int VALUE_PRODUCER [VALUES] = " +
-        sv_array([first.index[v.producer] if v.producer else -1 for v in values], 2) + ";")
-    out("")
-    out("  // ==========================================================================")
-    out("  // Operations")
-    out("  // ==========================================================================")
-    out("")
+    w.table("VALUE_SOURCE_TABLE", [[source_code[v.source] for v in values]], 8)
+    w.table("VALUE_WIDTH_TABLE", [[v.width for v in values]], 8)
+    w.table("VALUE_PRODUCER_TABLE", [[first.index[v.producer] if v.producer else -1 for v in values]], 8)
+    w.title("Operations")
     width = max(len(sv_name(o.name)) for o in operations) + 3
     for i, operation in enumerate(operations):
         out(f"  localparam int {('OP_' + sv_name(operation.name)).ljust(width)} = {i:>2};")
     out("")
-    out("  // value read by each port, VALUE_NONE for zero")
-    out("  localparam int OP_PORT_TABLE [OPERATIONS * PORTS] = '{")
-    for i, operation in enumerate(operations):
-        ids = [values.index(first.value[n]) if n else -1 for n in operation.ports]
-        tail = "," if i < PRODUCTS - 1 else ""
-        out(f"    {', '.join(f'{x:>2}' for x in ids)}{tail}  // {operation.name}")
-    out("  };")
+    rows = [[values.index(first.value[n]) if n else -1 for n in o.ports] for o in operations]
+    w.table("OP_PORT_TABLE", rows, 8, "value read by each port, VALUE_NONE for zero")
+    w.flags("OP_NEGATE          ", [o.negate for o in operations])
+    w.flags("OP_SUBTRACT_SECOND ", [o.subtract_second for o in operations])
+    w.flags("OP_SUBTRACT_PRODUCT", [o.subtract_product for o in operations])
+    w.flags("OP_ADDEND_CONSTANT ", [o.addend_constant for o in operations])
+    w.flags("OP_SHIFT_VARIABLE  ", [o.variable_shift for o in operations])
     out("")
-    out("  localparam bit OP_NEGATE           [OPERATIONS] = " +
-        sv_array([int(o.negate) for o in operations], 1) + ";")
-    out("  localparam bit OP_SUBTRACT_SECOND  [OPERATIONS] = " +
-        sv_array([int(o.subtract_second) for o in operations], 1) + ";")
-    out("  localparam bit OP_SUBTRACT_PRODUCT [OPERATIONS] = " +
-        sv_array([int(o.subtract_product) for o in operations], 1) + ";")
-    out("  localparam bit OP_ADDEND_CONSTANT  [OPERATIONS] = " +
-        sv_array([int(o.addend_constant) for o in operations], 1) + ";")
-    out("  localparam bit OP_SHIFT_VARIABLE   [OPERATIONS] = " +
-        sv_array([int(o.variable_shift) for o in operations], 1) + ";")
-    out("  // fixed shift, or the base from which e is taken")
-    out("  localparam int OP_SHIFT            [OPERATIONS] = " +
-        sv_array([o.shift for o in operations], 2) + ";")
-    out("")
-    out("  // ==========================================================================")
-    out("  // Schedules (index 0, 1, 2 for 6, 7, 8 multipliers)")
-    out("  // ==========================================================================")
-    out("")
-    out("  localparam int SCHEDULE_MULTIPLIERS [SCHEDULES] = " +
-        sv_array([p.multipliers for p in problems], 2) + ";")
-    out("  localparam int SCHEDULE_INTERVAL    [SCHEDULES] = " +
-        sv_array([p.interval for p in problems], 2) + ";")
-    out("  localparam int SCHEDULE_LATENCY     [SCHEDULES] = " +
-        sv_array([p.latency for p in problems], 2) + ";")
-    out("")
-    def flat(label, size, rows, width=2, kind="int"):
-        out(f"  localparam {kind} {label} [SCHEDULES * {size}] = '{{")
-        for k, row in enumerate(rows):
-            tail = "," if k < len(rows) - 1 else ""
-            out(f"    {', '.join(f'{x:>{width}}' for x in row)}{tail}")
-        out("  };")
-        out("")
-
-    flat("OP_UNIT_TABLE", "OPERATIONS", [r[1] for r in results])
-    flat("OP_START_TABLE", "OPERATIONS", [r[0] for r in results])
-    out("  // age at which a value is first readable, and its holding windows")
-    flat("VALUE_AGE_TABLE", "VALUES",
-         [[p.value_age(v.name, r[0]) for v in values] for p, r in zip(problems, results)])
-    flat("VALUE_WINDOWS_TABLE", "VALUES",
-         [[p.windows(v.name, r[0]) for v in values] for p, r in zip(problems, results)])
-    out("  // shifts each unit must support")
+    w.table("OP_SHIFT_TABLE", [[o.shift for o in operations]], 8, "fixed shift, or the base from which e is taken")
+    w.title("Schedules (index 0, 1, 2 for 6, 7, 8 multipliers)")
+    w.table("SCHEDULE_INTERVAL_TABLE", [[p.interval for p in problems]], 8)
+    w.table("SCHEDULE_LATENCY_TABLE", [[p.latency for p in problems]], 8)
+    w.table("OP_UNIT_TABLE", [r[1] for r in results], 8)
+    w.table("OP_START_TABLE", [r[0] for r in results], 8)
+    w.table("VALUE_AGE_TABLE", [[p.value_age(v.name, r[0]) for v in values] for p, r in zip(problems, results)],
+            8, "age at which a value is first readable")
+    w.table("VALUE_WINDOWS_TABLE", [[p.windows(v.name, r[0]) for v in values] for p, r in zip(problems, results)],
+            8, "holding windows of II cycles after that age")
     masks = []
     for problem, result in zip(problems, results):
         row = []
-        for unit in range(max(MULTIPLIER_COUNTS)):
+        for unit in range(units):
             mask = 0
             for i, operation in enumerate(problem.operations):
                 if result[1][i] == unit:
                     for shift in shift_set(operation):
                         mask |= 1 << shift
-            row.append(f"{SHIFT_VALUES}'h{mask:07x}")
+            row.append(mask)
         masks.append(row)
-    flat("UNIT_SHIFT_MASK_TABLE", "UNITS_MAX", masks, width=10, kind=f"logic [{SHIFT_VALUES - 1}:0]")
-    out("  // ==========================================================================")
-    out("  // Lookup by schedule")
-    out("  // ==========================================================================")
+    out("  // shifts each unit must support")
+    out(f"  localparam logic [{count * units * SHIFT_VALUES - 1}:0] UNIT_SHIFT_MASK_TABLE = {{")
+    for k, row in enumerate(reversed(masks)):
+        tail = "," if k < count - 1 else ""
+        out("    " + ", ".join(f"{SHIFT_VALUES}'h{mask:07x}" for mask in reversed(row)) + tail)
+    out("  };")
     out("")
-    for name, table_name, size, kind in (
-            ("op_unit", "OP_UNIT_TABLE", "OPERATIONS", "int"),
-            ("op_start", "OP_START_TABLE", "OPERATIONS", "int"),
-            ("value_age", "VALUE_AGE_TABLE", "VALUES", "int"),
-            ("value_windows", "VALUE_WINDOWS_TABLE", "VALUES", "int"),
-            ("unit_shift_mask", "UNIT_SHIFT_MASK_TABLE", "UNITS_MAX", f"logic [{SHIFT_VALUES - 1}:0]")):
-        out(f"  function automatic {kind} {name}(input int schedule, input int index);")
-        out(f"    return {table_name}[schedule * {size} + index];")
-        out("  endfunction")
-        out("")
-    out("  function automatic int op_port(input int operation, input int port);")
-    out("    return OP_PORT_TABLE[operation * PORTS + port];")
-    out("  endfunction")
-    out("")
+    w.title("Lookup")
+    w.accessor("value_source", "VALUE_SOURCE_TABLE", 8, "value")
+    w.accessor("value_width", "VALUE_WIDTH_TABLE", 8, "value")
+    w.accessor("value_producer", "VALUE_PRODUCER_TABLE", 8, "value", signed=True)
+    w.accessor("op_port", "OP_PORT_TABLE", 8, "(operation * PORTS + port)", signed=True)
+    w.accessor("op_shift", "OP_SHIFT_TABLE", 8, "operation")
+    w.accessor("schedule_interval", "SCHEDULE_INTERVAL_TABLE", 8, "schedule")
+    w.accessor("schedule_latency", "SCHEDULE_LATENCY_TABLE", 8, "schedule")
+    w.accessor("op_unit", "OP_UNIT_TABLE", 8, "(schedule * OPERATIONS + operation)")
+    w.accessor("op_start", "OP_START_TABLE", 8, "(schedule * OPERATIONS + operation)")
+    w.accessor("value_age", "VALUE_AGE_TABLE", 8, "(schedule * VALUES + value)")
+    w.accessor("value_windows", "VALUE_WINDOWS_TABLE", 8, "(schedule * VALUES + value)")
+    w.accessor("unit_shift_mask", "UNIT_SHIFT_MASK_TABLE", "SHIFTS", "(schedule * UNITS_MAX + unit)",
+               kind="logic [SHIFTS-1:0]")
     out("endpackage")
     out("")
-    return "\n".join(lines)
+    return "\n".join(w.lines)
 
 
 def table(problem, starts, units):
@@ -571,7 +584,7 @@ def solve(multipliers):
     """Finds the shortest last start, then the schedule with the least holding
     storage at the planned latency (or at the shortest feasible one)."""
     shortest = None
-    for latency in range(UNIT_LATENCY + DONE_READ + 1, PLANNED_LATENCY + 8):
+    for latency in range(FIRST_START + UNIT_LATENCY + DONE_READ + 1, PLANNED_LATENCY + 8):
         starts, _ = search(Problem(multipliers, latency), first_only=True)
         if starts is not None:
             shortest = latency

@@ -12,7 +12,7 @@ module kf_refit_tb;
 
   localparam int MAX_BEATS        = 4096;
   localparam int MAX_STREAM       = 8192;
-  localparam int MAX_CANDIDATES   = 1024;
+  localparam int MAX_CANDIDATES   = 2048;
   localparam int COEF_PACKETS     = 128;
   localparam int ROWS             = 64;
   localparam int RING_BEATS       = 1024;
@@ -32,10 +32,20 @@ module kf_refit_tb;
   localparam int N_ACCEPT         = 5;
   localparam int READY_AFTER_FLAG = 64;   // liveness bound on candidate_ready
 
+  // Merge share, counted in results that leave between the acceptance of a
+  // candidate and its own result. With an equal share a backlogged tile
+  // gets one result in every 16. A candidate loaded into a full tile waits
+  // for 6 turns of its tile (3 older tracks, 2 result entries and its own),
+  // and up to 2 more for the phase of its load and of the entry refill.
+  // Past its own stage, the local tiles of each later stage (2 per column)
+  // and the stage and output registers ahead can still go first.
+  localparam int TILES            = 16;
+  localparam int COLUMNS          = 8;
+  localparam int SHARE_BOUND      = TILES * (6 + 2) + 3 * (COLUMNS - 1) + 2;
+
   // Workload
   localparam int  BACKLOG_BEATS   = 400;
   localparam int  WARMUP_CYCLES   = 300;
-  localparam real OFFERED_MARGIN  = 1.07;  // offered candidates over the planned rate
 
   localparam int  STALL_CYCLES    = 4000;
   localparam int  CYCLE_LIMIT     = 40000;
@@ -99,6 +109,7 @@ module kf_refit_tb;
   int           stub_beat    [MAX_CANDIDATES][STUB_STEPS];
   int           oldest_beat  [MAX_CANDIDATES];
   int           oldest_step  [MAX_CANDIDATES];
+  bit           oldest_alone [MAX_CANDIDATES];
 
   // Run settings
   string        test_name;
@@ -145,12 +156,16 @@ module kf_refit_tb;
   packet_t      pending_packet [TAGS];
   int           pending_appear [TAGS];
   int           pending_accept [TAGS];
+  int           pending_rank   [TAGS];
   int           pending_count;
   int           results_taken;
   int           results_set;
   int           worst_latency;
   int           result_cycles  [$];
   int           last_set_bit;
+  bit           share_check;
+  int           share_measured;
+  int           share_worst;
 
   // Reset at the pins
   int           edges_low;
@@ -162,9 +177,10 @@ module kf_refit_tb;
   bit           rise_seen;
   bit           ready_after_flag;
   real          reset_phase;
+  int           flag_delay;
 
   // ==========================================================================
-  // Helpers
+  // Common functions
   // ==========================================================================
 
   function automatic int unsigned next_random();
@@ -470,6 +486,16 @@ module kf_refit_tb;
     if (cycle - pending_accept[tag] > worst_latency) begin
       worst_latency = cycle - pending_accept[tag];
     end
+    if (share_check && pending_rank[tag] >= 0) begin
+      share_measured++;
+      if (results_taken - pending_rank[tag] > share_worst) begin
+        share_worst = results_taken - pending_rank[tag];
+      end
+      if (results_taken - pending_rank[tag] > SHARE_BOUND) begin
+        fail($sformatf("tag %0d: %0d results left between its acceptance and its result, more than %0d with an equal share per tile",
+                       tag, results_taken - pending_rank[tag], SHARE_BOUND));
+      end
+    end
     result_cycles.push_back(cycle);
     protect_stubs(packet.index, -1);
     pending[tag] = 1'b0;
@@ -506,6 +532,7 @@ module kf_refit_tb;
     pending_packet[tag] = port_packet;
     pending_appear[tag] = port_appear;
     pending_accept[tag] = cycle;
+    pending_rank[tag]   = share_check ? results_taken : -1;
     pending_count++;
   endtask
 
@@ -562,8 +589,9 @@ module kf_refit_tb;
     if (awaiting_flag && beat % RING_BEATS == 0) begin
       awaiting_flag = 1'b0;
       flag_cycle    = cycle + 1;
-      if (rise_seen && cycle + 1 != rise_cycle + N_ACCEPT) begin
-        fail($sformatf("bench: flagged beat in cycle %0d after the rise, not %0d", cycle + 1 - rise_cycle, N_ACCEPT));
+      if (rise_seen && cycle + 1 != rise_cycle + N_ACCEPT + flag_delay) begin
+        fail($sformatf("bench: flagged beat in cycle %0d after the rise, not %0d", cycle + 1 - rise_cycle,
+                       N_ACCEPT + flag_delay));
       end
     end
   endtask
@@ -655,15 +683,21 @@ module kf_refit_tb;
     send_coefficients();
   endtask
 
-  // A reset of RESET_CYCLES timed so that the flagged beat at flag lands in
-  // the first cycle that can take a beat, with the beats running through it
-  task automatic reset_into_flag(input int flag);
+  // A reset of RESET_CYCLES timed so that the flagged beat at flag lands
+  // delay cycles after the first cycle that can take a beat, with the beats
+  // running through it
+  task automatic reset_into_flag(input int flag, input int delay, input bit in_test_mode);
     int fall_beat;
 
-    fall_beat = flag - RESET_CYCLES - 1 - N_ACCEPT;
+    flag_delay = delay;
+    fall_beat  = flag - RESET_CYCLES - 1 - N_ACCEPT - delay;
+    if (beats_driven > fall_beat - 8) begin
+      fail($sformatf("bench: beat %0d already driven before the reset into flag %0d", beats_driven, flag));
+    end
     wait_beats(fall_beat - 8);
     throttle = 1'b0;
     wait_beats(fall_beat);
+    test_mode = in_test_mode;
     pin_reset_fall();
     pin_reset_rise(RESET_CYCLES);
   endtask
@@ -691,11 +725,12 @@ module kf_refit_tb;
     end
   endtask
 
-  // The next candidate that can still come at its earliest cycle
+  // The next candidate that can still come at its earliest cycle. With
+  // first_step_oldest, its oldest stub is read first and has its beat alone.
   function automatic int next_fresh(input int from, input bit first_step_oldest);
     for (int index = from; index < candidate_count; index++) begin
       if (int'(present[index]) > beats_driven + 1 && stubs_intact(index) &&
-          (!first_step_oldest || oldest_step[index] == 0)) begin
+          (!first_step_oldest || (oldest_step[index] == 0 && oldest_alone[index]))) begin
         return index;
       end
     end
@@ -703,9 +738,11 @@ module kf_refit_tb;
   endfunction
 
   // The next candidate whose oldest stub has not been written again yet
+  // (first_step_oldest as above)
   function automatic int next_unwritten(input int from, input bit first_step_oldest);
     for (int index = from; index < candidate_count; index++) begin
-      if (oldest_beat[index] + RING_BEATS > beats_driven && (!first_step_oldest || oldest_step[index] == 0)) begin
+      if (oldest_beat[index] + RING_BEATS > beats_driven &&
+          (!first_step_oldest || (oldest_step[index] == 0 && oldest_alone[index]))) begin
         return index;
       end
     end
@@ -728,34 +765,22 @@ module kf_refit_tb;
   // Runs
   // ==========================================================================
 
-  // Steady state with a backlog of candidates at the port. The vectors hold
-  // fewer candidates per beat than the block takes, so each one is offered
-  // several times under fresh tags: same stubs, same window, same word.
+  // Steady state with a backlog of candidates at the port. The vectors
+  // offer more candidates per beat than the block takes, so each one is
+  // sent once and a presentable candidate waits at the port throughout.
   task automatic run_workload();
     int  window_start;
     int  window_end;
     int  count;
-    int  copies;
-    int  tag;
-    real file_rate;
     packet_t packet;
 
     power_up();
-    file_rate = real'(candidate_count) / real'(present[candidate_count-1] - present[0] + 1);
-    copies = int'(OFFERED_MARGIN * 16.0 / (7.0 * real'(kf_pkg::II)) / file_rate + 0.5);
-    if (copies < 1) begin
-      copies = 1;
-    end
-    tag = 0;
     for (int index = 0; index < candidate_count; index++) begin
-      for (int copy = 0; copy < copies; copy++) begin
-        packet = derived_packet(index, int'(candidates[index][13:8]), tag);
-        if (packet.after < BACKLOG_BEATS) begin
-          packet.after = BACKLOG_BEATS;
-        end
-        send(packet);
-        tag = (tag + 1) % TAGS;
+      packet = candidate_packet(index);
+      if (packet.after < BACKLOG_BEATS) begin
+        packet.after = BACKLOG_BEATS;
       end
+      send(packet);
     end
     wait_beats(BACKLOG_BEATS);
     window_start = cycle + WARMUP_CYCLES;
@@ -773,8 +798,8 @@ module kf_refit_tb;
         count++;
       end
     end
-    $display("workload: %0d copies of each candidate, steady state from cycle %0d to %0d with %0d results",
-             copies, window_start, window_end, count);
+    $display("workload: %0d candidates, steady state from cycle %0d to %0d with %0d results",
+             candidate_count, window_start, window_end, count);
     if (count < 160) begin
       fail("steady state too short to measure the interval");
     end else begin
@@ -806,12 +831,25 @@ module kf_refit_tb;
     end_run();
   endtask
 
-  // Random result_ready with long low stretches
+  // Random result_ready with long low stretches. In the second part the
+  // result port is slow enough that every tile holds waiting results, and
+  // each result must leave within the bound that an equal share gives.
   task automatic run_backpressure();
     power_up();
     ready_percent = 35;
     send_range(0, 239, 0);
     wait_quiet();
+
+    ready_percent = 20;
+    share_check   = 1'b1;
+    send_range(240, candidate_count - 1, 0);
+    wait_quiet();
+    share_check   = 1'b0;
+    $display("merge share: %0d results, at most %0d others between acceptance and result (bound %0d)",
+             share_measured, share_worst, SHARE_BOUND);
+    if (share_measured < 300 || share_worst < 4 * TILES) begin
+      fail("the result port never held back enough results to test the merge share");
+    end
     ready_percent = 100;
     end_run();
   endtask
@@ -959,7 +997,10 @@ module kf_refit_tb;
     end_run();
   endtask
 
-  // Reset alone in mid-traffic; beat 1024 is the first that can be taken
+  // Reset alone in mid-traffic; beat 1024 is the first that can be taken.
+  // Then a reset in test mode, where rst_n acts without the synchronizer,
+  // with the beats running on through the release, so that the first flagged
+  // beat comes late and candidate_ready must wait for it.
   task automatic run_reset();
     packet_t packet;
     int      results_before;
@@ -967,7 +1008,7 @@ module kf_refit_tb;
     power_up();
     ready_percent = 80;
     send_range(0, candidate_count - 1, 0);
-    reset_into_flag(RING_BEATS);
+    reset_into_flag(RING_BEATS, 0, 1'b0);
 
     // A candidate with stubs from before the flag waits at the port across it
     drop_queued_before(RING_BEATS);
@@ -979,10 +1020,25 @@ module kf_refit_tb;
     end
     results_before = results_taken;
     wait_beats(RING_BEATS + 1);
+    throttle      = 1'b1;
+    ready_percent = 100;
+
+    reset_into_flag(2 * RING_BEATS, pick(40, 150), 1'b1);
+    if (results_taken - results_before < 100) begin
+      fail($sformatf("only %0d results after the reset", results_taken - results_before));
+    end
+    drop_queued_before(2 * RING_BEATS);
+    results_before = results_taken;
+    while (closed || !ready_after_flag) begin
+      @(negedge clk);
+    end
+    wait_cycles(pick(1, 50));
+    test_mode = 1'b0;
+    wait_beats(2 * RING_BEATS + 1);
     throttle = 1'b1;
     wait_quiet();
     if (results_taken - results_before < 100) begin
-      fail($sformatf("only %0d results after the reset", results_taken - results_before));
+      fail($sformatf("only %0d results after the reset in test mode", results_taken - results_before));
     end
     end_run();
   endtask
@@ -1093,6 +1149,9 @@ module kf_refit_tb;
     results_set     = 0;
     worst_latency   = 0;
     last_set_bit    = 0;
+    share_check     = 1'b0;
+    share_measured  = 0;
+    share_worst     = 0;
     edges_low       = 0;
     closed          = 1'b0;
     result_closed   = 1'b0;
@@ -1102,6 +1161,7 @@ module kf_refit_tb;
     rise_seen       = 1'b0;
     ready_after_flag = 1'b1;
     reset_phase     = 0.5;
+    flag_delay      = 0;
     for (int beat = 0; beat < MAX_STREAM; beat++) begin
       beat_cycle[beat] = -1;
       protect[beat]    = 0;
@@ -1111,6 +1171,7 @@ module kf_refit_tb;
       pending_packet[tag] = '0;
       pending_appear[tag] = 0;
       pending_accept[tag] = 0;
+      pending_rank[tag]   = -1;
     end
 
     rst_n           = 1'b0;
@@ -1174,6 +1235,14 @@ module kf_refit_tb;
         if (stub_beat[index][step] < oldest_beat[index]) begin
           oldest_beat[index] = stub_beat[index][step];
           oldest_step[index] = step;
+        end
+      end
+
+      // Both lanes of a beat can hold stubs of one candidate
+      oldest_alone[index] = 1'b1;
+      for (int step = 0; step < STUB_STEPS; step++) begin
+        if (step != oldest_step[index] && stub_beat[index][step] == oldest_beat[index]) begin
+          oldest_alone[index] = 1'b0;
         end
       end
     end

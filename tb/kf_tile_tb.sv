@@ -31,6 +31,18 @@ module kf_tile_tb;
   localparam int STALL_CYCLES   = 3000;
   localparam int CYCLE_LIMIT    = 60000;
 
+  // A tile with no output and no response for this long waits only for credits
+  localparam int QUIET_CYCLES   = 120;
+
+  // Load orders whose neighbours cover every ordered pair of contexts
+  localparam int ORDER_ROUNDS   = 4;
+  localparam int ADJACENT_ORDERS [ORDER_ROUNDS][CONTEXTS] = '{
+    '{0, 1, 2, 3},
+    '{3, 2, 1, 0},
+    '{1, 3, 0, 2},
+    '{2, 0, 3, 1}
+  };
+
   // ==========================================================================
   // Ports
   // ==========================================================================
@@ -107,6 +119,8 @@ module kf_tile_tb;
   int           slow_context;
   int           late_max;
   int           reload_max;
+  bit           request_pooling;
+  bit           refit_pooling;
 
   // Time and outcome
   int           cycle;
@@ -117,6 +131,8 @@ module kf_tile_tb;
   int           tracks_loaded;
   int           last_event_cycle;
   int           on_time_checked;
+  int           order_checked;
+  int           last_activity_cycle;
   logic [31:0]  random_state;
 
   // Top side of the tile ports
@@ -133,6 +149,10 @@ module kf_tile_tb;
   int           request_credit_due    [$];
   int           refit_credit_due      [$];
   int           result_queue_ready    [$];
+  int           request_pool;
+  int           refit_pool;
+  int           expected_request;
+  int           expected_refit;
 
   // Per context
   bit           context_busy      [CONTEXTS];
@@ -146,13 +166,14 @@ module kf_tile_tb;
   int           context_buffered  [CONTEXTS];
   bit           context_overwritten [CONTEXTS];
   int           context_free      [CONTEXTS];
+  int           context_loaded    [CONTEXTS];
   int           context_response  [CONTEXTS][STUB_STEPS];
   bit           context_on_time   [CONTEXTS][STUB_STEPS];
   int           context_issue     [CONTEXTS][STUB_STEPS];
   bit           context_clean     [CONTEXTS][STUB_STEPS];
 
   // ==========================================================================
-  // Helpers
+  // Common functions
   // ==========================================================================
 
   function automatic int unsigned next_random();
@@ -192,8 +213,8 @@ module kf_tile_tb;
     if (steps_measured > 0) begin
       $display("FIGURE step_latency_cycles %0d", worst_latency);
     end
-    $display("tile bench %s: %0d tracks loaded, %0d results, %0d steps measured, %0d errors",
-             test_name, tracks_loaded, results_taken, steps_measured, errors);
+    $display("tile bench %s: %0d tracks loaded, %0d results, %0d steps measured, %0d order checks, %0d errors",
+             test_name, tracks_loaded, results_taken, steps_measured, order_checked, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -236,6 +257,10 @@ module kf_tile_tb;
     result_queue_ready.delete();
     tile_request_credits = ENTRIES;
     tile_refit_credits   = ENTRIES;
+    request_pool         = 0;
+    refit_pool           = 0;
+    expected_request     = -1;
+    expected_refit       = -1;
     last_starved_cycle   = -NEVER;
     last_request_cycle   = -NEVER;
     for (int context_number = 0; context_number < CONTEXTS; context_number++) begin
@@ -268,6 +293,15 @@ module kf_tile_tb;
     end
     tile_refit_credits--;
     result_queue_ready.push_back(cycle + pick(1, drain_max));
+
+    if (expected_refit >= 0) begin
+      order_checked++;
+      if (context_number != expected_refit) begin
+        fail($sformatf("result of context %0d sent before that of context %0d, which was loaded first",
+                       context_number, expected_refit));
+      end
+      expected_refit = -1;
+    end
 
     if (!context_busy[context_number]) begin
       fail($sformatf("result for context %0d, which holds no track (data %h)", context_number, refit_data));
@@ -352,6 +386,15 @@ module kf_tile_tb;
     end
     tile_request_credits--;
 
+    if (expected_request >= 0) begin
+      order_checked++;
+      if (context_number != expected_request) begin
+        fail($sformatf("request of context %0d sent before that of context %0d, which was loaded first",
+                       context_number, expected_request));
+      end
+      expected_request = -1;
+    end
+
     if (!context_busy[context_number]) begin
       fail($sformatf("request for context %0d, which holds no track", context_number));
     end else if (context_pending[context_number]) begin
@@ -417,7 +460,11 @@ module kf_tile_tb;
     if (!context_hold_late[context_number]) begin
       context_buffered[context_number] = cycle + 1 + (chance(conflict_percent) ? pick(1, conflict_max) : 0);
     end
-    request_credit_due.push_back(cycle + pick(1, credit_max));
+    if (request_pooling) begin
+      request_pool++;
+    end else begin
+      request_credit_due.push_back(cycle + pick(1, credit_max));
+    end
   endtask
 
   task automatic drain_result();
@@ -425,7 +472,9 @@ module kf_tile_tb;
       return;
     end
     void'(result_queue_ready.pop_front());
-    if (!refit_credit_hold) begin
+    if (refit_pooling) begin
+      refit_pool++;
+    end else if (!refit_credit_hold) begin
       refit_credit_due.push_back(cycle + pick(1, refit_credit_max));
     end
   endtask
@@ -516,16 +565,22 @@ module kf_tile_tb;
       reset_previous = 1'b0;
       reset_edges    = 0;
 
+      if (request_valid || release_valid || refit_valid || response_valid) begin
+        last_activity_cycle = cycle;
+      end
       take_refit();
       take_request();
       take_release();
 
-      // Credits driven in this cycle reach the tile at this edge
-      tile_request_credits += int'(request_credit);
-      tile_refit_credits   += int'(refit_credit);
+      // With the requests of this cycle taken and the credit driven in it not
+      // yet counted, the count is what the tile could spend in this cycle
       if (tile_request_credits == 0) begin
         last_starved_cycle = cycle;
       end
+
+      // Credits driven in this cycle reach the tile at this edge
+      tile_request_credits += int'(request_credit);
+      tile_refit_credits   += int'(refit_credit);
 
       serve_request();
       drain_result();
@@ -559,8 +614,10 @@ module kf_tile_tb;
       context_clean[context_number][index]   = 1'b0;
       context_on_time[context_number][index] = 1'b0;
     end
-    last_load_cycle  = cycle;
-    last_event_cycle = cycle;
+    context_loaded[context_number] = cycle;
+    last_load_cycle     = cycle;
+    last_event_cycle    = cycle;
+    last_activity_cycle = cycle;
     tracks_loaded++;
 
     load_valid = 1'b1;
@@ -698,6 +755,122 @@ module kf_tile_tb;
     idle_tail();
   endtask
 
+  // The track that was loaded first among those waiting for a credit
+  function automatic int first_loaded_waiting(input bit for_result);
+    int  chosen;
+    bit  waiting;
+
+    chosen = -1;
+    for (int context_number = 0; context_number < CONTEXTS; context_number++) begin
+      if (for_result) begin
+        waiting = context_busy[context_number] && context_responses[context_number] == STUB_STEPS;
+      end else begin
+        waiting = context_busy[context_number] && !context_pending[context_number] &&
+                  context_requests[context_number] < STUB_STEPS &&
+                  context_responses[context_number] == context_requests[context_number];
+      end
+      if (waiting && (chosen < 0 || context_loaded[context_number] < context_loaded[chosen])) begin
+        chosen = context_number;
+      end
+    end
+    return chosen;
+  endfunction
+
+  // Once the tile is quiet, one held credit goes back and names the track
+  // whose request or result must come next
+  task automatic return_one_credit();
+    int chosen;
+
+    while (cycle - last_activity_cycle < QUIET_CYCLES) begin
+      @(negedge clk);
+    end
+    chosen = first_loaded_waiting(1'b0);
+    if (chosen >= 0 && tile_request_credits == 0 && request_pool > 0) begin
+      expected_request = chosen;
+      request_pool--;
+      request_credit_due.push_back(cycle + 1);
+    end else begin
+      chosen = first_loaded_waiting(1'b1);
+      if (chosen >= 0 && tile_refit_credits == 0 && refit_pool > 0) begin
+        expected_refit = chosen;
+        refit_pool--;
+        refit_credit_due.push_back(cycle + 1);
+      end
+    end
+    last_activity_cycle = cycle;
+    @(negedge clk);
+  endtask
+
+  task automatic flush_request_pool();
+    while (request_pool > 0) begin
+      request_pool--;
+      request_credit_due.push_back(cycle + pick(1, credit_max));
+    end
+  endtask
+
+  // Four tracks per round, one in each context. The results wait for credits
+  // in every round and the requests in every other one, so that each credit
+  // goes to a quiet tile with several tracks waiting.
+  task automatic run_order();
+    int order [CONTEXTS];
+    int label [CONTEXTS];
+    int swap;
+    int other;
+    int track;
+
+    // Context numbers drawn in a random order
+    for (int slot = 0; slot < CONTEXTS; slot++) begin
+      label[slot] = slot;
+    end
+    for (int slot = CONTEXTS - 1; slot > 0; slot--) begin
+      other        = pick(0, slot);
+      swap         = label[slot];
+      label[slot]  = label[other];
+      label[other] = swap;
+    end
+
+    track = 0;
+    refit_pooling = 1'b1;
+    for (int round = 0; round < 2 * ORDER_ROUNDS; round++) begin
+      request_pooling = (round % 2 == 0);
+      if (!request_pooling) begin
+        flush_request_pool();
+      end
+
+      // A wrong choice between two waiting tracks can hide behind a third
+      // that is older than both, so the load orders put every ordered pair
+      // of contexts next to each other, first with the request credits held
+      // and then with them flowing
+      for (int slot = 0; slot < CONTEXTS; slot++) begin
+        order[slot] = label[ADJACENT_ORDERS[round / 2][slot]];
+      end
+
+      for (int slot = 0; slot < CONTEXTS; slot++) begin
+        while (context_busy[order[slot]] || context_free[order[slot]] > cycle) begin
+          @(negedge clk);
+        end
+        load(track % track_count, order[slot]);
+        track++;
+        repeat (pick(0, 3 * II)) @(negedge clk);
+      end
+      while (busy_count() > 0) begin
+        return_one_credit();
+      end
+    end
+
+    request_pooling = 1'b0;
+    refit_pooling   = 1'b0;
+    flush_request_pool();
+    while (refit_pool > 0) begin
+      refit_pool--;
+      refit_credit_due.push_back(cycle + 1);
+    end
+    idle_tail();
+    if (order_checked < 60) begin
+      fail($sformatf("only %0d credits returned to a waiting tile", order_checked));
+    end
+  endtask
+
   // Reset in mid-step, and with finished results held back by credits
   task automatic run_reset();
     int base;
@@ -766,6 +939,8 @@ module kf_tile_tb;
     tracks_loaded     = 0;
     last_event_cycle  = 0;
     on_time_checked   = 0;
+    order_checked     = 0;
+    last_activity_cycle = 0;
     last_load_cycle   = -NEVER;
     reset_previous    = 1'b0;
     reset_noise       = 1'b0;
@@ -783,6 +958,8 @@ module kf_tile_tb;
     slow_context      = -1;
     late_max          = 1;
     reload_max        = 4;
+    request_pooling   = 1'b0;
+    refit_pooling     = 1'b0;
     for (int context_number = 0; context_number < CONTEXTS; context_number++) begin
       context_busy[context_number]        = 1'b0;
       context_track[context_number]       = 0;
@@ -795,6 +972,7 @@ module kf_tile_tb;
       context_buffered[context_number]    = NEVER;
       context_overwritten[context_number] = 1'b0;
       context_free[context_number]        = 0;
+      context_loaded[context_number]      = 0;
       for (int index = 0; index < STUB_STEPS; index++) begin
         context_response[context_number][index] = 0;
         context_on_time[context_number][index]  = 1'b0;
@@ -855,6 +1033,7 @@ module kf_tile_tb;
       "late":     run_late();
       "credits":  run_credits();
       "reset":    run_reset();
+      "order":    run_order();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
