@@ -40,18 +40,21 @@ check-vectors:
 signoff-function: signoff-function-tile signoff-function-top
 
 signoff-function-tile:
-	signoff run signoff/kf_tile.toml --only lock,design,bench --out build/signoff-function-tile
+	signoff run signoff/kf_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff-function-tile
 
 signoff-function-top:
-	signoff run signoff/kf_refit.toml --only lock,design,bench --out build/signoff-function-top
+	signoff run signoff/kf_refit.toml --only lock,design,bench,coverage,mutants --out build/signoff-function-top
 
 early: early-tile early-top
 
 early-tile: tile-early
 
-early-top:
-	signoff run signoff/kf_refit.toml --early build/flow/kf_refit/results/asap7/kf_refit/base/1_synth.v \
-		--out build/signoff-early-top
+early-top: build/early/kf_refit_synth.v
+	signoff run signoff/kf_refit.toml --early build/early/kf_refit_synth.v --out build/signoff-early-top
+
+# The top's own logic with the tiles and SRAMs as black boxes
+build/early/kf_refit_synth.v: $(TOP_SOURCES)
+	scripts/flow/top_early_synth.sh $@
 
 # ============================================================================
 # Continuous integration
@@ -69,7 +72,7 @@ ci:
 	  function     '$(MAKE) --no-print-directory signoff-function' \
 	  tile-place   '$(MAKE) --no-print-directory tile-place tile-check' \
 	  early-tile   '$(MAKE) --no-print-directory early-tile' \
-	  early-top    '$(MAKE) --no-print-directory top-synth early-top'
+	  early-top    '$(MAKE) --no-print-directory early-top'
 
 # ============================================================================
 # Help

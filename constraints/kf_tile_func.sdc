@@ -25,16 +25,26 @@ set_timing_derate -late  1.05 -net_delay
 # ----------------------------------------------------------------------------
 
 # scan_en is held at 0 in functional mode. The flow sets FREE_SCAN_ENABLE so
-# that repair also sees the shift paths and the clock-gate test pins at 1 GHz.
+# that hold repair also sees the shift paths into the scan-in pins.
 if {![info exists ::env(FREE_SCAN_ENABLE)]} {
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # scan_en switches only around a 10 ns shift, so its own paths get the
+    # shift period for setup. Timed at 1 GHz they pull every SE pin and the
+    # test pins of the clock gates into setup repair.
+    set_multicycle_path -setup 10 -from [get_ports scan_en]
+    set_multicycle_path -hold  9  -from [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------
 # Port drive and load
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The tile's views for the top are written without a driving cell, which
+# write_timing_model would count into every arc.
+if {![info exists ::env(NO_DRIVING_CELL)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # ----------------------------------------------------------------------------

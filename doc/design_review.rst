@@ -45,8 +45,8 @@ covering test.
        173 at 8 and about 200 at 5.
      - high
      - The grid restarts for a lone track, L is budgeted at 15 and
-       MULTIPLIERS is chosen among 6, 7 and 8 (narrowed by S6). The lone
-       budget is 140 of 160 cycles.
+       MULTIPLIERS is chosen among 6, 7 and 8 (narrowed by S6). A lone
+       candidate takes 136 to 143 of 160 cycles.
      - kf_refit_tb +test=lone (result_latency_cycles)
    * - R2
      - With a ready registered on both sides of the tile edge, the tile
@@ -140,8 +140,7 @@ covering test.
      - low
      - The ports close from the synchronized reset, before the first
        internal register enters reset. S4 makes the closing registered.
-     - kf_refit_tb +test=reset (both ports from the first cycle of
-       reset)
+     - kf_refit_tb +test=reset (each port from its closing cycle)
    * - R11
      - candidate_ready stayed high while the decode pipeline was full.
      - low
@@ -217,8 +216,8 @@ covering test.
        RELEASE_TO_RESPONSE + 1 = 4 cycles before it, so the stub is in
        the tile's port register in the issue cycle. A stub that misses
        its slot takes the next free slot and never displaces another
-       track. Such a stub can still wait up to 4 x II - 1 cycles under
-       full load, so its own step exceeds 20 cycles.
+       track. Such a stub could still wait up to 4 x II - 1 cycles under
+       full load, which C1 removes.
      - kf_tile_tb +test=late and +test=delayed
    * - S6
      - At 8 multipliers (II = 5) and L = 15 the next slot at least 16
@@ -272,23 +271,24 @@ with their failing case, severity, fix and covering test.
        its reference from the count of written beats, while that beat was
        still in the write pipeline, so its own stub read as overwritten.
      - High
-     - The reference counts the beat in the stub port register. A read is
-       compared with the count of the cycle before it.
+     - The reference counts the beat in the stub port register at
+       presentation, and a read uses the count of its own cycle, which holds
+       every beat that reaches a bank before the read.
      - ``kf_refit_tb +test=overwrite``, ``+test=collision``
    * - C4
      - After a reset of the block alone, a candidate of the matcher (not
        reset) may name stubs of the old count that the block dropped, and
        the read returned an older stub with a clean status.
      - High
-     - A fill level counts addresses written since the first flag after
-       reset; while it is below 2,048 a read at or above it is flagged.
+     - A fill level counts the beats written since the first flag after
+       reset, and until the ring is full a read at or above it is flagged.
      - ``kf_refit_tb +test=reset``
    * - C5
      - On a realignment the write count kept its old low bits, so later
        overwrites were compared against the wrong pointer.
      - High
-     - The low 11 bits of the write count are the write address, and a
-       flagged beat sets them to 0.
+     - The write count is kept in beats, its low bits are the write
+       pointer, and a flagged beat sets them to 0.
      - ``kf_refit_tb +test=overwrite``
    * - C6
      - Reserving the earliest slot for the oldest stub left idle slots
@@ -296,7 +296,7 @@ with their failing case, severity, fix and covering test.
        candidate.
      - High
      - Slots are decided five cycles ahead, and tracks compete in load
-       order. Measured 42.23 cycles for 42 planned.
+       order. Measured 42.03 cycles for 42 planned.
      - ``kf_refit_tb +test=workload``
    * - C7
      - At 8 multipliers (II = 5) a track steps every fourth slot, so four
@@ -309,15 +309,21 @@ with their failing case, severity, fix and covering test.
      - An older late response sent ahead of an on-time one made the
        on-time stub miss its slot in turn.
      - Medium
-     - A response due exactly three cycles after its release goes first.
-     - ``kf_tile_tb +test=late``; open at the block level
+     - A response due exactly three cycles after its release goes first,
+       and late responses take the other cycles, the oldest release first.
+     - ``kf_tile_tb +test=late``. At the block level, ``kf_refit_tb`` runs
+       the fixed stub buffer without checking release timing, and two
+       scratch checks outside the repository found no on-time response
+       delayed (a priority test with a stand-in tile, and every release
+       of a workload with all stubs on one bank).
    * - C9
      - L = 15 leaves no slack at 6 multipliers if normalizing takes two
        cycles and the multiply-add needs a third stage.
      - Medium
-     - The schedule generator proves L = 14 is the shortest at 6 and 7
-       with two-stage units and a two-cycle normalize, and L = 15 is used.
-       Stage timing is checked at placement.
+     - With two-stage units, a two-cycle normalize and registered issue
+       operands, the schedule generator finds no schedule shorter than
+       L = 15 at 6 and 7, and L = 15 is used. No slack is left in L, so
+       stage timing is checked at placement.
      - ``scripts/gen_schedule.py --check``; tile placement runs
    * - C10
      - The largest curvature variance (131,071 LSB) is sigma_k of about
@@ -340,9 +346,10 @@ with their failing case, severity, fix and covering test.
        reset is uncertain by one cycle, and a flag in that cycle may be
        dropped, which costs up to 1,024 beats.
      - Medium
-     - The specification gives N_ACCEPT as the first cycle in which a
-       beat is always accepted, and the router must not send its first
-       flag earlier. Otherwise the block recovers at the next flag.
+     - The specification gives N_ACCEPT = 5 with its reference edge, and
+       the router sends its first flag no earlier than N_ACCEPT + 1 cycles
+       after it releases its own reset. Otherwise the block recovers at
+       the next flag.
      - ``kf_refit_tb +test=reset``
    * - C13
      - Transfers in the two cycles before the synchronized reset closes

@@ -10,7 +10,8 @@ carries nine of them. It is a hierarchical hard macro on ASAP7 with 16
 identical tiles (``kf_tile``) in two rows of eight around a central band
 that holds the top's logic and nine SRAM macros. The outline is a rectangle
 of about 634 x 313 um. This size is an estimate until RTL freeze, and the
-LEF gives the final one.
+LEF gives the final one. It rests on the planned tile of 25,000 cells, while
+the tile synthesized at 42,738 cells, so the outline will grow.
 
 The block has one clock and one reset. It takes candidates and
 configuration packets from the track-cluster matcher, stubs from the stub
@@ -39,10 +40,13 @@ SPEF            parasitics of the routed block                      one per corn
 SDC             constraints of the block at its pins                modes func and shift
 ==============  ==================================================  ================================
 
-The repository's Makefile builds these views, with the target
-**[Makefile: hand-off target]**. The SRAM macros (``fakeram_256x64`` and
-``fakeram7_64x256``) are abstract models, so their timing and power, and
-every figure of the block that rests on them, are estimates.
+These views are not built yet, and the Makefile has no target for them yet.
+Its flow targets reach the tile's final layout and its views for the top
+level (``make tile-views``), and the block's placement and a global route
+(``make top-place``, ``make top-congestion``). The SRAM macros
+(``fakeram_256x64`` and ``fakeram7_64x256``) are abstract models, so their
+timing and power, and every figure of the block that rests on them, are
+estimates.
 
 3 Clock
 =======
@@ -55,14 +59,10 @@ uncertainty of 10 ps and 5% on-chip variation.
 The insertion delay from the ``clk`` pin to the register clock pins is at
 most 595 ps at the slow corner, and the neighbouring blocks are balanced to
 this figure. The plan uses 540 ps (specification, section 7). The skew over
-all tiles is at most 100 ps. The measured figures are listed below.
-
-==============================  ========================================
-Figure                          Value
-==============================  ========================================
-insertion delay, slow corner    **[clock tree run: insertion delay]**
-skew over all tiles             **[clock tree run: skew]**
-==============================  ========================================
+all tiles is at most 100 ps. Neither figure is measured yet, because no
+clock tree of the block has been built. A first clock tree of the tile alone,
+whose run wrote no database, clocked the tile's registers about 268 ps after
+its clock pin, against 260 ps in the plan.
 
 4 Port Timing
 =============
@@ -104,8 +104,10 @@ The neighbours see the following in and after a reset of the block.
   register enters reset, ``candidate_ready`` and ``result_valid`` fall and
   stub beats are no longer written. The cycle of each port is given in
   *Rockport-KF Interface*, section 7.1.
-- Candidates held by the block and results that have not been taken are
-  lost, and no result is sent for them after the reset.
+- Candidates held by the block, including those accepted in the cycles
+  just before ``candidate_ready`` falls, and results that have not been
+  taken are lost, and no result is sent for them after the reset.
+  ``result_valid`` can fall while a result is offered, without a transfer.
 - After release, beats are dropped until the first flagged beat, and
   ``candidate_ready`` stays low until every tile has left reset and that
   beat has been written. The first cycle in which a beat can be accepted is
@@ -127,7 +129,11 @@ the even-lane stub, on every beat that its own count places at address 0,
 which is every 1,024 beats, and on its first beat after its own reset. In
 normal operation a flag therefore comes only on a beat that the block writes
 at address 0. A flag at any other point realigns the ring, and the results of
-the candidates in flight at that time carry status bit 98.
+the candidates in flight at that time carry status bit 98. After a reset that
+the router shares with the block, its first flag must come no earlier than
+N_ACCEPT + 1 cycles after it releases its own reset (specification, section
+5.1). An earlier flag can be dropped, and the block then waits for the next
+one, up to 1,024 beats.
 
 7 Track-Cluster Matcher
 =======================
@@ -145,8 +151,8 @@ Once ``candidate_valid`` is high it must stay high, with the data unchanged,
 until the block takes the word. Every coefficient row that a candidate uses
 must be written, lower half then upper half, after power-up and before the
 candidate. The block takes at most one candidate every two cycles at its
-port and refits 16 candidates per 7 x II cycles in steady state (42 cycles
-at 6 or 7 multipliers).
+port and refits 16 candidates per 42 cycles in steady state, at the six
+multipliers per tile of the design.
 
 8 Electron Sorter
 =================
@@ -166,8 +172,7 @@ the block, from these pins to the cells, is limited to 3% per rail. The limit
 is shared between the two levels of the block, because their drops add. The
 tile takes 1.5% and the top 1.5%, which is 10.5 mV each at 0.7 V. The
 top's analysis counts 3 mW for each of the eight stub banks and 5 mW for the
-coefficient memory. The total power at the activity of the sustained
-workload is **[power run: total power]**.
+coefficient memory. The total power of the block is not yet measured.
 
 10 Pins and Routing Layers
 ==========================
@@ -202,10 +207,8 @@ the clock gates take their test enable from ``scan_en``.
 12 Status
 =========
 
-The block is not yet signed off. The views of section 2 have not yet been
-built from a signed-off database, and the marked figures in this document
-are not yet measured. The measured figures come from the table of runs in
-``runs/`` and from the table of targets against measured results in the
-README, and they are entered here from there. The number of multipliers per
-tile is chosen after the first synthesis (specification, section 10), and
-the outline is fixed at RTL freeze.
+The block is not yet signed off. The views of section 2 are not built, and
+the insertion delay, skew and power of the block are not yet measured.
+Measured figures are recorded in the table of runs in ``runs/``. The tile
+has six multipliers (specification, section 10), and the outline is fixed
+at RTL freeze from the measured tile.

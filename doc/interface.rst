@@ -25,8 +25,8 @@ field of width w that starts at bit lo, and s18 is an 18-bit two's
 complement number. Fields marked reserved are sent as 0 and ignored by the
 receiver.
 
-Cycle numbers that depend on the pipeline depth of the RTL are marked in
-bold brackets in this document, in the form **[RTL: ...]**.
+Cycle numbers that depend on the pipeline depth are those of the RTL at six
+multipliers, measured at the pins in simulation.
 
 1.2 Top-level ports
 -------------------
@@ -178,9 +178,10 @@ against this window.
 2.6 Timing
 ----------
 
-An accepted candidate reaches its tile as the header beat of a load
-**[RTL: candidate to header beat]** cycles after its transfer, when no other
-candidate competes.
+An accepted candidate reaches its tile as the header beat of a load 3
+cycles after its transfer, and the second beat follows in the next cycle,
+when no other candidate competes. The coefficient memory is read exactly
+once per candidate.
 
 
 3 Stub Stream
@@ -228,8 +229,11 @@ banks.
 The router must set the start flag on every beat that its own count places
 at address 0, which is every 1,024 beats, and on its first beat after its
 own reset. In normal operation the flag is therefore set only on a beat that
-the block writes at address 0, and such a flag has no other effect. The
-matcher restarts its own count at the same flagged beat.
+the block writes at address 0, and such a flag has no other effect. After a
+reset that it shares with the block, the router sends its first flag no
+earlier than N_ACCEPT + 1 cycles after it releases its own reset
+(specification, section 5.1). The matcher restarts its own count at the same
+flagged beat.
 
 3.4 Start flag and realignment
 ------------------------------
@@ -256,9 +260,12 @@ reads of the track, which happens when:
 
 - the address has been written since the candidate's reference,
 - a full lap of the ring has passed since the reference,
-- a realignment has been written while the reference was held, or
+- a realignment has been written while the reference was held,
 - the candidate was already valid at the port in or before the cycle in
-  which the first flagged beat after reset was at the stub pins.
+  which the first flagged beat after reset was at the stub pins, or
+- after a reset of the block, the address has not yet been written since
+  the first flagged beat, and the ring has not yet been filled once
+  (specification, section 5.5).
 
 A result with bit 98 clear was therefore computed from the stubs as they
 stood after the beats received before the candidate was first presented.
@@ -320,9 +327,9 @@ adds one merge stage to its path.
 ==========================================================  ==================================
 Interval                                                    Cycles
 ==========================================================  ==================================
-refit_valid of a tile in column c to result_valid           **[RTL: refit to result, per
-                                                            column c]**
-candidate transfer to result transfer, lone candidate       at most 160 (budget 140,
+refit_valid of a tile in column c to result_valid           10 - c (3 in column 7, 10 in
+                                                            column 0)
+candidate transfer to result transfer, lone candidate       143 - c (136 to 143, limit 160,
                                                             specification, section 4.4)
 ==========================================================  ==================================
 
@@ -447,15 +454,18 @@ the stub when its issue slot comes near. The rules are:
   stub of step k + 1 when step k issues. A request needs a request credit.
 - The tile has at most one outstanding request per track, and releases each
   requested stub exactly once.
+- The top holds a requested stub from 2 cycles after the
+  ``request_credit`` pulse of its request at the tile pins.
 - If the tile drives ``release_valid`` for track c in cycle n and the top
-  already holds the stub of track c, the top drives ``response_valid`` with
-  that stub at the tile pins in cycle n + 3 exactly (RELEASE_TO_RESPONSE).
-- If the stub is not yet held, the response comes as soon as it is, later
-  than n + 3.
-- The top sends at most one response per tile per cycle. When two are due,
-  the older release goes first, and the other follows in a later cycle. A
-  held stub can therefore be later than n + 3 when an older release becomes
-  due in the same cycle.
+  holds the stub of track c by cycle n + 1, the top drives
+  ``response_valid`` with that stub at the tile pins in cycle n + 3 exactly
+  (RELEASE_TO_RESPONSE). This is the case when the credit pulse of the
+  request came in cycle n - 1 or earlier.
+- Otherwise the stub is late, and the response comes after n + 3, at the
+  earliest 4 cycles after the credit pulse.
+- The top sends at most one response per tile per cycle. A response due in
+  cycle n + 3 always goes first, so a held stub is never delayed. Late
+  responses take the other cycles, the oldest release first.
 - ``response_valid`` comes only for a track that has been released.
 
 The tile releases a stub RELEASE_TO_RESPONSE + 1 = 4 cycles before the issue
@@ -477,22 +487,26 @@ cannot create a fifth context.
 ----------
 
 The tile ports have the timing below, counted at the tile pins. The rows
-marked from the RTL assume no competing traffic. The step latency rows count
+without contention assume that no other request competes for the bank and
+that the merge stage of the column is empty. The step latency rows count
 from the cycle in which the stub is in the tile's port register, as the
 specification does in section 4.3, with L = 15.
 
 ==========================================================  ==================================
 Interval                                                    Cycles
 ==========================================================  ==================================
-header beat to the first request_valid                      **[RTL: header to request]**
-request_valid to its request_credit, no bank conflict       **[RTL: request to credit]**
-request_valid to stub held by the top, no bank conflict     **[RTL: request to held]**
+header beat to the first request_valid                      2
+issue of step k to the request_valid of step k + 1          1
+request_valid to its request_credit, no contention          3 (4 when a beat is written to
+                                                            the bank pair)
+request_valid to stub held by the top, no contention        5 (6 when a beat is written to
+                                                            the bank pair)
 release_valid to response_valid, stub held                  3 exactly
 release_valid to the issue of its step, stub held           4 exactly
 port register to write-back, stub held at its release       15
-port register to write-back, late stub, next slot free      at most L + II - 1 (20 at II = 6)
-port register to write-back, late stub, slots reserved      up to L + 4 x II - 1
-refit_valid to its refit_credit, no back-pressure           **[RTL: refit to credit]**
+port register to write-back, late stub                      at most L + II - 1 = 20
+write-back of step 7 to refit_valid                         2
+refit_valid to its refit_credit, no contention              2
 ==========================================================  ==================================
 
 
@@ -514,15 +528,20 @@ No.   Case                                Outcome
                                           reference. A read before the write returns the old stub.
                                           Which comes first is decided by arbitration and is free,
                                           and status bit 98 shows it.
-3     two tiles on one bank in one cycle  One read per bank per cycle, round-robin over the tiles,
-                                          starting after the tile that the bank served last. The
-                                          others wait. Each tile offers only its oldest request, so
-                                          its requests are read in the order it sent them, and it
-                                          wins at most one bank per cycle.
-4     reads of different banks in one     All are served in the same cycle.
-      cycle
-5     two responses due at one tile in    The older release goes first. The other follows in a later
-      one cycle                           cycle.
+3     two tiles on one bank in one cycle  The north and south tile of a column share one request
+                                          to the banks. When both wait, the column offers them in
+                                          turn, north first after reset, and the turn passes only
+                                          when the offered request wins. Each bank serves one read
+                                          per cycle, after the stub write, which always goes first,
+                                          by round-robin over the eight columns, starting after the
+                                          column that the bank served last. The others wait. Each
+                                          tile offers only its oldest request, so its requests are
+                                          read in the order it sent them.
+4     reads of different banks in one     Reads from different columns are all served in the same
+      cycle                               cycle. A column wins at most one bank per cycle.
+5     two responses due at one tile in    A response due exactly 3 cycles after its release (the
+      one cycle                           stub was held) goes first. Late responses follow in later
+                                          cycles, the oldest release first.
 6     coefficient write and candidate     Arrival order at the candidate port. A candidate after the
       read of one row                     upper half reads the new row, and a candidate before the
                                           lower half or between the two halves reads the old row.
@@ -537,9 +556,9 @@ No.   Case                                Outcome
                                           every tile an equal share of the result port under
                                           back-pressure. The order of results between tiles is free,
                                           and a checker matches them by tag.
-13    late stubs of two tracks of one     Each takes the next free issue slot and never a slot that
-      tile                                another track has reserved. Among tracks without a
-                                          reservation, the older stub goes first.
+13    late stubs of two tracks of one     Each track keeps its own reservation, moved by exactly II,
+      tile                                and never takes a slot that another track has reserved.
+                                          New slots go to the track loaded first.
 14    flagged beat at a pointer other     Realignment. Every held reference is marked stale (section
       than 0                              3.4).
 15    candidate presented in the cycle    The stub is read as overwritten and bit 98 is set.
@@ -566,27 +585,34 @@ reset of the block.
 
 The cycles of the assertion below are counted from the first rising edge of
 ``clk`` at which the synchronizer samples ``rst_n`` low, and cycle 0 begins
-at that edge. The first clocked reset cycle is the first cycle in which the
-synchronized reset is asserted, cycle **[RTL: first clocked reset cycle]**.
-The behaviour of each port is listed below.
+at that edge. The first clocked reset cycle, the first in which the
+synchronized reset is asserted, is cycle 1. Because ``rst_n`` is
+asynchronous at the pin, the synchronizer can sample the fall one edge
+late, so each cycle below is uncertain by one cycle against the pin. The
+behaviour of each port is listed below.
 
 ==========  ==================  ================================================
-Port        Closed from cycle   A transfer from cycle 0 until the port closes
+Port        Closed from cycle   A transfer before the port closes
 ==========  ==================  ================================================
-candidate   **[RTL: candidate   is accepted and discarded, and produces no
-            closed]**           result
-stub        **[RTL: stub        may or may not be written, and is of no use
-            closed]**           because the ring restarts at the next flag
-result      **[RTL: result      is a complete result, which is not sent again
-            closed]**
+candidate   2, with             is accepted. A candidate packet is then lost
+            candidate_ready     and produces no result, and a coefficient
+            low                 packet may or may not take effect
+stub        1, with the beat    is written if it was in cycle 0 or earlier, but
+            dropped             is not used, because the ring restarts at the
+                                next flag
+result      4, with             is a complete result, which is not sent again
+            result_valid low
 ==========  ==================  ================================================
 
-A result that has not transferred when the result port closes is lost,
-together with every candidate still held in the block or in the tiles.
-Neither is sent after the reset, and ``result_valid`` falls when the port
-closes even though a result was waiting. The coefficient memory and the stub
-banks keep their contents, but the ring is not used again before the next
-flag.
+Candidates accepted before the candidate port closes are lost, together
+with every candidate still held in the block or in the tiles, and none of
+them produces a result after the reset. ``result_valid`` falls in cycle 4
+without a transfer if the offered result has not been taken by then, and
+that result is lost with every other result held in the block. The
+coefficient memory and the stub banks keep their contents, but the ring is
+not used again before the next flag. The coefficient staging register is
+cleared, so a row whose lower half was sent before the reset must be sent
+again in full.
 
 The cycles of the release below are counted from the first rising edge of
 ``clk`` at which the synchronizer samples ``rst_n`` high, as in the
@@ -599,11 +625,11 @@ Port        After release
 stub        Beats before cycle N_ACCEPT (specification, section 5.1) are
             dropped. From N_ACCEPT on, beats are dropped until the first
             flagged beat, which is written at addresses 0 and 1.
-candidate   candidate_ready stays low until every tile has left reset (cycle
-            **[RTL: tiles running]**) and until **[RTL: flag to ready]**
-            cycles after the first flagged beat was at the stub pins. A word
-            offered in the first cycle in which candidate_ready is high
-            transfers.
+candidate   candidate_ready stays low until every tile has left reset (rst_n
+            high at the tile pins from cycle 5) and rises 3 cycles after the
+            first flagged beat was at the stub pins, so in cycle 8 at the
+            earliest. A word offered in the first cycle in which
+            candidate_ready is high transfers.
 result      result_valid stays low until the first result of a candidate
             accepted after the reset.
 ==========  ==================================================================
@@ -618,12 +644,12 @@ ends restart empty, with two request credits and two refit credits in the
 tile and no stub held for any track. The tile ignores ``load_valid``,
 ``request_credit``, ``response_valid`` and ``refit_credit`` in every cycle in
 which its ``rst_n`` is low. Its outputs ``request_valid``, ``release_valid``
-and ``refit_valid`` are low from cycle **[RTL: tile outputs closed]**, counted
-from the first cycle in which ``rst_n`` is low at the tile pin (cycle 0).
-Every track context is cleared, because its valid bit and step count sit on
-ungated flip-flops and every context clock gate is enabled while reset is
-asserted.
+and ``refit_valid`` are low from cycle 2, counted from the first cycle in
+which ``rst_n`` is low at the tile pin (cycle 0). They can still be high in
+cycles 0 and 1, when the top's side already drops them. Every track context
+is cleared, because its valid bit and step count sit on ungated flip-flops
+and every context clock gate is enabled while reset is asserted.
 
 After ``rst_n`` rises at the tile pin, the tile accepts a load beat from
-cycle **[RTL: tile load accepted]**, counted from the first cycle with
-``rst_n`` high (cycle 0).
+cycle 0, the first cycle with ``rst_n`` high. A header beat in that cycle is
+kept.

@@ -24,12 +24,14 @@ and 3, and the two must agree.
 -------------
 
 The hierarchy has two levels. Their module and instance names are fixed
-because the sign-off limits use them.
+because the sign-off limits use them. The planned size of the tile is its
+cell count at first synthesis, which replaced the first estimate of 25,000
+cells (section 10).
 
 =====================  ==========  ===========================  =============
 Level                  Module      Instances                    Planned cells
 =====================  ==========  ===========================  =============
-Tile (Kalman lane)     kf_tile     16, u_tile_00 to u_tile_15   25,000 each
+Tile (Kalman lane)     kf_tile     16, u_tile_00 to u_tile_15   42,738 each
 Top                    kf_refit    1                            17,000 own
 =====================  ==========  ===========================  =============
 
@@ -54,10 +56,11 @@ by the designers, and it changes rate and latency, never a result.
 =====================  ==============================  =======================================
 Parameter              Value                           Meaning
 =====================  ==============================  =======================================
-MULTIPLIERS            **[chosen value: set after      multiply-add units per tile (6, 7 or 8),
-                       first synthesis]**              section 10
-II                     ceil(36 / MULTIPLIERS)          initiation interval of the step engine
-STEP_LATENCY (L)       15 at 6 and 7 multipliers       cycles from issue to write-back
+MULTIPLIERS            6                               multiply-add units per tile (6, 7 or 8),
+                                                       section 10
+II                     ceil(36 / MULTIPLIERS) = 6      initiation interval of the step engine
+STEP_LATENCY (L)       15 at 6 and 7 multipliers,      cycles from issue to write-back
+                       16 at 8
 RELEASE_TO_RESPONSE    3                               cycles from a stub release to its
                                                        response at the tile
 R_CAL                  2580 (1290 mm)                  radius code of the cluster update
@@ -75,6 +78,8 @@ ring. Candidates and configuration packets arrive from the track-cluster
 matcher on one valid/ready stream and are decoded in arrival order. For each
 candidate the dispatcher reads the coefficient row of its eta bin, picks a
 tile with a free track context and loads the candidate into it in two beats.
+The coefficient memory is read exactly once per candidate, and the part of
+the row that the second beat carries is held in a register until then.
 
 The tile requests the six stubs of the candidate one at a time from the top.
 The top reads them from the banks and holds each in a per-track buffer until
@@ -410,6 +415,9 @@ MULTIPLIERS  II    Cycles per       Block rate          Products used per slot
 8            5     35               0.457               36 of 40
 ===========  ====  ===============  ==================  ========================
 
+At the chosen six multipliers the sustained workload of the block testbench
+(``kf_refit_tb +test=workload``) runs at 42.03 cycles per 16 candidates.
+
 The rate holds only if the grid of issue slots stays full. A track can
 issue again at the first grid slot at least L + 1 = 16 cycles after its
 last issue. At II = 6 that is the third slot (18 cycles), so three busy
@@ -419,11 +427,12 @@ result leaves and the next candidate is loaded. The grid stays full while
 at most one context is idle on average, which holds for an idle time of up
 to 126 / 3 = 42 cycles per candidate.
 
-At II = 5 the next slot 16 cycles on is the fourth (20 cycles), so all four
-contexts must be busy all the time. With L = 15 the rate at 8 multipliers
-is then limited to (140 + idle time) / 4 cycles per candidate, which exceeds
-35. Eight multipliers therefore need L <= 14, so that a track issues every
-third slot (15 cycles), and the schedule generator sets L for that count.
+At II = 5 a track issues every third slot (15 cycles) only if L <= 14.
+The schedule generator finds no schedule shorter than L = 16 at 8
+multipliers, so a track issues every fourth slot (20 cycles) and all four
+contexts must be busy all the time. The rate is then (140 + idle time) / 4
+cycles per candidate, which exceeds 35, so the rate at 8 multipliers is not
+promised. The results are the same at every multiplier count.
 
 4.2 Issue grid and slot reservation
 -----------------------------------
@@ -432,20 +441,26 @@ Issue cycle 0 of a step reads the context and the stub in the tile's port
 register, and the step writes back in cycle L. The issue rules are:
 
 - A dependent step of the same track issues at L + 1 cycles after the
-  previous one at the earliest.
+  previous one at the earliest. The first step of a track issues at least
+  L + 1 cycles after its header beat is registered in the tile.
 - Two steps in flight at the same time have issue cycles that differ by a
   multiple of II (the grid). When no step is in flight and none is
   reserved, the grid restarts on the next ready track, so a lone track is
   never delayed by the grid.
-- A track reserves its next slot when it issues, as the earliest grid slot
-  at least L + 1 cycles after its issue that no other track holds. After a
-  load it reserves the first free slot. Reservations of other tracks are
-  never taken.
-- The track releases its stub exactly RELEASE_TO_RESPONSE + 1 = 4 cycles
-  before its slot. A stub that the top already holds is then in the port
-  register in the issue cycle.
-- A stub that arrives after its slot has passed takes the next free slot.
-  Among unreserved competitors the oldest stub goes first.
+- Slots are decided five cycles ahead (RELEASE_TO_RESPONSE + 2). In each
+  cycle the tile reserves the slot five cycles ahead for one track, if that
+  slot is legal under the two rules above, and releases that track's stub
+  (steps 1 to 6) in the same cycle. The release reaches the tile pins
+  RELEASE_TO_RESPONSE + 1 = 4 cycles before the slot, so a stub that the
+  top already holds is in the port register in the issue cycle.
+- Tracks compete in load order. The track loaded first goes first for
+  issue slots, for sending waiting stub requests and for sending waiting
+  results.
+- A track whose stub is missing in its slot keeps its reservation, moved by
+  exactly II to the next grid point. No other track can hold that slot yet,
+  because slots are decided only five cycles ahead and II is at least 5.
+  A stub that arrives late is held in the track's context until the moved
+  slot. Reservations of other tracks are never taken.
 
 4.3 Step latency
 ----------------
@@ -453,41 +468,47 @@ register, and the step writes back in cycle L. The issue rules are:
 The step latency is counted from the cycle a stub is registered at the tile
 port to the cycle its state and covariance are written back, and is capped
 at 20 cycles. A stub that the top holds when its release is sent arrives in
-the issue cycle and takes exactly L = 15 cycles. L is budgeted at 15 so that
-a stub that is late by up to II - 1 cycles, and finds the next slot free,
-stays within L + II - 1 = 20 cycles at II = 6 (19 at II = 5).
+the issue cycle and takes exactly L = 15 cycles. A late stub is held in the
+context and issues in the moved slot, which comes at most II - 1 cycles
+after the stub. Its step therefore takes at most L + II - 1 = 20 cycles, at
+any load and however late the stub is (also 20 at 8 multipliers, with
+L = 16 and II = 5). The tile testbench measures 15 cycles for stubs on time
+and 20 at worst with late stubs.
 
-Under full load the next slots can be held by the other three tracks. A
-late stub then waits until the first slot that none of them holds, which
-can be up to 4 x II - 1 cycles, so the 20-cycle cap holds only for stubs
-that are in the top's buffer when they are released. The request for step
-k + 1 is sent when step k issues, at least 12 cycles before its release.
-Of the 9-cycle stub path, 3 cycles follow the release, so bank arbitration
-can delay a stub by about 6 cycles before it is late.
+When a request credit is free, the request for step k + 1 leaves the tile
+one cycle after step k issues and at least 11 cycles before its release.
+Without contention the top holds the stub 5 cycles after the request (6
+when a beat is written to its bank pair), and a stub held by the cycle after
+its release is on time. Bank arbitration can therefore delay a stub by up to
+7 cycles before it is late.
 
 4.4 Lone-candidate latency
 --------------------------
 
 A result must leave at most 160 cycles after its candidate enters when no
-other candidate competes. The budget of a lone candidate is given below. It
-counts from the cycle the candidate is accepted at the port to the cycle
-its result is accepted at the result port.
+other candidate competes. The latency of a lone candidate is given below as
+measured at six multipliers. It counts from the cycle the candidate is
+accepted at the port to the cycle its result is accepted at the result
+port, with ``result_ready`` high.
 
-==================================================================  ======
+==================================================================  ========
 Segment                                                             Cycles
-==================================================================  ======
-candidate port register, decode, coefficient read                   4
-two load beats and transport to the tile                            4
-first stub (requested on the header beat, arbitration, bank read,   9
-crossbar, port register)
+==================================================================  ========
+candidate port register, decode and coefficient read, to the        3
+header beat at the tile pins
+header beat to the first issue (first stub requested 2 cycles       17
+after the header and held 5 cycles later, first slot L + 1 cycles
+after the header is registered)
 six stub steps at 16 cycles and the cluster step at 15              111
-result pack, merge chain, result port register                      12
-total                                                               140
-==================================================================  ======
+step 7 write-back to ``refit_valid`` at the tile pins               2
+merge chain and output register, tile column 7 to column 0          3 to 10
+total                                                               136 to 143
+==================================================================  ========
 
 The lone track issues every L + 1 = 16 cycles because the grid restarts
-for it, so the budget is the same at 6, 7 and 8 multipliers and leaves 20
-cycles of margin against 160.
+for it, so the latency is the same at 6 and 7 multipliers and leaves 17
+cycles of margin against 160. At 8 multipliers L is 16, and the lone
+latency is 144 to 151 cycles.
 
 4.5 Bank traffic
 ----------------
@@ -524,9 +545,19 @@ the matcher's count never drift apart. The matcher restarts its own count
 at the same flagged beat.
 
 The first stub beat that the block can accept after ``rst_n`` rises is the
-one in cycle **N_ACCEPT = [cycle number set from the RTL]**, counted from
-the first rising edge of ``clk`` at which the synchronizer samples ``rst_n``
-high (cycle 0). It is accepted only if it is flagged.
+one at the stub pins in cycle N_ACCEPT = 5. Cycle 0 begins at the first
+rising edge of ``clk`` at which the synchronizer samples ``rst_n`` high, and
+a beat is in cycle n when it is sampled at the edge that ends cycle n. Beats
+in cycles 0 to 4 are dropped, flagged or not. From cycle 5 on a beat is
+accepted only if it is flagged, until the first flagged beat.
+
+Because ``rst_n`` is asynchronous at the pin, the synchronizer can sample
+the rise one edge late, so the count is uncertain by one cycle. A router
+that leaves reset with the block must therefore send its first flagged beat
+no earlier than N_ACCEPT + 1 = 6 cycles after it releases its own reset,
+counted from the edge at which it does so. If the flag comes earlier, it can
+be dropped, and the block then recovers at the next flag, at most 1,024
+beats later.
 
 5.2 Realignment
 ---------------
@@ -540,42 +571,62 @@ references held in the block are marked stale (section 5.3).
 5.3 References
 --------------
 
-The top keeps a 12-bit write counter ``WC``, which advances by 2 for each
-written beat. Its bits 10 to 0 are the write pointer, so a flagged beat
-sets them to 0 before it is written. Bit 11 counts laps.
+References and counts are kept in beats. The top keeps an 11-bit write
+count ``WC``, which advances by 1 for each written beat. Its bits 9 to 0
+are the beat pointer, which equals bits 10 to 1 of the write address, and
+bit 10 counts laps. A flagged beat sets bits 9 to 0 to 0 before it is
+counted, so a flag at address 0 leaves the count unchanged.
 
 A candidate records ``ref = WC`` in the cycle it first appears at the port,
 which is when ``candidate_valid`` rises or stays high with a new packet
-after a transfer. The reference and a sticky stale bit travel with the
-candidate through the skid buffer, the decode pipeline and the per
-(tile, context) table used by the crossbar. Every held reference is checked
-in each cycle, and its stale bit is set on any of the events below.
+after a transfer. The recorded count includes the beat in the stub port
+register, which is the beat that was at the stub pins in the cycle before,
+so a candidate presented in the cycle after its last stub's beat counts
+that beat. The reference and a sticky stale bit travel with the candidate
+through the skid buffer, the decode pipeline and the per (tile, context)
+table used by the crossbar. Every held reference is checked in each cycle,
+and its stale bit is set on any of the events below.
 
-- A full lap has passed, ``(WC - ref) mod 4096 >= 2048``.
+- A full lap has passed, ``WC = ref + 1024`` modulo 2,048. The count
+  advances by at most one beat per cycle, so the equality is never
+  skipped.
 - A realignment is written.
-- The candidate was already valid at the port in or before the cycle of
-  the first flagged beat after reset, so its addresses refer to the ring
-  before the flag.
-
-The check runs in each cycle while ``WC`` advances by at most 2, so a lap is
-seen before the difference wraps at 4,096.
+- The candidate was already valid at the port in or before the cycle in
+  which the first flagged beat after reset was at the stub pins, so its
+  addresses refer to the ring before the flag.
 
 5.4 Overwrite test
 ------------------
 
-At each stub read of address ``A`` the crossbar computes
+At each stub read of address ``A``, with beat ``b = A[10:1]``, the crossbar
+computes
 
-``overwritten = stale | ((A - ref[10:0]) mod 2048 < (WC - ref) mod 2048)``,
+``overwritten = stale | realigned | unwritten | ((b - ref[9:0]) mod 1024 < (WC - ref) mod 2048)``,
 
-where ``WC`` is the count after the last completed write in the cycle of
-the bank read. The stubs written since the candidate appeared occupy
-addresses ``ref[10:0]`` onward, so the test is true exactly when ``A`` has
-been written again. The result of the read goes to the tile as
+where ``WC`` is the count in the cycle in which the read wins its bank. That
+count holds every beat that reaches a bank before the read. A beat that is
+written in the cycle of the read's bank access is not counted, and it always
+uses another bank pair, because the write takes its pair first. The beats
+written since the candidate appeared occupy beat pointers ``ref[9:0]``
+onward, so the last term is true exactly when ``A`` has been written again.
+``realigned`` is set in the cycle after a realignment, in which the count
+has restarted but the stale bits are not yet set. ``unwritten`` is the fill
+rule of section 5.5. The result of the read goes to the tile as
 ``response_overwritten`` and sets status bit 98 of the track.
 
 A candidate must be presented no earlier than the cycle after the beat that
 carries its last stub. A candidate presented earlier reads its last stub as
 overwritten, because that stub is written after ``ref`` was recorded.
+
+5.5 Fill level
+--------------
+
+After a reset of the block the banks still hold stubs from before it, and
+the matcher, which keeps running, can name them. The top therefore keeps a
+fill level ``F``, one more than the highest beat pointer written since the
+first flagged beat after reset. A realignment leaves ``F`` in place, and
+``F`` stops once the ring is full (1,024 beats). Until then a read of beat
+``b >= F`` is flagged as overwritten (``unwritten`` in section 5.4).
 
 
 6 Reset
@@ -598,20 +649,25 @@ pointers and state machines) is reset.
 -----------------------
 
 A reset of the block alone has the effects below. The router and the matcher
-keep running through it.
+keep running through it. The cycle in which each port closes and opens is
+given in *Rockport-KF Interface*, section 7.1.
 
 ================  ==================================================================
 Port              Behaviour in and after reset
 ================  ==================================================================
-candidate         ``candidate_ready`` is low from the first clocked reset cycle. It
-                  stays low until all tiles have left reset and the first flagged
-                  beat after reset has been written. Packets held in the skid
-                  buffer and decode pipeline are discarded.
-stub              Writes stop from the first clocked reset cycle. After release,
-                  beats are dropped until the first flagged beat (section 5.1).
-result            ``result_valid`` is low from the first clocked reset cycle, and
-                  results held in the merge and output buffer are discarded.
-                  Candidates in flight at reset produce no result.
+candidate         ``candidate_ready`` falls in the cycle after the first clocked
+                  reset cycle. Candidate packets accepted before it falls, and
+                  every candidate held in the skid buffer, the decode pipeline and
+                  the tiles, are lost and produce no result. A coefficient packet
+                  accepted before it falls may or may not take effect.
+                  ``candidate_ready`` stays low until all tiles have left reset
+                  and the first flagged beat after reset has been written.
+stub              Beats are dropped from the first clocked reset cycle. After
+                  release, beats are dropped until the first flagged beat (section
+                  5.1).
+result            ``result_valid`` falls a few cycles into the reset, also while a
+                  result is offered and not yet taken. That result and the results
+                  held in the merge and output buffer are lost.
 ================  ==================================================================
 
 The ports are gated from registered reset state that closes them no later
@@ -726,6 +782,12 @@ The outline is 68 um wide along the band and 110 um deep (7,480 um2,
 edge has 1,416 M5 tracks at 48 nm, so a pin on every second track uses 64%
 of it. The clock pin sits at the middle of that edge.
 
+The estimate is now too small. The tile synthesized at 42,738 cells
+(section 10), and its first placement used a die of 83.8 x 136.6 um at 51%
+utilization. The tile size above, and the band, outline and clock distances
+derived from it in sections 7 and 8, are set again from the measured area at
+RTL freeze.
+
 8.3 Band height
 ---------------
 
@@ -826,9 +888,20 @@ value among 6, 7 and 8 that brings the tile nearest 25,000 cells. Fewer than
 L + II - 1 would need L of 12 or less. If no value comes near 25,000 cells,
 the planned size is corrected and the function is kept.
 
-The chosen value is **MULTIPLIERS = [set after first synthesis]**, which
-gives II = **[ceil(36 / MULTIPLIERS)]** and 7 x II = **[cycles]** cycles per
-16 candidates.
+The first synthesis of the tile gave the cell counts below, all above the
+planned 25,000.
+
+===========  ======
+MULTIPLIERS  Cells
+===========  ======
+6            42,738
+7            46,092
+8            49,137
+===========  ======
+
+Six is the nearest, so the chosen value is MULTIPLIERS = 6, which gives
+II = 6 and 7 x II = 42 cycles per 16 candidates. The planned tile size is
+corrected to 42,738 cells (section 1.1), and the function is kept.
 
 
 11 Reference Model and Vectors

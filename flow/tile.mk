@@ -1,5 +1,5 @@
 # ============================================================================
-# tile.mk : kf_tile flow targets, synthesis through placement
+# tile.mk : kf_tile flow targets, synthesis to views
 # ============================================================================
 
 include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
@@ -45,6 +45,23 @@ tile-floorplan: tile-synth
 tile-place: tile-floorplan
 	$(TILE_ORFS) place
 
+# Clock tree, routing and GDS run on more cores, one run at a time
+TILE_LAYOUT_ORFS = $(TILE_ORFS) NUM_CORES=8
+
+.PHONY: tile-cts tile-grt tile-route tile-final
+tile-cts: tile-place
+	$(TILE_LAYOUT_ORFS) cts
+
+# Global routing is judged (overflow, slack) before detailed routing starts
+tile-grt: tile-cts
+	$(TILE_LAYOUT_ORFS) grt
+
+tile-route: tile-grt
+	$(TILE_LAYOUT_ORFS) route
+
+tile-final: tile-route
+	$(TILE_LAYOUT_ORFS) finish
+
 # Reruns one ORFS step or stage unconditionally, for example
 # tile-do-floorplan or tile-do-3_3_place_gp
 tile-do-%:
@@ -67,3 +84,20 @@ tile-check:
 tile-early:
 	signoff run signoff/kf_tile.toml --early $(TILE_RESULTS)/3_place.odb \
 		-D variant=$(TILE_VARIANT) --out build/signoff-early-tile
+
+# ----------------------------------------------------------------------------
+# Views for the top level
+# ----------------------------------------------------------------------------
+
+# Each Liberty view is written in its own session with one corner loaded, so
+# that no corner takes another's clock-to-output times.
+TILE_VIEWS = $(FLOW_BUILD)/kf_tile/views/$(TILE_VARIANT)
+
+.PHONY: tile-views
+tile-views: tile-final
+	mkdir -p $(TILE_VIEWS)
+	for corner in slow typical fast; do \
+	  $(TILE_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/tile_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    CORNERS=$$corner VIEWS_DIR=$(TILE_VIEWS) \
+	    || exit 1; \
+	done

@@ -2,18 +2,15 @@
 # top.mk : kf_refit flow targets, synthesis through global route
 # ============================================================================
 
-# Included after tile.mk, whose TILE_RESULTS holds the tile abstract
+# Included after tile.mk, whose TILE_VIEWS holds the tile abstract
 
 # ----------------------------------------------------------------------------
 # Run
 # ----------------------------------------------------------------------------
 
-TOP_VARIANT    ?= base
-TOP_TILE_VIEWS ?= $(TILE_RESULTS)
+TOP_VARIANT ?= base
 
-TOP_RESULTS = $(call flow_results,kf_refit,$(TOP_VARIANT))
-TOP_REPORTS = $(call flow_reports,kf_refit,$(TOP_VARIANT))
-TOP_ORFS    = $(call orfs,kf_refit,$(TOP_VARIANT)) TILE_VIEWS=$(TOP_TILE_VIEWS)
+TOP_ORFS     = $(call orfs,kf_refit,$(TOP_VARIANT)) TILE_VIEWS=$(TILE_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Stages

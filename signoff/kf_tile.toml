@@ -48,3 +48,30 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow swaps the flip-flops for scan flip-flops and stitches four chains after floorplanning"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["refit_data[101]", "refit_data[102]", "refit_data[103]",
+          "refit_data[104]", "refit_data[105]", "refit_data[106]",
+          "refit_data[107]", "refit_data[108]", "refit_data[109]",
+          "refit_data[110]", "refit_data[111]", "refit_data[112]",
+          "refit_data[113]", "refit_data[114]", "refit_data[115]",
+          "refit_data[116]", "refit_data[117]", "refit_data[118]",
+          "refit_data[119]", "refit_data[120]", "refit_data[121]",
+          "refit_data[122]", "refit_data[123]", "refit_data[124]",
+          "refit_data[125]", "refit_data[126]", "refit_data[127]"]
+reason = "bits 127 to 101 of the result word are zero by definition"
+
+[[allow]]
+what   = "unread_input"
+names  = ["response_data[48]", "response_data[49]", "response_data[50]",
+          "response_data[51]", "response_data[52]", "response_data[53]",
+          "response_data[54]", "response_data[55]", "response_data[56]",
+          "response_data[57]", "response_data[58]", "response_data[59]",
+          "response_data[60]", "response_data[61]", "response_data[62]",
+          "response_data[63]"]
+reason = "stub bits 62 to 48 are reserved, and the start flag in bit 63 is read by the top's stub write path only"

@@ -26,8 +26,7 @@ export FREE_SCAN_ENABLE = 1
 # Hard macros
 # ----------------------------------------------------------------------------
 
-# TILE_VIEWS is the folder with kf_tile.lef, kf_tile_slow.lib and
-# kf_tile_fast.lib from the tile flow.
+# TILE_VIEWS is the folder of the tile flow's kf_tile.lef and kf_tile_CORNER.lib
 ifeq ($(strip $(TILE_VIEWS)),)
 $(error TILE_VIEWS must name the folder of the kf_tile abstract)
 endif
@@ -37,11 +36,12 @@ TOP_SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
 TOP_SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                 $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
-# The SRAM views exist at one corner only and serve both.
-export ADDITIONAL_LEFS      = $(TILE_VIEWS)/kf_tile.lef $(TOP_SRAM_LEFS)
-export ADDITIONAL_LIBS      = $(TILE_VIEWS)/kf_tile_slow.lib $(TOP_SRAM_LIBS)
-export ADDITIONAL_SLOW_LIBS = $(TILE_VIEWS)/kf_tile_slow.lib $(TOP_SRAM_LIBS)
-export ADDITIONAL_FAST_LIBS = $(TILE_VIEWS)/kf_tile_fast.lib $(TOP_SRAM_LIBS)
+# The SRAM views exist at one corner only and serve every corner.
+export ADDITIONAL_LEFS         = $(TILE_VIEWS)/kf_tile.lef $(TOP_SRAM_LEFS)
+export ADDITIONAL_LIBS         = $(TILE_VIEWS)/kf_tile_slow.lib $(TOP_SRAM_LIBS)
+export ADDITIONAL_SLOW_LIBS    = $(TILE_VIEWS)/kf_tile_slow.lib $(TOP_SRAM_LIBS)
+export ADDITIONAL_FAST_LIBS    = $(TILE_VIEWS)/kf_tile_fast.lib $(TOP_SRAM_LIBS)
+export ADDITIONAL_TYPICAL_LIBS = $(TILE_VIEWS)/kf_tile_typical.lib $(TOP_SRAM_LIBS)
 
 # ----------------------------------------------------------------------------
 # Synthesis

@@ -2,12 +2,13 @@
 # post_pdn.tcl : kf_refit grid clean-up and supply checks
 # ============================================================================
 
+# M6 keep-outs over the tiles, needed by pdngen only
 foreach obstruction $::top_pdn_keepouts {
   odb::dbObstruction_destroy $obstruction
 }
 
 # The platform leaves M8 and M9 without resistance, which stops the grid
-# analysis (PSM-0021); these are the extraction rules' values.
+# analysis with PSM-0021. The values are the extraction rules'.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 

@@ -67,3 +67,39 @@ export PLACE_DENSITY_LB_ADDON        = 0.20
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M6
+
+# The platform estimates clock wires at 51 ohm/um, while the tree is routed
+# on M4 to M6. Clock nets are estimated as M5 wire (19 ohm/um) instead.
+export LAYER_PARASITICS_FILE = $(TILE_FLOW)/parasitics.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Large buffers keep the tree shallow and the clock-pin slew well under
+# 60 ps at the typical corner.
+export CTS_BUF_LIST     = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+
+# Port budgets count from the mean clock arrival, so the SDC is read again
+# once the tree exists and timing is repaired after that. ORFS unsets
+# SDC_FILE before this stage, which is why the path has its own name.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_repair.tcl
+export TIMING_SDC             = $(SDC_FILE)
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# Hold is repaired at both corners with 15 ps to spare, because the tile's
+# hold reads a few ps worse when it is timed flat with the top.
+export HOLD_SLACK_MARGIN  = 15
+export SETUP_SLACK_MARGIN = 5
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+# The final report reads the extracted parasitics into each corner
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_timing.tcl

@@ -1,0 +1,9 @@
+run,date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct,note
+00,2026-12-24,kf_tile,place,,-134.6,-21055,,,,,,m6 on RTL before the registered issue operands
+01,2026-12-24,kf_tile,place,e3f0c61,-25.4,-355,-1.8,,,5660.3,51.0,m6; 42581 cells and 1739 taps (area includes taps); SLVT 26.3%
+02,2026-12-24,kf_tile,cts (repair stopped),e3f0c61-dirty,-49.1,-14773,,,,,51.0,scan_en timed at 1 GHz into 4787 SE and clock-gate test pins; repair stalled; fix: multicycle 10 from scan_en in the flow
+03,2026-12-24,kf_tile,place,e3f0c61-dirty,-11.6,-49.9,-1.8,,,5646.2,50.8,resynthesized after the SDC change; 42483 cells and 1739 taps (area includes taps)
+03,2026-12-24,kf_tile,grt,e3f0c61-dirty,3.2,0,14.7,0,,6125,55,4945 hold buffers after the tree and 156 at global route; register clock arrival 243 to 267 ps (slow)
+03,2026-12-24,kf_tile,final,e3f0c61-dirty,4.8,0,8.1,0,0,6125,55,sign-off: hold 8.1 ps at FF; router and DRC 0; skew 26 ps; IR 0.92%; 231 pins over the slew limit on constant nets in the multiply-add units
+04,2026-12-24,kf_refit,place,before e1be316,-227,,,,,6632,14.4,stand-in 68 x 110 um tile views; scan_en free; +24.2 ps with scan_en held at 0
+04,2026-12-24,kf_refit,grt,before e1be316,-212.1,-12400,,0,,6632,14.4,bank-row cut 48% to 71% of derated tracks; every failing path from scan_en
