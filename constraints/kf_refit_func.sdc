@@ -33,6 +33,13 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # FREE_SCAN_ENABLE so that repair also sees the shift and bypass paths.
 if {![info exists ::env(FREE_SCAN_ENABLE)]} {
     set_case_analysis 0 [get_ports {scan_en test_mode}]
+} else {
+    # scan_en switches only around a 10 ns shift and test_mode only between
+    # test sessions, so their own paths get the shift period for setup.
+    # Timed at 1 GHz they pull every SE pin and the clock gates' test pins
+    # into setup repair.
+    set_multicycle_path -setup 10 -from [get_ports {scan_en test_mode}]
+    set_multicycle_path -hold  9  -from [get_ports {scan_en test_mode}]
 }
 
 # ----------------------------------------------------------------------------

@@ -53,4 +53,17 @@ opt_clean -purge
 tee -o $work/top_early_stat.txt stat $liberty_args
 write_verilog -noattr $out
 "
+# OpenSTA reads no parameter values on instances, and the tile's are its
+# defaults, so they are dropped
+python3 - "$out" <<'STRIP'
+import re
+import sys
+
+path = sys.argv[1]
+text = open(path).read()
+text = re.sub(r"(\n\s*kf_tile) #\(.*?\n\s*\)", r"\1", text, flags=re.S)
+open(path, "w").write(text)
+STRIP
+
 grep -q "module kf_refit" "$out"
+! grep -q "kf_tile #(" "$out"

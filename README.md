@@ -19,13 +19,47 @@ integration in [doc/integration.rst](doc/integration.rst). Runs are recorded in
 ## Status
 
 The block is **not signed off**. The RTL, the reference model, both testbenches
-and the constraints are complete at full size; the tile and the block are
-placed. Clock trees, routing, GDS and whole sign-off runs are the next work, and
-every check that has not passed stands in [signoff/pending](signoff/pending).
+and the constraints are complete at full size. The tile is routed to GDS and
+has had a whole sign-off run (SIGNOFF OPEN, two items pending). The block is
+floorplanned, placed and globally routed on stand-in tile views; its clock
+tree, routing, GDS, flat timing across the hierarchy and sign-off run are the
+next work. Every check that has not passed stands in
+[signoff/pending](signoff/pending).
 
 ## Targets and measured results
 
-TARGETS_TABLE
+The figures come from the runs named in the last column; runs 03 and 04 are
+described in [runs/](runs/), and the bench figures from `make
+signoff-function` on commit e1be316 (RTL unchanged since). Run 03 used the
+flow as committed in e43fb33 on the RTL of e1be316.
+
+| Target | Limit | Measured | Status | Source |
+|---|---|---|---|---|
+| Tile setup, SS 0.63 V 100 C, 1.0 GHz, 30 ps uncertainty | slack >= 0 | +4.8 ps (func), +3.19 ns (shift) | met, tile | run 03, signoff |
+| Tile hold, FF and SS, 10 ps uncertainty | slack >= 0 | +8.1 ps (FF), +20.2 ps (SS) | met, tile | run 03, signoff |
+| Block setup and hold, flat across the hierarchy | slack >= 0 | -212 ps at global route, all from `scan_en` timed at 1 GHz; +24.2 ps at placement with `scan_en` held | open | run 04 (stand-in tile views) |
+| Port budgets: candidates 400 ps, stubs 500 ps, results 450 ps | SDC | in constraints/kf_refit_func.sdc; early run judges them | checked early only | `make early-top` |
+| Insertion delay over all tiles | <= 595 ps | tile alone 223 ps (SS); block tree not built | open | run 03 |
+| Skew over all tiles | <= 100 ps | inside one tile 26 ps; block tree not built | open | run 03 |
+| SLVT share of cells | <= 35% | 26.3% (tile, placement) | tile placed only | run 01 |
+| Tile utilization | 58% | 55.1% routed (core 82.9 x 133.9 um) | near | run 03 |
+| Channels between tiles | <= 12 um | 10 um | met in floorplan | run 04 |
+| Static IR drop per rail (tile share 1.5%) | <= 1.5% | 0.92% (tile) | met, tile; block open | run 03 |
+| Step latency, stub at tile port to write-back | <= 20 cycles | 15 on time, 20 worst (late stubs) | met | tile bench |
+| Result latency, lone candidate | <= 160 cycles | 143 | met | block bench |
+| Rate: interval / (7 x II) | <= 1.02 | 42.03 / 42 = 1.0007 at 6 multipliers | met | block bench |
+| Tile cells (planned 25,000, ceiling 50,000) | 50,000 | 42,738 synthesized, 47,919 placed | over plan, under ceiling | run 03 |
+| Top own cells (planned 17,000, ceiling 34,000) | 34,000 | 27,470 standalone synthesis (e1be316); 34,101 in run 04 before the area work | under ceiling | runs/04 |
+| Mutants caught (tile, block) | 85% / 70% control | 93% / 100%, 90% / 75% | met | signoff mutants |
+| Line and branch coverage (tile, block) | 90% | 99.5% / 98.6%, 99.8% / 98.9% | met | signoff coverage |
+
+The tile's whole sign-off run ends in SIGNOFF OPEN with two items pending:
+231 pins over the slew limit on constant nets inside the multiply-add units,
+and 844 registers of the final netlist not proved against the RTL (synthesis
+merged equal select registers). The block has had no clock tree, routing or
+sign-off run yet. The chosen `MULTIPLIERS` is 6: at first synthesis the tile
+was 42,738 cells at 6, 46,092 at 7 and 49,137 at 8, all far above the planned
+25,000, so the smallest value is kept and the planned size is corrected.
 
 ## Tools
 
