@@ -8,7 +8,7 @@ candidate dispatcher, a 2,048-stub ring in eight `fakeram_256x64` banks, a
 result merge. Each lane runs six stub updates and one cluster update per track
 on six modulo-scheduled 18x18 multiply-add units, with four interleaved tracks.
 
-![Block floorplan after global placement](runs/kf_refit_place.png)
+![Block after global placement, run 05](runs/kf_refit_place.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and words are in
 [doc/interface.rst](doc/interface.rst), the review findings in
@@ -21,23 +21,27 @@ integration in [doc/integration.rst](doc/integration.rst). Runs are recorded in
 The block is **not signed off**. The RTL, the reference model, both testbenches
 and the constraints are complete at full size. The tile is routed to GDS and
 has had a whole sign-off run (SIGNOFF OPEN, two items pending). The block is
-floorplanned, placed and globally routed on stand-in tile views; its clock
+floorplanned, placed and globally routed on the routed tile's views; its clock
 tree, routing, GDS, flat timing across the hierarchy and sign-off run are the
 next work. Every check that has not passed stands in
 [signoff/pending](signoff/pending).
 
 ## Targets and measured results
 
-The figures come from the runs named in the last column; runs 03 and 04 are
-described in [runs/](runs/), and the bench figures from `make
-signoff-function` on commit e1be316 (RTL unchanged since). Run 03 used the
-flow as committed in e43fb33 on the RTL of e1be316.
+The figures come from the runs named in the last column, each described in
+[runs/](runs/). The bench, coverage and mutant figures come from `make
+signoff-function` on the RTL of commit e1be316, which has not changed since.
+Run 03 (tile to GDS and its sign-off run) used the flow as committed in
+e43fb33 on that RTL, and run 05 (block placement and global route) commit
+a1dc14a.
 
 | Target | Limit | Measured | Status | Source |
 |---|---|---|---|---|
 | Tile setup, SS 0.63 V 100 C, 1.0 GHz, 30 ps uncertainty | slack >= 0 | +4.8 ps (func), +3.19 ns (shift) | met, tile | run 03, signoff |
 | Tile hold, FF and SS, 10 ps uncertainty | slack >= 0 | +8.1 ps (FF), +20.2 ps (SS) | met, tile | run 03, signoff |
-| Block setup and hold, flat across the hierarchy | slack >= 0 | -212 ps at global route, all from `scan_en` timed at 1 GHz; +24.2 ps at placement with `scan_en` held | open | run 04 (stand-in tile views) |
+| Block setup and hold, flat across the hierarchy | slack >= 0 | -180.6 ps at global route before repair, bank output to the west stub buffers; no flat run yet | open | run 05 |
+| Block global route, bank row (R8) | no overflow | 18 in the bank row, 4,522 from scan wires crossing tiles; cut 44% to 70% | open | run 05 |
+| Block outline | about twice as wide as tall | 760.482 x 365.310 um (2.08) from the routed tile | placed | run 05 |
 | Port budgets: candidates 400 ps, stubs 500 ps, results 450 ps | SDC | in constraints/kf_refit_func.sdc; early run judges them | checked early only | `make early-top` |
 | Insertion delay over all tiles | <= 595 ps | tile alone 223 ps (SS); block tree not built | open | run 03 |
 | Skew over all tiles | <= 100 ps | inside one tile 26 ps; block tree not built | open | run 03 |
@@ -49,7 +53,7 @@ flow as committed in e43fb33 on the RTL of e1be316.
 | Result latency, lone candidate | <= 160 cycles | 143 | met | block bench |
 | Rate: interval / (7 x II) | <= 1.02 | 42.03 / 42 = 1.0007 at 6 multipliers | met | block bench |
 | Tile cells (planned 25,000, ceiling 50,000) | 50,000 | 42,738 synthesized, 47,919 placed | over plan, under ceiling | run 03 |
-| Top own cells (planned 17,000, ceiling 34,000) | 34,000 | 27,470 standalone synthesis (e1be316); 34,101 in run 04 before the area work | under ceiling | runs/04 |
+| Top own cells (planned 17,000, ceiling 34,000) | 34,000 (size bar 1.5 x) | 34,076 in the flow's synthesis, 27,470 in the early netlist's plain mapping | at ceiling | run 05, `make early-top` |
 | Mutants caught (tile, block) | 85% / 70% control | 93% / 100%, 90% / 75% | met | signoff mutants |
 | Line and branch coverage (tile, block) | 90% | 99.5% / 98.6%, 99.8% / 98.9% | met | signoff coverage |
 
@@ -85,5 +89,15 @@ on the placed tile and on the synthesized block. Other targets:
 | `make model` | regenerates `tests/cases/` from the model |
 | `make bench-tile`, `make bench-top` | the testbench runs under Verilator |
 | `make tile-place`, `make tile-report`, `make tile-check` | tile flow to placement, its figures and the floorplan check |
+| `make tile-final`, `make tile-views` | tile clock tree, routing and GDS; its LEF and Liberty per corner |
+| `signoff run signoff/kf_tile.toml --out build/signoff-tile` | the tile's whole sign-off run |
 | `make top-place`, `make top-congestion` | block flow to placement, global route congestion |
-| `make signoff-function` | sign-off lock, design and bench at both levels |
+| `make signoff-function` | sign-off lock, design, bench, coverage and mutants at both levels |
+| `make early-top` | early sign-off of the block on a black-box netlist |
+
+The project's own checks were each seen to fail on a bad input: the model's
+self-test and vector check, the floorplan check (on the unplaced database),
+the schedule generator's `--check` and the CI tally script. The block's
+`make signoff` target, the own scripts for flat timing, clock insertion over
+all tiles, SLVT share, scan shift and four-state reset, and the hand-off views
+of the block do not exist yet; they are listed in signoff/pending.
