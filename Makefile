@@ -87,3 +87,4 @@ help:
 	@echo "make tile-place        tile flow through global placement"
 	@echo "make top-place         block flow through global placement"
 	@echo "make signoff-function  signoff lock, design and bench at both levels"
+include scripts/checks/checks.mk

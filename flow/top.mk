@@ -44,3 +44,9 @@ top-congestion: top-place
 # Floorplan and placement pictures of the latest database
 top-images:
 	$(TOP_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/top_images.tcl RUN_LOG_NAME_STEM=top_images
+
+# Setup repair of the placed block in the sign-off view, as a trial
+.PHONY: top-repair-trial
+top-repair-trial:
+	openroad -exit -no_splash -threads 4 $(FLOW_SCRIPTS)/top_repair_trial.tcl \
+		2>&1 | tee build/flow/kf_refit/top_repair_trial.log

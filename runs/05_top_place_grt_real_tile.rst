@@ -47,6 +47,18 @@ The vertical overflow lies in two lines over each tile
 tile, whose abstract blocks M1 to M6. Their pins belong at the band or in the
 channels.
 
+A trial setup repair on the placed database, in the sign-off view of the
+functional SDC (``scan_en`` and ``test_mode`` held at 0) with placement
+parasitics (``make top-repair-trial``), starts at WNS -114.4 ps and TNS
+-4.33 ns and ends at +1.7 ps and 0 after resizing 14 cells::
+
+  before  WNS -114.4 ps, TNS -4331.1 ps
+  after   WNS 1.7 ps, TNS 0.0 ps
+
+So the placed block's long paths close by sizing alone, and no RTL change is
+needed for them yet. The flow's own repair comes with the clock-tree stage,
+which has not run for the block.
+
 Not done
 --------
 

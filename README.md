@@ -39,13 +39,14 @@ a1dc14a.
 |---|---|---|---|---|
 | Tile setup, SS 0.63 V 100 C, 1.0 GHz, 30 ps uncertainty | slack >= 0 | +4.8 ps (func), +3.19 ns (shift) | met, tile | run 03, signoff |
 | Tile hold, FF and SS, 10 ps uncertainty | slack >= 0 | +8.1 ps (FF), +20.2 ps (SS) | met, tile | run 03, signoff |
-| Block setup and hold, flat across the hierarchy | slack >= 0 | -180.6 ps at global route before repair, bank output to the west stub buffers; no flat run yet | open | run 05 |
+| Block setup, tiles by their Liberty | slack >= 0 | placed: -114.4 ps before repair, +1.7 ps after a trial setup repair (14 cells resized); -180.6 ps at global route with `scan_en` free; no clock tree, no hold yet | open | run 05 |
+| Timing flat across the hierarchy | slack >= 0 | no flat run yet | open | |
 | Block global route, bank row (R8) | no overflow | 18 in the bank row, 4,522 from scan wires crossing tiles; cut 44% to 70% | open | run 05 |
 | Block outline | about twice as wide as tall | 760.482 x 365.310 um (2.08) from the routed tile | placed | run 05 |
 | Port budgets: candidates 400 ps, stubs 500 ps, results 450 ps | SDC | in constraints/kf_refit_func.sdc; early run judges them | checked early only | `make early-top` |
 | Insertion delay over all tiles | <= 595 ps | tile alone 223 ps (SS); block tree not built | open | run 03 |
 | Skew over all tiles | <= 100 ps | inside one tile 26 ps; block tree not built | open | run 03 |
-| SLVT share of cells | <= 35% | 26.3% (tile, placement) | tile placed only | run 01 |
+| SLVT share of cells | <= 35% | 23.6% routed tile (26.3% placed) | tile met; block open | `make check-slvt-tile`, run 03 |
 | Tile utilization | 58% | 55.1% routed (core 82.9 x 133.9 um) | near | run 03 |
 | Channels between tiles | <= 12 um | 10 um | met in floorplan | run 04 |
 | Static IR drop per rail (tile share 1.5%) | <= 1.5% | 0.92% (tile) | met, tile; block open | run 03 |
@@ -97,7 +98,12 @@ on the placed tile and on the synthesized block. Other targets:
 
 The project's own checks were each seen to fail on a bad input: the model's
 self-test and vector check, the floorplan check (on the unplaced database),
-the schedule generator's `--check` and the CI tally script. The block's
-`make signoff` target, the own scripts for flat timing, clock insertion over
-all tiles, SLVT share, scan shift and four-state reset, and the hand-off views
-of the block do not exist yet; they are listed in signoff/pending.
+the schedule generator's `--check` and the CI tally script. Two of the own checks
+exist: `make check-slvt-tile` (SLVT share of the tile) and `make
+check-four-state` (Icarus, no unknown on `candidate_ready`, `result_valid` or
+`scan_out` after a 32-cycle reset). The second is weak: a missing reset whose
+unknown value an earlier reset stage or a closed port hides is not caught, and
+the tiles' `scan_out` are constants in RTL. The block's `make signoff` target,
+the own scripts for flat timing, clock insertion over all tiles and scan
+shift, and the hand-off views of the block do not exist yet; they are listed
+in signoff/pending.
