@@ -9,3 +9,5 @@ run,date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,uti
 04,2026-12-24,kf_refit,grt,before e1be316,-212.1,-12400,,0,,6632,14.4,bank-row cut 48% to 71% of derated tracks; every failing path from scan_en
 05,2026-12-24,kf_refit,grt,a1dc14a,-180.6,-11540,,4540,,,,routed tile views; die 760.482 x 365.310 um; overflow from scan pins crossing tiles; worst path bank output to tile 0 stub buffer
 05,2026-12-24,kf_refit,place (trial repair),87cee20,1.7,0,,,,,,sign-off view of the SDC; -114.4 ps before repair_timing; 14 cells resized
+06,2026-12-24,kf_refit,grt,d0718fd+pins,-205.7,-5810,,33,,,,scan pins moved into the channels; overflow 4540 -> 33 (bank row)
+06,2026-12-24,kf_refit,place (trial repair),d0718fd+pins,2.7,0,,,,,,sign-off view of the SDC; -137.9 ps before repair_timing

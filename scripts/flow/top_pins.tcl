@@ -70,15 +70,23 @@ top_place_edge $east_ports $die_x1 [expr {$band_y0 + $pin_inset}] [expr {$band_y
 # ----------------------------------------------------------------------------
 
 # scan_out[i] is tile i's last chain output, so both ends of chain i sit on
-# the outer edge beyond tile i and reach the band on M7 over the tile.
+# the outer edge in the channel west of tile i and reach the band down the
+# channel. Over a tile only M7 is free, and the router overflowed there.
 set scan_ports 0
 foreach tile [top_tiles] {
-  set index  [lindex $tile 0]
-  set middle [expr {[lindex [dict get $geometry tiles] $index 0] + [dict get $geometry tile_width] / 2.0}]
+  set index   [lindex $tile 0]
+  set column  [expr {$index % $::top_plan(columns)}]
+  set tile_x0 [lindex [dict get $geometry tiles] $index 0]
+  if { $column == 0 } {
+    set channel_x0 $die_x0
+  } else {
+    set channel_x0 [expr {[lindex [dict get $geometry tiles] [expr {$index - 1}] 0] + [dict get $geometry tile_width]}]
+  }
+  set middle [expr {($channel_x0 + $tile_x0) / 2.0}]
   set edge_y [expr {$index < $::top_plan(columns) ? $die_y1 : $die_y0}]
-  place_pin -pin_name "scan_in\[$index\]" -layer M7 -location [list [expr {$middle - 1.0}] $edge_y] \
+  place_pin -pin_name "scan_in\[$index\]" -layer M5 -location [list [expr {$middle - 1.0}] $edge_y] \
     -pin_size {0.032 0.240} -force_to_die_boundary
-  place_pin -pin_name "scan_out\[$index\]" -layer M7 -location [list [expr {$middle + 1.0}] $edge_y] \
+  place_pin -pin_name "scan_out\[$index\]" -layer M5 -location [list [expr {$middle + 1.0}] $edge_y] \
     -pin_size {0.032 0.240} -force_to_die_boundary
   incr scan_ports 2
 }

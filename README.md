@@ -8,7 +8,7 @@ candidate dispatcher, a 2,048-stub ring in eight `fakeram_256x64` banks, a
 result merge. Each lane runs six stub updates and one cluster update per track
 on six modulo-scheduled 18x18 multiply-add units, with four interleaved tracks.
 
-![Block after global placement, run 05](runs/kf_refit_place.png)
+![Block after global placement, run 06](runs/kf_refit_place.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and words are in
 [doc/interface.rst](doc/interface.rst), the review findings in
@@ -32,16 +32,16 @@ The figures come from the runs named in the last column, each described in
 [runs/](runs/). The bench, coverage and mutant figures come from `make
 signoff-function` on the RTL of commit e1be316, which has not changed since.
 Run 03 (tile to GDS and its sign-off run) used the flow as committed in
-e43fb33 on that RTL, and run 05 (block placement and global route) commit
-a1dc14a.
+e43fb33 on that RTL; runs 05 and 06 (block placement and global route) used
+commit a1dc14a and the commit that records run 06.
 
 | Target | Limit | Measured | Status | Source |
 |---|---|---|---|---|
 | Tile setup, SS 0.63 V 100 C, 1.0 GHz, 30 ps uncertainty | slack >= 0 | +4.8 ps (func), +3.19 ns (shift) | met, tile | run 03, signoff |
 | Tile hold, FF and SS, 10 ps uncertainty | slack >= 0 | +8.1 ps (FF), +20.2 ps (SS) | met, tile | run 03, signoff |
-| Block setup, tiles by their Liberty | slack >= 0 | placed: -114.4 ps before repair, +1.7 ps after a trial setup repair (14 cells resized); -180.6 ps at global route with `scan_en` free; no clock tree, no hold yet | open | run 05 |
+| Block setup, tiles by their Liberty | slack >= 0 | placed: -137.9 ps before repair, +2.7 ps after a trial setup repair; -205.7 ps at global route before repair; no clock tree, no hold yet | open | run 06 |
 | Timing flat across the hierarchy | slack >= 0 | no flat run yet | open | |
-| Block global route, bank row (R8) | no overflow | 18 in the bank row, 4,522 from scan wires crossing tiles; cut 44% to 70% | open | run 05 |
+| Block global route, bank row (R8) | no overflow | 33 (all in the bank row); cut 44% to 69% of derated tracks | open | run 06 |
 | Block outline | about twice as wide as tall | 760.482 x 365.310 um (2.08) from the routed tile | placed | run 05 |
 | Port budgets: candidates 400 ps, stubs 500 ps, results 450 ps | SDC | in constraints/kf_refit_func.sdc; early run judges them | checked early only | `make early-top` |
 | Insertion delay over all tiles | <= 595 ps | tile alone 223 ps (SS); block tree not built | open | run 03 |
