@@ -100,6 +100,15 @@ export MIN_CLK_ROUTING_LAYER = M4
 # gcells reach detailed routing instead of stopping the run
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 
+# Less reserve on M4 to M7 for the band's buses
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/kf_refit/pre_grt.tcl
+
+# Repair with global-route parasitics placed 880 hold buffers in 12 minutes
+# against 6,778 endpoints (run 10 trial), so the stage routes and reports
+# only. Holding the clock to M6 and M7 instead of M4 and up made the trunk
+# and H-tree detour (330 ps on one H-tree net) and missed hold by 217 ps.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # Clock wires are estimated as M6, on which the tree is routed
 export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/kf_refit/parasitics.tcl
 
@@ -112,6 +121,12 @@ export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/kf_refit/parasitics.tcl
 # its build and join a register leaf afterwards.
 export CTS_BUF_LIST     = BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 20
+
+# Without a diameter the builder clustered registers up to 172 um apart on
+# one leaf (run 10 trial): 74 ps of wire and 222 ps of slew at the far
+# register, and a hold miss on most scan paths into it. The tile's leaves
+# are held to 30 um as well.
+export CTS_CLUSTER_DIAMETER = 30
 export CTS_BUF_DISTANCE = 70
 export PRE_CTS_TCL      = $(FLOW_SCRIPTS)/top_cts_prepare.tcl
 

@@ -173,7 +173,8 @@ foreach inst [$block getInsts] {
     }
 }
 set ::env(CTS_ARGS) [list -sink_clustering_enable \
-    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -buf_list $::env(CTS_BUF_LIST) \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -buf_list $::env(CTS_BUF_LIST) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
     -clk_nets $tree_nets]
 puts "Register tree: [llength $tree_nets] clock nets"

@@ -119,6 +119,233 @@ set gate_root     [$block findInst clock_gates]
 set top_root      [$block findInst clock_top]
 set tile_roots    [list [$block findInst clock_north] [$block findInst clock_south]]
 
+# ----------------------------------------------------------------------------
+# Leaf split
+# ----------------------------------------------------------------------------
+
+# The builder's leaves reached 154 um across although its cluster diameter
+# was 30 um (run 10 trial): the far register of such a leaf took 27 ps of
+# wire at the fast corner and missed hold on its scan input. A leaf whose
+# registers span more than SPLIT_SPAN (width plus height) is cut in two
+# along its longer side until each part fits, and every part but the one
+# nearest the driver gets a buffer of its own at its centre, fed like the
+# leaf's driver.
+set split_span [expr {40.0 * $dbu}]
+
+proc split_sinks {sinks span} {
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+        lappend xs [lindex $sink 1]
+        lappend ys [lindex $sink 2]
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set width  [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {[llength $sinks] < 2 || $width + $height <= $span} {
+        return [list $sinks]
+    }
+    set index  [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $index $sinks]
+    set half   [expr {[llength $sorted] / 2}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $span] \
+                   [split_sinks [lrange $sorted $half end] $span]]
+}
+
+set split_count 0
+set split_leaves 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver NULL
+    set sinks  {}
+    set plain  1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend sinks [list $iterm $x $y]
+        } else {
+            set plain 0
+        }
+    }
+    if {$driver eq "NULL" || !$plain || [llength $sinks] < 2} {
+        continue
+    }
+    set driver_inst   [$driver getInst]
+    set driver_master [[$driver_inst getMaster] getName]
+    if {[string match BUF* $driver_master]} {
+        set feed   [[$driver_inst findITerm A] getNet]
+        set master [$driver_inst getMaster]
+    } elseif {[string match ICG* $driver_master]} {
+        set feed   $net
+        set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+    } else {
+        continue
+    }
+    set groups [split_sinks $sinks $split_span]
+    if {[llength $groups] < 2} {
+        continue
+    }
+    incr split_leaves
+    # The part nearest the driver stays on the leaf
+    lassign [$driver_inst getLocation] driver_x driver_y
+    set keep     -1
+    set best     0
+    set centres  {}
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+        set sum_x 0
+        set sum_y 0
+        foreach sink [lindex $groups $i] {
+            incr sum_x [lindex $sink 1]
+            incr sum_y [lindex $sink 2]
+        }
+        set count [llength [lindex $groups $i]]
+        set cx [expr {$sum_x / $count}]
+        set cy [expr {$sum_y / $count}]
+        lappend centres [list $cx $cy]
+        set distance [expr {abs($cx - $driver_x) + abs($cy - $driver_y)}]
+        if {$keep < 0 || $distance < $best} {
+            set keep $i
+            set best $distance
+        }
+    }
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+        if {$i == $keep} {
+            continue
+        }
+        lassign [lindex $centres $i] cx cy
+        set name clock_split_$split_count
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setLocation $cx $cy
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect $feed
+        set output [odb::dbNet_create $block "${name}_net"]
+        $output setSigType CLOCK
+        [$inst findITerm Y] connect $output
+        foreach sink [lindex $groups $i] {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $output
+        }
+        incr split_count
+    }
+}
+puts "Leaf split: $split_leaves leaves, $split_count buffers"
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Leaf balance
+# ----------------------------------------------------------------------------
+
+# The tree builder balances each of its roots alone, so the leaves of the
+# register tree and of the gated trees reached their registers between 553
+# and 666 ps at the slow corner (run 09), 113 ps of skew inside the top
+# alone. Every leaf net whose registers' mean arrival lies more than
+# LEAF_TOLERANCE below the target, the 90th percentile of the leaf means,
+# gets delay buffers ahead of its driver's clock input. This serves skew,
+# not hold: the scan paths still took 14,199 hold buffers (run 10), since a
+# direct QN-to-SI path at the fast corner misses the 10 ps uncertainty and
+# 10 ps margin as soon as its capture clock comes a little later.
+set leaf_tolerance 8.0
+set leaf_master    [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+
+proc leaf_input {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [$inst findITerm CLK]
+        }
+        if {[string match BUF* $master]} {
+            return [$inst findITerm A]
+        }
+    }
+    return NULL
+}
+
+proc delay_input {iterm name master} {
+    set block [ord::get_db_block]
+    lassign [[$iterm getInst] getLocation] x y
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect [$iterm getNet]
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    [$inst findITerm Y] connect $output
+    $iterm disconnect
+    $iterm connect $output
+}
+
+set leaf_pins [dict create]
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        dict lappend leaf_pins [[$inst findITerm CLK] getNet] [get_pins "[$inst getName]/CLK"]
+    }
+}
+
+set leaf_target ""
+set leaf_step   15.0
+set leaf_count  0
+set last_means  [dict create]
+set last_added  [dict create]
+for {set round 0} {$round < 10} {incr round} {
+    set means [dict create]
+    dict for {net pins} $leaf_pins {
+        dict set means $net [mean_arrival $pins]
+    }
+    # The delay of one buffer, as the last round measured it
+    set moved 0.0
+    set added 0
+    dict for {net count} $last_added {
+        set moved [expr {$moved + [dict get $means $net] - [dict get $last_means $net]}]
+        incr added $count
+    }
+    if {$added > 0} {
+        set leaf_step [expr {min(40.0, max(5.0, $moved / $added))}]
+    }
+    set sorted [lsort -real [dict values $means]]
+    if {$leaf_target eq ""} {
+        set leaf_target [lindex $sorted [expr {int(0.9 * [llength $sorted])}]]
+    }
+    set early [dict create]
+    dict for {net mean} $means {
+        set deficit [expr {$leaf_target - $mean}]
+        if {$deficit > $leaf_tolerance} {
+            dict set early $net $deficit
+        }
+    }
+    puts [format "Leaf balance: round %d, %d leaves from %.1f to %.1f ps, target %.1f ps, %d early, %.1f ps a buffer" \
+        $round [dict size $means] [lindex $sorted 0] [lindex $sorted end] $leaf_target \
+        [dict size $early] $leaf_step]
+    if {[dict size $early] == 0} {
+        break
+    }
+    set last_means $means
+    set last_added [dict create]
+    dict for {net deficit} $early {
+        set input [leaf_input $net]
+        if {$input eq "NULL"} {
+            continue
+        }
+        set count [expr {max(1, int(0.7 * $deficit / $leaf_step))}]
+        for {set i 0} {$i < $count} {incr i} {
+            delay_input $input clock_leaf_delay_$leaf_count $leaf_master
+            incr leaf_count
+        }
+        dict set last_added $net $count
+    }
+    estimate_parasitics -placement
+}
+puts "Leaf balance: $leaf_count delay buffers"
+
 # Gated registers against ungated ones
 set delay_count 0
 while {$delay_count < 40} {
@@ -165,41 +392,138 @@ proc centre {object} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-set leaves {}
-foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set net [[$inst findITerm CLK] getNet]
-    if {$net eq "NULL" || [dict exists $leaves $net]} {
-        continue
-    }
-    if {[ungated_leaf $net $clock_net]} {
-        dict set leaves $net [centre $inst]
-    }
-}
-if {[dict size $leaves] == 0} {
-    error "top_cts_finish.tcl: no ungated register leaf"
-}
+# Each SRAM is clocked a little ahead of the registers that drive its
+# inputs, since it needs 50 ps of hold at every corner. Its input pins are
+# traced back through up to three levels of logic to their registers. The
+# ungated leaf that clocks most of them gives the feed: its driver's input
+# ahead of any leaf delay buffers. A buffer of the SRAM's own stands beside
+# its clock pin on that feed, and gets delay buffers until the SRAM's clock
+# arrives SRAM_LEAD before the registers' mean at the slow corner.
+#
+# The nearest ungated leaf clocked one SRAM 87 ps after its write-data
+# registers at the fast corner (run 10 trial), and a buffer fed after the
+# leaf's delay buffers 160 ps after them at the slow corner.
+set sram_lead 30.0
 
-# Each SRAM takes the leaf whose register lies nearest its clock pin
-foreach iterm $::top_sram_clock_pins {
-    lassign [centre $iterm] pin_x pin_y
-    set best_net      NULL
-    set best_distance 0
-    dict for {net location} $leaves {
-        lassign $location x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best_net eq "NULL" || $distance < $best_distance} {
-            set best_net      $net
-            set best_distance $distance
+proc input_registers {iterm depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return {}
+    }
+    set found {}
+    foreach other [$net getITerms] {
+        if {![$other isOutputSignal]} {
+            continue
+        }
+        set inst [$other getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend found $inst
+        } elseif {$depth > 0 && ![[$inst getMaster] isBlock]} {
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal]} {
+                    lappend found {*}[input_registers $input [expr {$depth - 1}]]
+                }
+            }
         }
     }
-    $iterm connect $best_net
-    puts [format "SRAM clock: %s on %s, %.1f um from its register" \
-        [[$iterm getInst] getName] [$best_net getName] \
-        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    return $found
 }
+
+# The net ahead of a leaf's driver and of the delay buffers before it
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc undelayed_feed {leaf} {
+    set driver [net_driver $leaf]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+        return NULL
+    }
+    set net [[$driver findITerm A] getNet]
+    while 1 {
+        set upstream [net_driver $net]
+        if {$upstream eq "NULL" || ![string match clock_leaf_delay_* [$upstream getName]]} {
+            return $net
+        }
+        set net [[$upstream findITerm A] getNet]
+    }
+}
+
+set sram_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+set sram_count  0
+set sram_delays 0
+foreach iterm $::top_sram_clock_pins {
+    set sram  [$iterm getInst]
+    set registers {}
+    foreach input [$sram getITerms] {
+        if {[$input isInputSignal] && $input ne $iterm} {
+            lappend registers {*}[input_registers $input 3]
+        }
+    }
+    set registers [lsort -unique $registers]
+    set votes [dict create]
+    set clock_pins {}
+    foreach register $registers {
+        set leaf [[$register findITerm CLK] getNet]
+        lappend clock_pins [get_pins "[$register getName]/CLK"]
+        if {$leaf ne "NULL" && [ungated_leaf $leaf $clock_net]} {
+            dict incr votes $leaf
+        }
+    }
+    if {[dict size $votes] == 0} {
+        error "top_cts_finish.tcl: no ungated register drives [$sram getName]"
+    }
+    set best_net   NULL
+    set best_votes 0
+    dict for {leaf count} $votes {
+        if {$count > $best_votes} {
+            set best_net   $leaf
+            set best_votes $count
+        }
+    }
+    set feed [undelayed_feed $best_net]
+    if {$feed eq "NULL"} {
+        error "top_cts_finish.tcl: leaf [$best_net getName] has no buffer driver"
+    }
+    lassign [centre $iterm] pin_x pin_y
+    set name clock_sram_$sram_count
+    set inst [odb::dbInst_create $block $sram_master $name]
+    $inst setLocation [expr {$pin_x - 2 * $dbu}] $pin_y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $feed
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    [$inst findITerm Y] connect $output
+    $iterm connect $output
+    incr sram_count
+    estimate_parasitics -placement
+
+    set target [expr {[mean_arrival $clock_pins] - $sram_lead}]
+    set sram_pin [get_pins "[$sram getName]/clk"]
+    for {set round 0} {$round < 8} {incr round} {
+        set arrival [get_property $sram_pin arrival_max_rise]
+        set deficit [expr {$target - $arrival}]
+        if {$deficit < $leaf_tolerance} {
+            break
+        }
+        set count [expr {max(1, int(0.7 * $deficit / $leaf_step))}]
+        for {set i 0} {$i < $count} {incr i} {
+            delay_input [$inst findITerm A] clock_sram_delay_$sram_delays $leaf_master
+            incr sram_delays
+        }
+        estimate_parasitics -placement
+    }
+    puts [format "SRAM clock: %s fed ahead of leaf %s (%d of its %d input registers), %.1f ps against %.1f ps for its registers" \
+        [$sram getName] [$best_net getName] $best_votes [llength $registers] \
+        [get_property $sram_pin arrival_max_rise] [expr {$target + $sram_lead}]]
+}
+puts "SRAM clock: $sram_delays delay buffers"
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Repair
