@@ -8,6 +8,7 @@
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME    ?= /opt/orfs/flow
+export FLOW_HOME
 FLOW_BUILD   := $(PROJECT_ROOT)/build/flow
 FLOW_SCRIPTS := $(PROJECT_ROOT)/scripts/flow
 
