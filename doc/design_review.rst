@@ -123,7 +123,9 @@ covering test.
      - high
      - The band is 85 um high and the outline about 634 x 313 um, which
        leaves the cut at about half of its tracks.
-     - top global route (flow run, overflow at the bank row), floorplan
+     - top global route (flow run, overflow at the bank row): no
+       overflow in run 10 with 10% reserve on M4 to M7 (91 overflows
+       around the crossbar in run 09 with the platform's 25%); floorplan
        check
    * - R9
      - The coefficient staging register had no row number or valid bit,

@@ -22,3 +22,7 @@ run,date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,uti
 09,2026-12-24,kf_refit,place,eb60806,-165.8,-3125.5,,,,,,run 07 tile views; die 750.114 x 362.070 um; 12624 scan flip-flops in 16 chains; trial setup repair in the sign-off view +0.1 ps
 09,2026-12-24,kf_refit,cts,eb60806,5.4,0,-84.7,,,,,own trunk and H-tree; 7 delay buffers; 11155 hold buffers at a 50% buffer limit (9928 at the default 20% stopped with RSZ-0060)
 09,2026-12-24,kf_refit,grt,eb60806,,,,91,,,,clock nets from M4 (from M6 overflowed after 30 rounds); 66 overflows on M4 and 18 on M6; detailed routing not finished in the session
+10,2026-12-24,kf_refit,place,88cfed4,-154.5,-1846.1,,,,,,clock entry net names fixed; die 750.114 x 362.070 um; 12624 scan flip-flops in 16 chains
+10,2026-12-24,kf_refit,cts,88cfed4,3.5,0,-27.8,,,,,leaf split (157 buffers) and balance (4046 delay buffers) to 612-640 ps; SRAM clocks 25-35 ps ahead of their registers; 14199 hold buffers; placement parasitics
+10,2026-12-24,kf_refit,grt,88cfed4,-109.3,-9732.8,-77.7,0,,,,10% reserve on M4-M7; no repair at global route; routed clock 67-133 ps later than its estimate
+10,2026-12-24,kf_refit,final,88cfed4,-108.6,-5638.2,-70.2,0,0,,,detailed route 1:56 clean in 7 iterations; 443 pins over the slew limit at SS; sign-off hold -70.2 ps at FF (1544 endpoints); IR 2.73% on VSS; LVS passes

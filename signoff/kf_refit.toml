@@ -49,6 +49,8 @@ model = ["rtl/sim/fakeram7_64x256.sv"]
 name  = "kf_tile"
 lef   = "build/flow/kf_tile/views/$tile_variant/kf_tile.lef"
 gds   = "build/flow/kf_tile/results/asap7/kf_tile/$tile_variant/6_final.gds"
+# The tile's whole sign-off run, made with --out build/signoff-tile
+report = "build/signoff-tile/report.json"
 model = ["rtl/kf_pkg.sv", "rtl/kf_schedule_pkg.sv", "rtl/kf_mac.sv", "rtl/kf_step.sv",
          "rtl/kf_clock_gate.sv", "rtl/kf_tile_context.sv", "rtl/kf_tile_control.sv",
          "rtl/kf_tile.sv"]
@@ -57,6 +59,28 @@ model = ["rtl/kf_pkg.sv", "rtl/kf_schedule_pkg.sv", "rtl/kf_mac.sv", "rtl/kf_ste
 slow    = "build/flow/kf_tile/views/$tile_variant/kf_tile_slow.lib"
 typical = "build/flow/kf_tile/views/$tile_variant/kf_tile_typical.lib"
 fast    = "build/flow/kf_tile/views/$tile_variant/kf_tile_fast.lib"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["result_data[101]", "result_data[102]", "result_data[103]",
+          "result_data[104]", "result_data[105]", "result_data[106]",
+          "result_data[107]", "result_data[108]", "result_data[109]",
+          "result_data[110]", "result_data[111]", "result_data[112]",
+          "result_data[113]", "result_data[114]", "result_data[115]",
+          "result_data[116]", "result_data[117]", "result_data[118]",
+          "result_data[119]", "result_data[120]", "result_data[121]",
+          "result_data[122]", "result_data[123]", "result_data[124]",
+          "result_data[125]", "result_data[126]", "result_data[127]"]
+reason = "bits 127 to 101 of the result word are zero by definition"
+
+[[allow]]
+what   = "unread_input"
+names  = ["candidate_data[188]", "candidate_data[189]"]
+reason = "bits 189 and 188 of a candidate word are reserved, sent as 0"
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -8,7 +8,7 @@ candidate dispatcher, a 2,048-stub ring in eight `fakeram_256x64` banks, a
 result merge. Each lane runs six stub updates and one cluster update per track
 on six modulo-scheduled 18x18 multiply-add units, with four interleaved tracks.
 
-![Block after global placement, run 09](runs/kf_refit_place.png)
+![Block after detailed routing, run 10](runs/kf_refit_routed.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and words are in
 [doc/interface.rst](doc/interface.rst), the review findings in
@@ -20,51 +20,63 @@ integration in [doc/integration.rst](doc/integration.rst). Runs are recorded in
 
 The block is **not signed off**. The RTL, the reference model, both testbenches
 and the constraints are complete at full size. The tile is routed to GDS and
-its whole sign-off run ends in **SIGNOFF PASS** (run 07). The block is
-floorplanned on that tile, its own flip-flops are scan flip-flops in 16
-chains, its own clock trunk and H-tree are built, and it reaches global route
-with 91 overflows (run 09). Its detailed routing, GDS, hand-off views and
-whole sign-off run have not been made, and its hold, clock insertion and skew
-miss their limits. Every check that has not passed stands in
-[signoff/pending](signoff/pending). RTL freeze is not declared.
+its whole sign-off run ends in **SIGNOFF PASS** (run 07). The block is routed
+to GDS on that tile (run 10): its own flip-flops are scan flip-flops in 16
+chains, its own clock trunk and H-tree feed the tiles, global route has no
+overflow and detailed route ends with no violation. Its whole sign-off run
+ended in **SIGNOFF FAIL**, where every failing check failed only on a stale
+pending row; those rows are removed, so the same inputs would end OPEN (not
+rerun). DRC (sampled windows), LVS, routing, antenna, power, the grid,
+placement, macros, crossings, levels, the benches, coverage and mutants
+pass; setup
+(-108.6 ps), hold (-70.2 ps at FF), signal slew, port skew and clock-pin slew,
+static IR drop (2.73% on VSS), the gate-level runs (an assertion armed before
+the tiles' reset arrives) and the equivalence of the tiles' scan inputs are
+open. Every check that has not passed stands in
+[signoff/pending](signoff/pending) with its figure. RTL freeze is not
+declared: the routed block's worst setup paths (merge stage, stub-buffer
+credit) call for RTL changes.
 
 ## Targets and measured results
 
 The figures come from the runs named in the last column, each described in
-[runs/](runs/). Bench, coverage and mutant figures come from `make
-signoff-function` (`make ci`) at commit eb60806. Run 07 (tile to GDS and its
-whole sign-off) used that commit's RTL and tile flow; run 09 (block to global
-route) used the same RTL with the block flow of commit 99c6521 and the
-settings that the commit recording run 09 adds. Figures marked
-"estimated" come from the block's clock-tree database with placement
-parasitics (the steps of `make cts-netlist`, then the own checks), since the
-block is not routed. Global route was stopped in its incremental pass after
-repair when the session ended, so detailed routing was not reached.
+[runs/](runs/). Run 07 (tile to GDS and its whole sign-off) used the RTL and
+tile flow of commit eb60806. Run 10 (block to GDS, its whole sign-off run and
+the own checks) used the same RTL with the block flow of commit 88cfed4 and
+the tile of run 07; its database is the flow variant `t10`, so its sign-off
+run is `signoff run signoff/kf_refit.toml -D variant=t10 --out
+build/signoff-top`. Bench, coverage and mutant figures of the block come
+from that run, those of the tile from run 07's.
 
 | Target | Limit | Measured | Status | Source |
 |---|---|---|---|---|
 | Tile setup, SS, 1.0 GHz, 30 ps uncertainty | slack >= 0 | +8.6 ps (func) | met | run 07, signoff |
 | Tile hold, FF and SS, 10 ps uncertainty | slack >= 0 | +9.1 ps (FF), +24.6 ps (SS) | met | run 07, signoff |
 | Tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | met | run 07 |
-| Block setup, placed, tiles by their Liberty | within about 5% of 1.0 ns | -165.8 ps before repair; +5.4 ps after the tree and setup repair | met after repair | run 09 |
-| Block hold after the tree | slack >= 0 | -84.7 ps after 11,155 hold buffers (scan inputs behind large clock gates, SRAM writes) | open | run 09 |
-| Timing flat across the hierarchy | slack >= 0 | SS func: setup -90.5 ps (load bus, dispatcher to tile 15), crossbar +108.4, merge +119.5; FF func: hold -118.9 ps, merge -31.6, crossbar -4.4 (estimated, func mode only) | open | `make check-flat-timing` on run 09's tree |
-| Block global route, bank row (R8) | no overflow | 91 (66 on M4, 18 on M6) | open | run 09 |
-| Block outline | about twice as wide as tall | 750.114 x 362.070 um (2.07) | placed | run 09 |
-| Insertion delay over all tiles, SS | <= 595 ps | 705.6 ps at the latest register, 486 to 497 ps mean per tile (estimated) | missed | run 08, `make check-clock-insertion` |
-| Skew over all tiles, SS and FF | <= 100 ps | 145.6 ps (SS), 129.7 ps (FF) over all registers; 20.8 ps inside each tile (estimated) | missed | `make check-clock-insertion` |
-| SLVT share of all cells | <= 35% | 21.6% (16 routed tiles and the block's tree database) | met, block not routed | `make check-slvt-all` |
+| Block whole sign-off | SIGNOFF PASS | SIGNOFF FAIL on stale pending rows only (OPEN once they are removed, not rerun); open items in [signoff/pending](signoff/pending) | open | run 10, signoff |
+| Block setup, SS, tiles by their Liberty | slack >= 0 | -154.5 ps placed; +3.5 ps after the tree and repair (placement parasitics); -109.3 ps at global route; -108.6 ps routed (138 endpoints) | open | run 10, signoff |
+| Block hold, FF and SS | slack >= 0 | -27.8 ps after the tree with 14,199 hold buffers; -70.2 ps at FF routed (1,544 endpoints); shift mode -116.1 ps on rst_n into the reset synchronizer | open | run 10, signoff |
+| Timing flat across the hierarchy | slack >= 0 | setup -108.6 ps at SS (func); hold -52.4 ps at SS and -70.2 ps at FF (func), -99.7 ps at SS (shift); load bus dispatcher to tile 7 -78.2 ps setup; crossbar responses +125.0 ps setup, -37.1 ps hold at FF; merge +36.6 ps setup, -19.6 ps hold at FF | open | `make check-flat-timing`, run 10 |
+| Block global route, bank row (R8) | no overflow | 0 overflows (10% reserve on M4 to M7) | met | run 10 |
+| Block detailed route | no violation | 0 after 7 iterations (1:56 on 8 threads); LVS and antenna pass | met | run 10, signoff |
+| Block outline | about twice as wide as tall | 750.114 x 362.070 um (2.07) | met | run 10 |
+| Insertion delay over all tiles, SS | <= 595 ps | 728.6 ps at the latest register (tile 12); tiles 0 to 7 end at 660 to 668 ps, tiles 12 to 15 at 723 to 729 ps | missed | `make check-clock-insertion`, run 10 |
+| Skew over all tiles, SS and FF | <= 100 ps | 122.1 ps (SS), 116.1 ps (FF) over all registers; 26.4 ps (SS) inside each tile; 115.3 ps (SS) over the top's own registers | missed | `make check-clock-insertion`, run 10 |
+| Top's own clock: insertion, skew | limits of the sign-off | pass; port skew 63.3 ps against 50 ps and clock-pin slew 130.1 ps against 60 ps fail | open | run 10, signoff |
+| Signal slew | <= 320 ps | 443 pins over at SS, worst 585.9 ps | open | run 10, signoff |
+| SLVT share of all cells | <= 35% | 21.5% (174,545 of 813,574 cells, routed block and tiles) | met | `make check-slvt-all`, run 10 |
 | Tile utilization | 58% | 55.6% routed (core 81.648 x 132.300 um) | missed by 2.4 points | `make check-utilization` |
 | Channels between tiles | <= 12 um | 9.984 to 10.032 um | met | `make check-channels` |
-| Static IR drop per rail (tile share 1.5%) | <= 1.5% | 0.94% (tile) | met, tile; block open | run 07 |
-| Scan chains shift, both levels | every chain | tile: 4 chains, 5,039 flip-flops; block: 16 chains, 93,248 flip-flops (clock-tree netlist) | see column | `make check-scan-shift` |
+| Static IR drop per rail | <= 1.5% | tile 0.94%; block 1.81% (VDD), 2.73% (VSS) | open, block | run 07, run 10 |
+| Scan chains shift, both levels | every chain | tile: 4 chains, 5,039 flip-flops; block: 16 chains, 93,248 flip-flops, routed netlists | met | `make check-scan-shift`, run 10 |
+| Gate-level runs of the block | pass | 0 of 18: the tiles' issue_on_grid assertion fires before the tiles' reset arrives | open | run 10, signoff |
 | Step latency, stub at tile port to write-back | <= 20 cycles | 15 on time, 20 worst (late stubs) | met | tile bench |
 | Result latency, lone candidate | <= 160 cycles | 143 | met | block bench |
 | Rate: interval / (7 x II) | <= 1.02 | 42.03 / 42 = 1.0007 at 6 multipliers | met | block bench |
 | Tile cells (planned 25,000, ceiling 50,000) | 50,000 | 41,448 synthesized, 47,005 placed | over plan, under ceiling | run 07 |
-| Top own cells (planned 17,000, ceiling 34,000) | 34,000 (size bar 1.5 x) | 34,739 in the flow's synthesis | over plan, under the size bar | run 09 |
-| Mutants caught (tile, block) | 85% / 70% control | 93% / 100%, 90% / 75% | met | signoff mutants |
-| Line and branch coverage (tile, block) | 90% | 99.5% / 98.5%, 99.8% / 98.9% | met | signoff coverage |
+| Top own cells (planned 17,000, ceiling 34,000) | 34,000 (size bar 1.5 x) | 34,739 in the flow's synthesis | over plan, under the size bar | run 09, signoff size |
+| Mutants caught (tile, block) | 85% / 70% control | tile 93% / 100% (run 07); block 86.7% / 85.0% (run 10), survivors listed in the sign-off report | met; the survivors have no better test yet | signoff mutants |
+| Line and branch coverage (tile, block) | 90% | 99.5% / 98.5%, 99.8% / 98.9% (commit eb60806); block coverage passes again in run 10 | met | signoff coverage |
 
 The chosen `MULTIPLIERS` is 6: at first synthesis the tile was 42,738 cells
 at 6, 46,092 at 7 and 49,137 at 8, all far above the planned 25,000, so the
@@ -105,8 +117,11 @@ on the placed tile and on the synthesized block. Other targets:
 | `make early-top` | early sign-off of the block on a black-box netlist |
 
 `make signoff` builds both levels to GDS, runs the whole sign-off of each
-level and then `make own-checks`; it has not been run to its end, since the
-block's detailed routing has not finished. The project's own checks are:
+level and then `make own-checks`. It has not been run as one command from a
+clean checkout (about six hours on this machine); in run 10 its block steps
+were run one by one on the flow variant `t10` (`make top-final
+TOP_VARIANT=t10`, the block's sign-off run, `make own-checks
+TOP_VARIANT=t10`), on the tile of run 07. The project's own checks are:
 
 | Target | What it checks |
 |---|---|
@@ -123,9 +138,9 @@ cases), as were the model's self-test and vector check, the floorplan check,
 the schedule generator's `--check` and the CI tally script. The four-state
 check is weak: a missing reset whose unknown value an earlier reset stage or
 a closed port hides is not caught, and the tiles' `scan_out` are constants in
-RTL. The block parts of these checks have run only on the clock-tree
-database with placement parasitics; on the default paths (the block's
-`6_final` files) they fail until the block is routed. The shift-mode flat
+RTL. The block parts of these checks ran on the routed block of run 10
+(`TOP_VARIANT=t10`); on the default variant `base` they fail until that
+variant is routed. The shift-mode flat
 sessions hold `scan_en` at the scan flip-flops' SE pins, not at the port,
 because OpenSTA passes no clock through a clock gate whose SE is held
 constant.
