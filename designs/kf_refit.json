@@ -36,7 +36,12 @@
       "tests/cases/refit_coef.hex",
       "tests/cases/refit_candidates.hex",
       "tests/cases/refit_present.hex",
-      "tests/cases/refit_expected.hex"
+      "tests/cases/refit_expected.hex",
+      "tests/cases/refit_stress_beats.hex",
+      "tests/cases/refit_stress_candidates.hex",
+      "tests/cases/refit_stress_present.hex",
+      "tests/cases/refit_stress_rows.hex",
+      "tests/cases/refit_stress_expected.hex"
     ],
     "seconds": 10,
     "plusargs": [
@@ -48,7 +53,9 @@
       "+test=reset +seed=4",
       "+test=reset +seed=5",
       "+test=overwrite +seed=6",
-      "+test=burst +seed=7"
+      "+test=burst +seed=7",
+      "+test=stress +seed=8",
+      "+test=contexts +seed=9"
     ]
   },
   "spec": "doc/spec.rst",

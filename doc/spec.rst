@@ -936,6 +936,15 @@ refit_candidates.hex     192           candidate packets
 refit_present.hex        32            per candidate, the beat index after
                                        which it may be presented
 refit_expected.hex       128           per candidate, the expected result
+refit_stress_beats.hex   128           stub beats of the stress stream
+refit_stress_rows.hex    256           per stress candidate, the coefficient row
+                                       it reads, written just before it
+refit_stress_candidates  192           stress candidate packets
+.hex
+refit_stress_present     32            per stress candidate, the beat index
+.hex                                   after which it may be presented
+refit_stress_expected    128           per stress candidate, the expected result
+.hex
 recip_table.hex          18            the 64 reciprocal seeds
 =======================  ============  ==========================================
 
@@ -944,4 +953,6 @@ transverse momentum of 2 to 50 GeV, stubs at the outer tracker radii of 230
 to 1,100 mm and resolutions of 27 um in r-phi and 0.43 mm (inner layers) or
 4 mm (outer layers) in z. The tile set adds tracks that saturate, one whose
 zero codes clamp S, and one with zero noise codes. Every candidate of the
-block set is free of status bits.
+block set is free of status bits. The stress stream starts with every track
+of the tile set and bursts of 40 candidates that read one bank, so its
+results carry status bits 99 and 100, and late stubs occur.

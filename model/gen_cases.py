@@ -27,6 +27,15 @@ FLAG_INTERVAL     = 1024
 STUB_WINDOW       = 48
 CANDIDATE_GAP     = (2, 3)
 
+# Stress stream: wild and edge tracks on rows of their own, and bursts of
+# candidates that all read one bank
+STRESS_SEED       = 1730
+STRESS_BEATS      = 3600
+HOT_SEGMENTS      = 16
+HOT_CANDIDATES    = 40
+HOT_WINDOW        = 96
+WILD_ROWS         = 48
+
 # Search for the tracks that reach the edges of the arithmetic
 EDGE_TRIALS       = 6000
 CARRY_OFFSET      = 8
@@ -565,6 +574,126 @@ def refit_vectors(rng):
 
 
 # ============================================================================
+# Stress stream
+# ============================================================================
+
+def jittered(rng, track, tag):
+    # Same stubs, another seed and cluster
+    def near(value, sigma):
+        return max(model.S18_MIN, min(model.S18_MAX, value + round(rng.gauss(0.0, sigma))))
+    return replace(track,
+                   tag=tag & 0xff,
+                   k=near(track.k, SEED_SIGMA["k"]),
+                   phi0=near(track.phi0, SEED_SIGMA["phi0"]),
+                   t=near(track.t, SEED_SIGMA["t"]),
+                   z0=near(track.z0, SEED_SIGMA["z0"]),
+                   cluster_phi=near(track.cluster_phi, CLUSTER_PHI_RAD / PHI_LSB),
+                   cluster_z=near(track.cluster_z, CLUSTER_Z_MM / Z_LSB))
+
+
+def noisy_track(rng, tag):
+    # A physical track whose process noise codes of updates 2 to 7 are drawn
+    # over most of their range, so that the noise terms reach the covariance
+    track = physical_track(rng, tag)
+    updates = [model.row_codes(track.row, update) for update in range(1, model.STEPS + 1)]
+    for codes in updates[1:model.STUB_STEPS + 1]:
+        for name in ("scat_phi", "brem", "scat_z", "scat_zt"):
+            codes[name] = rng.randint(0, 52)
+    track.row = model.pack_row(updates)
+    return track
+
+
+def stress_vectors(rng, tile_tracks):
+    slots = [[None, None] for _ in range(STRESS_BEATS)]
+    candidates = []
+    present = []
+    edge_queue = list(tile_tracks)
+    segment_gap = STRESS_BEATS // (HOT_SEGMENTS + 1)
+    next_segment = segment_gap
+    segment = 0
+    ordinary = 0
+
+    beat = STUB_WINDOW + rng.randint(*CANDIDATE_GAP)
+    while beat < STRESS_BEATS:
+
+        # A burst on bank h, which holds the even or odd lanes of beats with
+        # beat mod 4 = h / 2. In every second burst half of the stubs sit in
+        # other banks, so that a track has late stubs and stubs on time.
+        if beat >= next_segment and segment < HOT_SEGMENTS:
+            bank = (segment // 2) % 8
+            hot = model.STUB_STEPS if segment % 2 == 0 else model.STUB_STEPS // 2
+            window = [(b, lane) for b in range(beat - HOT_WINDOW, beat) for lane in (0, 1)
+                      if slots[b][lane] is None]
+            free = [(b, lane) for (b, lane) in window if 2 * (b % 4) + lane == bank]
+            cold = [(b, lane) for (b, lane) in window if 2 * (b % 4) + lane != bank]
+            if len(free) < hot or len(cold) < model.STUB_STEPS - hot:
+                beat += 1
+                continue
+            base = wild_track(rng, 0)
+            base.eta_bin = WILD_ROWS + segment % (model.COEF_ROWS - WILD_ROWS)
+            chosen = rng.sample(free, hot) + rng.sample(cold, model.STUB_STEPS - hot)
+            rng.shuffle(chosen)
+            for (b, lane), stub in zip(chosen, base.stubs):
+                slots[b][lane] = stub
+            base.addresses = [ring_address(b, lane) for (b, lane) in chosen]
+            for _ in range(HOT_CANDIDATES):
+                candidates.append(jittered(rng, base, len(candidates)))
+                present.append(beat)
+            segment += 1
+            next_segment += segment_gap
+            beat += rng.randint(*CANDIDATE_GAP)
+            continue
+
+        free = [(b, lane) for b in range(beat - STUB_WINDOW, beat)
+                for lane in (0, 1) if slots[b][lane] is None]
+        last = [(b, lane) for (b, lane) in free if b == beat - 1]
+        if not last or len(free) < model.STUB_STEPS:
+            beat += 1
+            continue
+
+        # The tile set's tracks first, then wild and noisy ones in turn, each
+        # bringing its own row
+        if edge_queue:
+            track = replace(edge_queue.pop(0), tag=len(candidates) & 0xff)
+        elif ordinary % 2:
+            track = wild_track(rng, len(candidates))
+        else:
+            track = noisy_track(rng, len(candidates))
+        track.eta_bin = ordinary % WILD_ROWS
+        ordinary += 1
+
+        chosen = [rng.choice(last)]
+        others = [slot for slot in free if slot != chosen[0]]
+        chosen += rng.sample(others, model.STUB_STEPS - 1)
+        rng.shuffle(chosen)
+        for (b, lane), stub in zip(chosen, track.stubs):
+            slots[b][lane] = stub
+        track.addresses = [ring_address(b, lane) for (b, lane) in chosen]
+
+        candidates.append(track)
+        present.append(beat)
+        beat += rng.randint(*CANDIDATE_GAP)
+
+    beats = []
+    for b in range(STRESS_BEATS):
+        even = slots[b][0] if slots[b][0] is not None else noise_stub(rng)
+        odd = slots[b][1] if slots[b][1] is not None else noise_stub(rng)
+        even = Stub(even.phi, even.z, even.radius, 1 if flag_beat(b) else 0)
+        odd = Stub(odd.phi, odd.z, odd.radius, 0)
+        beats.append(model.pack_beat(even, odd))
+
+    words = [model.pack_candidate(track) for track in candidates]
+    rows = [track.row for track in candidates]
+    expected = model.stream_results(beats, words, present, rows)
+
+    for track, word in zip(candidates, expected):
+        refit = model.refit_track(track)
+        if word != model.pack_result(track.tag, refit.context, refit.status):
+            raise RuntimeError(f"block model and track refit differ for stress tag {track.tag}")
+    return beats, words, present, rows, expected
+
+
+# ============================================================================
 # Output
 # ============================================================================
 
@@ -616,6 +745,18 @@ def main():
     write_hex(directory, "refit_expected.hex", expected, 128)
     write_hex(directory, "recip_table.hex", model.TABLE, 18)
 
+    # Stress stream, from its own seed so that the files above stay as they are
+    stress = stress_vectors(random.Random(STRESS_SEED), tracks)
+    header = HEADER.format(STRESS_SEED)
+    for name, words, bits in zip(("refit_stress_beats.hex", "refit_stress_candidates.hex",
+                                  "refit_stress_present.hex", "refit_stress_rows.hex",
+                                  "refit_stress_expected.hex"),
+                                 stress, (128, 192, 32, 256, 128)):
+        with open(os.path.join(directory, name), "w") as handle:
+            handle.write(header)
+            for word in words:
+                handle.write(model.hex_word(word, bits) + "\n")
+
     # Summary
     tile_results = [model.pack_result(track.tag, refit.context, refit.status)
                     for track, refit in zip(tracks, refits)]
@@ -635,6 +776,9 @@ def main():
     print(f"block: {len(beats)} beats, {len(coefficients)} coefficient packets, "
           f"{len(candidates)} candidates, {flagged} with status, "
           f"chi-square {low:.2f} / {median:.2f} / {high:.2f}")
+    status = [word for word in stress[4] if model.field_get(word, 99, 2)]
+    print(f"stress: {len(stress[0])} beats, {len(stress[1])} candidates, {len(status)} with status, "
+          f"{HOT_SEGMENTS} bursts of {HOT_CANDIDATES} on one bank")
     print(f"written to {directory}")
     return 0
 

@@ -508,6 +508,26 @@ class RefitBlock:
         return None
 
 
+def stream_results(beats, candidates, present, rows):
+    """Results of a stream in which each candidate brings its own row.
+
+    Candidate i is offered after beat present[i], in file order, just after
+    the two coefficient packets that write rows[i] to its eta bin.
+    """
+    block = RefitBlock()
+    results = []
+    waiting = sorted(range(len(candidates)), key=lambda index: present[index])
+    for number, beat in enumerate(beats + [0]):
+        while waiting and present[waiting[0]] <= number:
+            index = waiting.pop(0)
+            for word in coefficient_packets(field_get(candidates[index], 8, 6), rows[index]):
+                block.candidate_word(word)
+            results.append(block.candidate_word(candidates[index]))
+        if number < len(beats):
+            block.stub_beat(beat)
+    return results
+
+
 # ============================================================================
 # Hex files
 # ============================================================================
@@ -692,6 +712,17 @@ def check_vectors(directory):
     for index, (got, want) in enumerate(zip(results, expected)):
         if got != want:
             failures.append(f"block candidate {index}: result differs")
+
+    # Stress stream, each candidate with its own row
+    beats = load("refit_stress_beats.hex")
+    candidates = load("refit_stress_candidates.hex")
+    present = load("refit_stress_present.hex")
+    rows = load("refit_stress_rows.hex")
+    expected = load("refit_stress_expected.hex")
+    if not (len(candidates) == len(present) == len(rows) == len(expected)):
+        failures.append("stress file lengths do not match")
+    elif stream_results(beats, candidates, present, rows) != expected:
+        failures.append("stress stream: results differ")
 
     # Reciprocal table
     if load("recip_table.hex") != TABLE:

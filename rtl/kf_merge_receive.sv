@@ -14,7 +14,7 @@ module kf_merge_receive #(
   output logic             write_accept,
 
   output logic             head_valid,
-  output logic             head_index,
+  output logic [1:0]       head_slot,
   output logic [WIDTH-1:0] entry_data [2],
   input  logic             head_pop
 );
@@ -22,23 +22,40 @@ module kf_merge_receive #(
   logic [1:0]             entry_valid_q;
   logic                   write_pointer_q;
   logic                   read_pointer_q;
+  logic [1:0]             head_slot_q;
+  logic [1:0]             entry_valid_next;
+  logic                   read_pointer_next;
 
   // The tile sends only against credits; a result beyond them is dropped
   assign write_accept = write_valid & !entry_valid_q[write_pointer_q];
 
+  always_comb begin
+    entry_valid_next  = entry_valid_q;
+    read_pointer_next = read_pointer_q;
+    if (write_accept) begin
+      entry_valid_next[write_pointer_q] = 1'b1;
+    end
+    if (head_pop) begin
+      entry_valid_next[read_pointer_q] = 1'b0;
+      read_pointer_next                = !read_pointer_q;
+    end
+  end
+
+  // The head entry is kept one-hot in registers of its own, because it
+  // selects the merge stage's 101-bit multiplexer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid_q   <= '0;
       write_pointer_q <= 1'b0;
       read_pointer_q  <= 1'b0;
+      head_slot_q     <= '0;
     end else begin
+      entry_valid_q   <= entry_valid_next;
+      read_pointer_q  <= read_pointer_next;
+      head_slot_q[0]  <= entry_valid_next[0] & !read_pointer_next;
+      head_slot_q[1]  <= entry_valid_next[1] &  read_pointer_next;
       if (write_accept) begin
-        entry_valid_q[write_pointer_q] <= 1'b1;
-        write_pointer_q                <= !write_pointer_q;
-      end
-      if (head_pop) begin
-        entry_valid_q[read_pointer_q] <= 1'b0;
-        read_pointer_q                <= !read_pointer_q;
+        write_pointer_q <= !write_pointer_q;
       end
     end
   end
@@ -62,7 +79,7 @@ module kf_merge_receive #(
     assign entry_data[index] = data_q;
   end
 
-  assign head_valid = entry_valid_q[read_pointer_q];
-  assign head_index = read_pointer_q;
+  assign head_valid = |head_slot_q;
+  assign head_slot  = head_slot_q;
 
 endmodule

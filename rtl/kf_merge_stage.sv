@@ -38,13 +38,11 @@ module kf_merge_stage #(
   localparam int UPSTREAM_TURNS = 2 * COLUMN;
   localparam int TURN_BITS      = (UPSTREAM_TURNS > 1) ? $clog2(UPSTREAM_TURNS) : 1;
 
-  localparam logic [1:0] PHASE_NORTH    = 2'd0;
-  localparam logic [1:0] PHASE_SOUTH    = 2'd1;
-  localparam logic [1:0] PHASE_UPSTREAM = 2'd2;
-
   logic                 stage_valid_q;
   logic [WIDTH-1:0]     stage_data_q;
-  logic [1:0]           phase_q;
+  logic                 phase_north_q;
+  logic                 phase_south_q;
+  logic                 phase_upstream_q;
   logic [TURN_BITS-1:0] turns_q;
   logic                 north_credit_q;
   logic                 south_credit_q;
@@ -54,14 +52,17 @@ module kf_merge_stage #(
   logic [1:0]           south_free_track_q;
 
   logic                 north_ready;
-  logic                 north_index;
+  logic [1:0]           north_slot;
   logic [WIDTH-1:0]     north_entry [2];
   logic                 south_ready;
-  logic                 south_index;
+  logic [1:0]           south_slot;
   logic [WIDTH-1:0]     south_entry [2];
   logic                 north_accept;
   logic                 south_accept;
   logic                 upstream_ready;
+  logic                 want_north;
+  logic                 want_south;
+  logic                 want_upstream;
   logic                 pick_north;
   logic                 pick_south;
   logic                 pick_upstream;
@@ -80,7 +81,7 @@ module kf_merge_stage #(
     .write_data   (north_data),
     .write_accept (north_accept),
     .head_valid   (north_ready),
-    .head_index   (north_index),
+    .head_slot    (north_slot),
     .entry_data   (north_entry),
     .head_pop     (pick_north)
   );
@@ -95,7 +96,7 @@ module kf_merge_stage #(
     .write_data   (south_data),
     .write_accept (south_accept),
     .head_valid   (south_ready),
-    .head_index   (south_index),
+    .head_slot    (south_slot),
     .entry_data   (south_entry),
     .head_pop     (pick_south)
   );
@@ -135,49 +136,55 @@ module kf_merge_stage #(
   // each stage passes a result every other cycle at most
   assign upstream_ready = (UPSTREAM_TURNS > 0) & upstream_valid;
 
-  always_comb begin
-    pick_north    = 1'b0;
-    pick_south    = 1'b0;
-    pick_upstream = 1'b0;
-    if (!stage_valid_q) begin
-      case (phase_q)
-        PHASE_SOUTH: begin
-          pick_south    = south_ready;
-          pick_upstream = !south_ready & upstream_ready;
-          pick_north    = !south_ready & !upstream_ready & north_ready;
-        end
-        PHASE_UPSTREAM: begin
-          pick_upstream = upstream_ready;
-          pick_north    = !upstream_ready & north_ready;
-          pick_south    = !upstream_ready & !north_ready & south_ready;
-        end
-        default: begin
-          pick_north    = north_ready;
-          pick_south    = !north_ready & south_ready;
-          pick_upstream = !north_ready & !south_ready & upstream_ready;
-        end
-      endcase
-    end
-  end
+  // The phase orders the sources as north, south, upstream, as south,
+  // upstream, north, or as upstream, north, south. It is one-hot, and the
+  // wants leave out the stage register, so that the data multiplexer's
+  // selects lie two gates from registers.
+  assign want_north    = north_ready
+                       & (phase_north_q
+                          | (phase_south_q    & !south_ready & !upstream_ready)
+                          | (phase_upstream_q & !upstream_ready));
+  assign want_south    = south_ready
+                       & (phase_south_q
+                          | (phase_north_q    & !north_ready)
+                          | (phase_upstream_q & !upstream_ready & !north_ready));
+  assign want_upstream = upstream_ready
+                       & (phase_upstream_q
+                          | (phase_south_q & !south_ready)
+                          | (phase_north_q & !north_ready & !south_ready));
+
+  assign pick_north    = !stage_valid_q & want_north;
+  assign pick_south    = !stage_valid_q & want_south;
+  assign pick_upstream = !stage_valid_q & want_upstream;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      phase_q <= PHASE_NORTH;
-      turns_q <= '0;
+      phase_north_q    <= 1'b1;
+      phase_south_q    <= 1'b0;
+      phase_upstream_q <= 1'b0;
+      turns_q          <= '0;
     end else begin
       if (pick_north) begin
-        phase_q <= PHASE_SOUTH;
-        turns_q <= '0;
+        phase_north_q    <= 1'b0;
+        phase_south_q    <= 1'b1;
+        phase_upstream_q <= 1'b0;
+        turns_q          <= '0;
       end else if (pick_south) begin
-        phase_q <= (UPSTREAM_TURNS > 0) ? PHASE_UPSTREAM : PHASE_NORTH;
-        turns_q <= '0;
+        phase_north_q    <= (UPSTREAM_TURNS == 0);
+        phase_south_q    <= 1'b0;
+        phase_upstream_q <= (UPSTREAM_TURNS > 0);
+        turns_q          <= '0;
       end else if (pick_upstream) begin
         if (int'(turns_q) == UPSTREAM_TURNS - 1) begin
-          phase_q <= PHASE_NORTH;
-          turns_q <= '0;
+          phase_north_q    <= 1'b1;
+          phase_south_q    <= 1'b0;
+          phase_upstream_q <= 1'b0;
+          turns_q          <= '0;
         end else begin
-          phase_q <= PHASE_UPSTREAM;
-          turns_q <= turns_q + 1'b1;
+          phase_north_q    <= 1'b0;
+          phase_south_q    <= 1'b0;
+          phase_upstream_q <= 1'b1;
+          turns_q          <= turns_q + 1'b1;
         end
       end
     end
@@ -204,13 +211,14 @@ module kf_merge_stage #(
     .gated_clk   (stage_clk)
   );
 
-  // Receive entries and upstream
+  // Receive entries and upstream. The register loads only on a pick, when
+  // the stage is empty, so the wants select alone.
   always_ff @(posedge stage_clk) begin
-    stage_data_q <= ({WIDTH{pick_north & !north_index}} & north_entry[0])
-                  | ({WIDTH{pick_north &  north_index}} & north_entry[1])
-                  | ({WIDTH{pick_south & !south_index}} & south_entry[0])
-                  | ({WIDTH{pick_south &  south_index}} & south_entry[1])
-                  | ({WIDTH{pick_upstream}}             & upstream_data);
+    stage_data_q <= ({WIDTH{want_north & north_slot[0]}} & north_entry[0])
+                  | ({WIDTH{want_north & north_slot[1]}} & north_entry[1])
+                  | ({WIDTH{want_south & south_slot[0]}} & south_entry[0])
+                  | ({WIDTH{want_south & south_slot[1]}} & south_entry[1])
+                  | ({WIDTH{want_upstream}}             & upstream_data);
   end
 
   assign upstream_take = pick_upstream;

@@ -386,10 +386,22 @@ module kf_step
     end
   end
 
+`ifndef SYNTHESIS
+  // Armed once a reset has been seen, since a gate-level run starts from
+  // random state and the tile's reset arrives some cycles after the port's.
+  // The mark is wide, so that a random start value cannot arm it.
+  localparam logic [31:0] ARMED = 32'h5a3c_96e1;
+
+  logic [31:0] armed_q;
+
   always_ff @(posedge clk) begin
-    if (rst_n && issue_valid) begin
+    if (!rst_n) begin
+      armed_q <= ARMED;
+    end
+    if (rst_n && issue_valid && armed_q == ARMED) begin
       issue_on_grid : assert (!off_grid);
     end
   end
+`endif
 
 endmodule

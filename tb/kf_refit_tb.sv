@@ -104,6 +104,7 @@ module kf_refit_tb;
   logic [191:0] candidates   [MAX_CANDIDATES];
   logic [31:0]  present      [MAX_CANDIDATES];
   logic [127:0] expected     [MAX_CANDIDATES];
+  logic [255:0] stress_rows  [MAX_CANDIDATES];
   int           beat_count;
   int           candidate_count;
   int           stub_beat    [MAX_CANDIDATES][STUB_STEPS];
@@ -143,6 +144,10 @@ module kf_refit_tb;
   int           skipped;
   int           accepted;
   int           last_accept;
+
+  // Rows written by the stress run
+  bit           row_known    [ROWS];
+  logic [255:0] row_sent     [ROWS];
 
   // Result port
   int           ready_percent;
@@ -289,6 +294,15 @@ module kf_refit_tb;
     packet.index         = -1;
     packet.after         = 0;
     packet.must_set      = 1'b0;
+    return packet;
+  endfunction
+
+  // Half of a row given in full
+  function automatic packet_t row_packet(input logic [1:0] kind, input int row, input logic [255:0] content);
+    packet_t packet;
+
+    packet             = coefficient_packet(kind, row, 0);
+    packet.word[127:0] = kind == TYPE_UPPER ? content[255:128] : content[127:0];
     return packet;
   endfunction
 
@@ -810,10 +824,35 @@ module kf_refit_tb;
     end_run();
   endtask
 
+  // A candidate whose stubs are written and intact, with two or more of
+  // them in one bank
+  function automatic int next_same_bank(input int bank, input bit used [MAX_CANDIDATES]);
+    int count;
+
+    for (int index = 0; index < candidate_count; index++) begin
+      count = 0;
+      for (int step = 0; step < STUB_STEPS; step++) begin
+        if (int'(candidates[index][86 + 11*step +: 3]) == bank) begin
+          count++;
+        end
+      end
+      if (!used[index] && count >= 2 && int'(present[index]) <= beats_driven && stubs_intact(index)) begin
+        return index;
+      end
+    end
+    return -1;
+  endfunction
+
   // One candidate in the block at a time, each at the earliest cycle it may come
   task automatic run_lone();
     int index;
+    int tile;
+    int bank;
+    bit used [MAX_CANDIDATES];
 
+    for (int position = 0; position < MAX_CANDIDATES; position++) begin
+      used[position] = 1'b0;
+    end
     power_up();
     wait_quiet();
     index = 0;
@@ -828,6 +867,26 @@ module kf_refit_tb;
       index += pick(2, 10);
     end
     $display("FIGURE result_latency_cycles %0d", worst_latency);
+
+    // With the ring stopped, lone candidates go round the tiles four times.
+    // Each reads one bank at least twice, so that the bank serves a column
+    // alone right after that column, and over the rounds every column meets
+    // every bank this way.
+    throttle   = 1'b0;
+    beat_limit = beats_driven;
+    for (int lone = 0; lone < 4 * TILES; lone++) begin
+      tile  = results_taken % TILES;
+      bank  = (tile % COLUMNS + 2 * (lone / TILES) + tile / COLUMNS) % COLUMNS;
+      index = next_same_bank(bank, used);
+      if (index < 0) begin
+        fail($sformatf("no candidate on the stopped ring with two stubs in bank %0d", bank));
+        break;
+      end
+      used[index] = 1'b1;
+      lone_candidate(candidate_packet(index));
+    end
+    beat_limit = MAX_STREAM;
+    throttle   = 1'b1;
     end_run();
   endtask
 
@@ -1115,6 +1174,84 @@ module kf_refit_tb;
     end_run();
   endtask
 
+  // Candidates one at a time while the results are held, so that the
+  // contexts fill level by level. The first stub that each one reads was
+  // written after the previous one appeared, and it is read before the next
+  // load, so a read checked against the reference of another (tile,
+  // context) entry sets bit 98 where it must stay clear.
+  task automatic run_contexts();
+    int index;
+    int since;
+    int loads;
+    int previous_beat;
+
+    power_up();
+    wait_quiet();
+    ready_hold_low = 1'b1;
+    previous_beat  = 0;
+    index          = 0;
+    loads          = 0;
+    while (loads < 4 * TILES + 8) begin
+      while (index < candidate_count &&
+             (int'(present[index]) <= beats_driven + 1 || stub_beat[index][0] < previous_beat)) begin
+        index++;
+      end
+      if (index >= candidate_count) begin
+        break;
+      end
+      send_candidate(index);
+      previous_beat = int'(present[index]);
+      index++;
+
+      // Presented, then taken, or the block is full and holds it. The ring
+      // stops once it reaches the stubs of a held result.
+      since = 0;
+      while (send_queue.size() > 0 && !port_valid && since < 200) begin
+        @(negedge clk);
+        since++;
+      end
+      if (!port_valid) begin
+        break;
+      end
+      since = 0;
+      while (port_valid && since < 200) begin
+        @(negedge clk);
+        since++;
+      end
+      if (port_valid) begin
+        break;
+      end
+      wait_cycles(8);
+      loads++;
+    end
+    $display("contexts: %0d candidates loaded one at a time with the results held", loads);
+    if (loads < 4 * TILES) begin
+      fail($sformatf("only %0d loads before the block was full", loads));
+    end
+    ready_hold_low = 1'b0;
+    end_run();
+  endtask
+
+  // Wild and edge tracks, each on a row of its own, and bursts of candidates
+  // that all read one bank, so that every tile sees the edges of the
+  // arithmetic and the tiles of every column queue on one bank
+  task automatic run_stress();
+    int row;
+
+    power_up();
+    for (int index = 0; index < candidate_count; index++) begin
+      row = int'(candidates[index][13:8]);
+      if (!row_known[row] || row_sent[row] !== stress_rows[index]) begin
+        send(row_packet(TYPE_LOWER, row, stress_rows[index]));
+        send(row_packet(TYPE_UPPER, row, stress_rows[index]));
+        row_known[row] = 1'b1;
+        row_sent[row]  = stress_rows[index];
+      end
+      send_candidate(index);
+    end
+    end_run();
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1198,18 +1335,31 @@ module kf_refit_tb;
       beats[beat] = '1;
     end
     for (int index = 0; index < MAX_CANDIDATES; index++) begin
-      candidates[index] = '1;
-      present[index]    = '1;
-      expected[index]   = '1;
+      candidates[index]  = '1;
+      present[index]     = '1;
+      expected[index]    = '1;
+      stress_rows[index] = '0;
     end
     for (int line = 0; line < COEF_PACKETS; line++) begin
       coefficients[line] = '1;
     end
-    $readmemh("tests/cases/refit_beats.hex", beats);
+    for (int row = 0; row < ROWS; row++) begin
+      row_known[row] = 1'b0;
+      row_sent[row]  = '0;
+    end
     $readmemh("tests/cases/refit_coef.hex", coefficients);
-    $readmemh("tests/cases/refit_candidates.hex", candidates);
-    $readmemh("tests/cases/refit_present.hex", present);
-    $readmemh("tests/cases/refit_expected.hex", expected);
+    if (test_name == "stress") begin
+      $readmemh("tests/cases/refit_stress_beats.hex", beats);
+      $readmemh("tests/cases/refit_stress_candidates.hex", candidates);
+      $readmemh("tests/cases/refit_stress_present.hex", present);
+      $readmemh("tests/cases/refit_stress_expected.hex", expected);
+      $readmemh("tests/cases/refit_stress_rows.hex", stress_rows);
+    end else begin
+      $readmemh("tests/cases/refit_beats.hex", beats);
+      $readmemh("tests/cases/refit_candidates.hex", candidates);
+      $readmemh("tests/cases/refit_present.hex", present);
+      $readmemh("tests/cases/refit_expected.hex", expected);
+    end
     beat_count = 0;
     while (beat_count < MAX_BEATS && beats[beat_count] !== '1) begin
       beat_count++;
@@ -1256,6 +1406,8 @@ module kf_refit_tb;
       "reset":        run_reset();
       "overwrite":    run_overwrite();
       "burst":        run_burst();
+      "stress":       run_stress();
+      "contexts":     run_contexts();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
