@@ -57,3 +57,12 @@ set_input_delay  {*}$outside -max $outside_max $inputs
 set_input_delay  {*}$outside -min $outside_min $inputs
 set_output_delay {*}$outside -max $outside_max $outputs
 set_output_delay {*}$outside -min $outside_min $outputs
+
+# ----------------------------------------------------------------------------
+# Exceptions
+# ----------------------------------------------------------------------------
+
+# With test_mode at 1 the reset synchronizer's two flip-flops reach only the
+# multiplexer input that test_mode deselects, and they are in no chain, so
+# nothing they capture in this mode is observed
+set_false_path -to [get_cells {u_reset_sync.*}]

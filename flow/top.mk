@@ -68,3 +68,26 @@ top-images:
 top-repair-trial:
 	openroad -exit -no_splash -threads 4 $(FLOW_SCRIPTS)/top_repair_trial.tcl \
 		2>&1 | tee build/flow/kf_refit/top_repair_trial.log
+
+# ----------------------------------------------------------------------------
+# Timing repair on the routed block
+# ----------------------------------------------------------------------------
+
+# Repairs setup and hold on TOP_VARIANT's routed database with its extracted
+# parasitics, routes the changed nets again and writes ECO_VARIANT, which
+# then gets the flow's final report and GDS
+ECO_VARIANT ?= $(TOP_VARIANT)e
+ECO_SOURCE   = $(call flow_results,kf_refit,$(TOP_VARIANT))
+ECO_RESULTS  = $(call flow_results,kf_refit,$(ECO_VARIANT))
+ECO_ORFS     = $(call orfs,kf_refit,$(ECO_VARIANT)) TILE_VIEWS=$(TILE_VIEWS) TILE_GDS=$(TILE_GDS) NUM_CORES=8
+
+.PHONY: top-eco
+top-eco:
+	mkdir -p $(ECO_RESULTS)
+	cp $(ECO_SOURCE)/6_final.odb $(ECO_RESULTS)/6_0_eco.odb
+	cp $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/6_0_eco.sdc
+	cp $(ECO_SOURCE)/6_final.spef $(ECO_RESULTS)/6_0_eco.spef
+	cp $(ECO_SOURCE)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/top_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds

@@ -93,7 +93,7 @@ export MAX_ROUTING_LAYER     = M7
 
 # Clock nets held to M6 and M7 did not route: with 1,687 clock nets the
 # global router still overflowed after 30 rounds (run 09). They start at M4,
-# while the trunk and H-tree are estimated as M6.
+# and every clock net is estimated as M4.
 export MIN_CLK_ROUTING_LAYER = M4
 
 # The router keeps its solution after ten rounds, so that a few overflowing
@@ -104,12 +104,15 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/kf_refit/pre_grt.tcl
 
 # Repair with global-route parasitics placed 880 hold buffers in 12 minutes
-# against 6,778 endpoints (run 10 trial), so the stage routes and reports
-# only. Holding the clock to M6 and M7 instead of M4 and up made the trunk
-# and H-tree detour (330 ps on one H-tree net) and missed hold by 217 ps.
+# against 6,778 endpoints (run 10 trial), so the flow's repair is skipped
+# and the stage repairs in its own hook, on parasitics read back from SPEF
+# (8,141 hold buffers in a few minutes, run 11). Holding
+# the clock to M6 and M7 instead of M4 and up made the trunk and H-tree
+# detour (330 ps on one H-tree net) and missed hold by 217 ps.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(PROJECT_ROOT)/flow/kf_refit/post_grt.tcl
 
-# Clock wires are estimated as M6, on which the tree is routed
+# Clock wires are estimated as M4, on which they mostly route
 export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/kf_refit/parasitics.tcl
 
 # ----------------------------------------------------------------------------

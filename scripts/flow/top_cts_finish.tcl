@@ -127,9 +127,10 @@ set tile_roots    [list [$block findInst clock_north] [$block findInst clock_sou
 # was 30 um (run 10 trial): the far register of such a leaf took 27 ps of
 # wire at the fast corner and missed hold on its scan input. A leaf whose
 # registers span more than SPLIT_SPAN (width plus height) is cut in two
-# along its longer side until each part fits, and every part but the one
-# nearest the driver gets a buffer of its own at its centre, fed like the
-# leaf's driver.
+# along its longer side until each part fits, and every part gets a buffer
+# of its own at its centre, fed from the leaf. Fed from the leaf driver's
+# input instead (run 10), the parts hung 27 to 39 loads on the level-3 nets,
+# whose routed slew reached 282 ps.
 set split_span [expr {40.0 * $dbu}]
 
 proc split_sinks {sinks span} {
@@ -153,7 +154,8 @@ proc split_sinks {sinks span} {
                    [split_sinks [lrange $sorted $half end] $span]]
 }
 
-set split_count 0
+set split_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+set split_count  0
 set split_leaves 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -175,15 +177,8 @@ foreach net [$block getNets] {
     if {$driver eq "NULL" || !$plain || [llength $sinks] < 2} {
         continue
     }
-    set driver_inst   [$driver getInst]
-    set driver_master [[$driver_inst getMaster] getName]
-    if {[string match BUF* $driver_master]} {
-        set feed   [[$driver_inst findITerm A] getNet]
-        set master [$driver_inst getMaster]
-    } elseif {[string match ICG* $driver_master]} {
-        set feed   $net
-        set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
-    } else {
+    set driver_master [[[$driver getInst] getMaster] getName]
+    if {![string match BUF* $driver_master] && ![string match ICG* $driver_master]} {
         continue
     }
     set groups [split_sinks $sinks $split_span]
@@ -191,42 +186,23 @@ foreach net [$block getNets] {
         continue
     }
     incr split_leaves
-    # The part nearest the driver stays on the leaf
-    lassign [$driver_inst getLocation] driver_x driver_y
-    set keep     -1
-    set best     0
-    set centres  {}
-    for {set i 0} {$i < [llength $groups]} {incr i} {
+    foreach group $groups {
         set sum_x 0
         set sum_y 0
-        foreach sink [lindex $groups $i] {
+        foreach sink $group {
             incr sum_x [lindex $sink 1]
             incr sum_y [lindex $sink 2]
         }
-        set count [llength [lindex $groups $i]]
-        set cx [expr {$sum_x / $count}]
-        set cy [expr {$sum_y / $count}]
-        lappend centres [list $cx $cy]
-        set distance [expr {abs($cx - $driver_x) + abs($cy - $driver_y)}]
-        if {$keep < 0 || $distance < $best} {
-            set keep $i
-            set best $distance
-        }
-    }
-    for {set i 0} {$i < [llength $groups]} {incr i} {
-        if {$i == $keep} {
-            continue
-        }
-        lassign [lindex $centres $i] cx cy
-        set name clock_split_$split_count
-        set inst [odb::dbInst_create $block $master $name]
-        $inst setLocation $cx $cy
+        set count [llength $group]
+        set name  clock_split_$split_count
+        set inst  [odb::dbInst_create $block $split_master $name]
+        $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
         $inst setPlacementStatus PLACED
-        [$inst findITerm A] connect $feed
+        [$inst findITerm A] connect $net
         set output [odb::dbNet_create $block "${name}_net"]
         $output setSigType CLOCK
         [$inst findITerm Y] connect $output
-        foreach sink [lindex $groups $i] {
+        foreach sink $group {
             set iterm [lindex $sink 0]
             $iterm disconnect
             $iterm connect $output

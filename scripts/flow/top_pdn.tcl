@@ -65,8 +65,12 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch $v6_cut_pitch
 # SRAMs: M5 and M6 straps over their M4 rails
 # ----------------------------------------------------------------------------
 
+# The macro grid's halo is half the rows' halo. With both at 2 um the core
+# grid's M5 straps stopped 0.56 um short of the first row past each bank
+# row edge, whose rail then ran 480 um without a via (VSS 2.73% of drop at
+# that rail, run 10).
 set sram_masters [list $::top_plan(bank_master) $::top_plan(coef_master)]
-set sram_halo    $::top_plan(macro_halo)
+set sram_halo    [expr {$::top_plan(macro_halo) / 2.0}]
 define_pdn_grid -name srams -macro -cells $sram_masters -voltage_domains CORE \
   -halo [list $sram_halo $sram_halo $sram_halo $sram_halo]
 add_pdn_stripe -grid srams -layer M5 -width 0.120 -pitch 2.16 -offset 0.300 -spacing 0.960

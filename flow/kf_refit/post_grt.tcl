@@ -1,0 +1,42 @@
+# ============================================================================
+# post_grt.tcl : kf_refit repair on global-route parasitics
+# ============================================================================
+
+# Without repair at this stage, 443 pins on long band nets broke the 320 ps
+# slew limit once routed (run 10), and hold missed by 70 ps at FF. The
+# flow's own repair routes every change again to estimate it, and took 12
+# minutes for 880 hold buffers (run 10 trial); with the router's incremental
+# mode open, hold repair here placed 40 buffers a minute (run 11 trial).
+# So the nets' global-route parasitics are written once and read back as
+# fixed values, repair estimates only the nets it changes, and the block is
+# routed globally once more at the end.
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+
+# The estimate is written one file a corner, NAME_CORNER.spef
+set spef $::env(RESULTS_DIR)/5_1_grt_estimate
+estimate_parasitics -global_routing -spef_file $spef.spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner ${spef}_$corner.spef
+}
+est::set_parasitics_src placement
+report_worst_slack -max
+report_worst_slack -min
+
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -max_buffer_percent $::env(REPAIR_BUFFER_PERCENT) -verbose
+
+detailed_placement
+check_placement -verbose
+
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt \
+    {*}$::env(GLOBAL_ROUTE_ARGS)
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+puts "max slew violation count [sta::max_slew_violation_count]"
+puts "max cap violation count [sta::max_capacitance_violation_count]"
+write_guides $::env(RESULTS_DIR)/route.guide
