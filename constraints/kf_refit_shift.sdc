@@ -64,5 +64,5 @@ set_output_delay {*}$outside -min $outside_min $outputs
 
 # With test_mode at 1 the reset synchronizer's two flip-flops reach only the
 # multiplexer input that test_mode deselects, and they are in no chain, so
-# nothing they capture in this mode is observed
+# nothing they capture in this mode is observed (make check-shift-sync)
 set_false_path -to [get_cells {u_reset_sync.*}]

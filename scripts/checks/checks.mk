@@ -52,7 +52,7 @@ SRAM_MODELS    = rtl/sim/fakeram_256x64.sv rtl/sim/fakeram7_64x256.sv
 
 .PHONY: own-checks check-slvt-tile check-slvt-all check-four-state check-flat-timing \
 	check-clock-insertion check-utilization check-channels check-scan-shift \
-	check-scan-shift-tile check-scan-shift-block check-bad-inputs
+	check-scan-shift-tile check-scan-shift-block check-bad-inputs check-shift-sync
 
 # ============================================================================
 # SLVT share
@@ -317,14 +317,39 @@ check-bad-inputs:
 	    $(MAKE) --no-print-directory check-channels BLOCK_ODB=$(TILE_ODB) CHECKS_DIR=$(BAD_DIR)/run); \
 	  $(call expect_failure,tile database in place of the block's, \
 	    $(MAKE) --no-print-directory check-slvt-all BLOCK_ODB=$(TILE_ODB) CHECKS_DIR=$(BAD_DIR)/run); \
+	  $(call expect_failure,synchronizer proof with test_mode at 0, \
+	    $(MAKE) --no-print-directory check-shift-sync PROOF_TEST_MODE=0 CHECKS_DIR=$(BAD_DIR)/run); \
 	  exit $$failed
+
+# ============================================================================
+# Shift-mode exception
+# ============================================================================
+
+# The shift SDC does not time the reset synchronizer's flip-flops. The proof:
+# with test_mode at 1 the synchronizer's only output equals rst_n whatever
+# its flip-flops hold, so nothing they capture is observed. PROOF_TEST_MODE=0
+# is the bad input on which the proof must fail.
+PROOF_TEST_MODE ?= 1
+
+check-shift-sync:
+	@command -v $(YOSYS) > /dev/null || { echo "SHIFT SYNC: FAIL: $(YOSYS) not found"; exit 1; }
+	@test -f rtl/kf_reset_sync.sv || { echo "SHIFT SYNC: FAIL: rtl/kf_reset_sync.sv missing"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	@if $(YOSYS) -q -l $(CHECKS_DIR)/shift_sync.log -p "read_slang rtl/kf_reset_sync.sv; \
+	    prep -top kf_reset_sync; expose -evert-dff; opt_clean; \
+	    sat -set test_mode $(PROOF_TEST_MODE) -prove rst_sync_n rst_n -verify" > /dev/null 2>&1 \
+	  && grep -q "SUCCESS!" $(CHECKS_DIR)/shift_sync.log; then \
+	  echo "SHIFT SYNC: PASS: with test_mode at $(PROOF_TEST_MODE), rst_sync_n equals rst_n for every state of the synchronizer"; \
+	else \
+	  echo "SHIFT SYNC: FAIL: rst_sync_n depends on the synchronizer with test_mode at $(PROOF_TEST_MODE) (log $(CHECKS_DIR)/shift_sync.log)"; exit 1; \
+	fi
 
 # ============================================================================
 # All checks
 # ============================================================================
 
-OWN_CHECKS ?= check-slvt-tile check-slvt-all check-four-state check-utilization check-channels \
-	      check-scan-shift check-flat-timing check-clock-insertion
+OWN_CHECKS ?= check-slvt-tile check-slvt-all check-four-state check-shift-sync check-utilization \
+	      check-channels check-scan-shift check-flat-timing check-clock-insertion
 
 # Each check runs to its end even when an earlier one fails
 own-checks:

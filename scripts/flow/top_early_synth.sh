@@ -47,6 +47,7 @@ read_slang --top kf_refit --blackboxed-module kf_tile --blackboxed-module fakera
 hierarchy -top kf_refit
 
 synth -top kf_refit -flatten
+rename -wire
 dfflibmap -liberty $work/SEQ.lib
 abc -D 1000 $liberty_args -dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7* -dont_use SDF* -dont_use ICG*
 opt_clean -purge
