@@ -860,6 +860,33 @@ because their drops add. The tile takes 1.5% and the top 1.5%, which is
 10.5 mV each at 0.7 V. The top's analysis counts 3 mW for each of the eight
 stub banks and 5 mW for the coefficient memory, 29 mW in all.
 
+8.7 Outline at RTL freeze
+-------------------------
+
+The RTL was frozen at commit 8f6a435. The routed tile of run 07, whose
+netlist that commit leaves unchanged, measured the cell area below. The outline at 58% follows from it,
+with the core width kept at 81.648 um, which the 454 pins on the
+band-facing edge need, and the core margins of run 07 (0.432 um at the
+sides, 1.350 um at the ends).
+
+=====================================================  ==================
+Item                                                   Value
+=====================================================  ==================
+tile cell area, routed (run 07)                        5,955.4 um2
+tile core at 58%                                       10,268 um2
+tile core, 466 rows of 0.27 um                         81.648 x 125.820 um
+tile outline                                           82.512 x 128.520 um
+tile utilization in that core                          58.0%
+block height, 4.05 + 128.52 + 83.97 + 128.52 + 4.05    349.110 um
+block outline                                          750.114 x 349.110 um
+block area                                             261,872 um2
+=====================================================  ==================
+
+The block keeps its width, channels and band. Its ratio of width to height
+is 2.15. The routed block of run 11 still uses run 07's tile outline of
+82.512 x 135.000 um (55.6%) and a block outline of 750.114 x 362.070 um,
+until the tile is laid out again at the outline above.
+
 
 9 Test
 ======

@@ -26,3 +26,7 @@ run,date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,uti
 10,2026-12-24,kf_refit,cts,88cfed4,3.5,0,-27.8,,,,,leaf split (157 buffers) and balance (4046 delay buffers) to 612-640 ps; SRAM clocks 25-35 ps ahead of their registers; 14199 hold buffers; placement parasitics
 10,2026-12-24,kf_refit,grt,88cfed4,-109.3,-9732.8,-77.7,0,,,,10% reserve on M4-M7; no repair at global route; routed clock 67-133 ps later than its estimate
 10,2026-12-24,kf_refit,final,88cfed4,-108.6,-5638.2,-70.2,0,0,,,detailed route 1:56 clean in 7 iterations; 443 pins over the slew limit at SS; sign-off hold -70.2 ps at FF (1544 endpoints); IR 2.73% on VSS; LVS passes
+11,2026-12-24,kf_refit,place,6b63596,-187.8,-41748.4,,,,,,RTL of 8f6a435 (merge selects from registers); SRAM grid halo 1 um; candidate port about 200 um from its pins
+11,2026-12-24,kf_refit,cts,6b63596,-108.6,,-62.5,,,,,clock estimated as M4; leaf split 213 buffers fed from the leaf; leaf balance 4628 delay buffers to 722-746 ps; 11182 hold buffers; placement parasitics
+11,2026-12-24,kf_refit,grt,6b63596,-127.1,-44560.4,-15.0,0,,,,repair on global-route parasitics read back from SPEF: 97 slew buffers; 8141 hold buffers; 17 slew misses left; input paths from candidate_valid and stub_valid bind
+11,2026-12-25,kf_refit,final,6b63596,-130.5,-6158.9,-62.7,0,0,,,detailed route 1:59 clean in 7 iterations; sign-off without DRC: setup -130.5 ps (246 endpoints), hold -70.2 ps at FF (296 endpoints), 102 slew pins, IR 1.77% VDD; flat skew 102.7 ps SS

@@ -8,7 +8,7 @@ candidate dispatcher, a 2,048-stub ring in eight `fakeram_256x64` banks, a
 result merge. Each lane runs six stub updates and one cluster update per track
 on six modulo-scheduled 18x18 multiply-add units, with four interleaved tracks.
 
-![Block after detailed routing, run 10](runs/kf_refit_routed.png)
+![Block after detailed routing, run 11](runs/kf_refit_routed.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and words are in
 [doc/interface.rst](doc/interface.rst), the review findings in
@@ -19,64 +19,66 @@ integration in [doc/integration.rst](doc/integration.rst). Runs are recorded in
 ## Status
 
 The block is **not signed off**. The RTL, the reference model, both testbenches
-and the constraints are complete at full size. The tile is routed to GDS and
-its whole sign-off run ends in **SIGNOFF PASS** (run 07). The block is routed
-to GDS on that tile (run 10): its own flip-flops are scan flip-flops in 16
-chains, its own clock trunk and H-tree feed the tiles, global route has no
-overflow and detailed route ends with no violation. Its whole sign-off run
-ended in **SIGNOFF FAIL**, where every failing check failed only on a stale
-pending row; those rows are removed, so the same inputs would end OPEN (not
-rerun). DRC (sampled windows), LVS, routing, antenna, power, the grid,
-placement, macros, crossings, levels, the benches, coverage and mutants
-pass; setup
-(-108.6 ps), hold (-70.2 ps at FF), signal slew, port skew and clock-pin slew,
-static IR drop (2.73% on VSS), the gate-level runs (an assertion armed before
-the tiles' reset arrives) and the equivalence of the tiles' scan inputs are
-open. Every check that has not passed stands in
-[signoff/pending](signoff/pending) with its figure. RTL freeze is not
-declared: the routed block's worst setup paths (merge stage, stub-buffer
-credit) call for RTL changes.
+and the constraints are complete at full size, and **the RTL is frozen at
+commit 8f6a435**: from there on an RTL change needs a reason from a report, a
+review or a failing test. The tile is routed to GDS and its whole sign-off run
+ends in **SIGNOFF PASS** (run 07, repeated on the frozen RTL). The block is
+routed to GDS on that tile (run 11, on the frozen RTL): its own flip-flops are
+scan flip-flops in 16 chains, its own clock trunk and H-tree feed the tiles,
+global route has no overflow and detailed route ends with no violation.
+Block sign-off of run 11 was run without DRC (see the table); run 10's whole
+run, on the RTL before the freeze, is the last one with DRC. Setup
+(-130.5 ps, input paths into the candidate port and the stub-buffer credit
+round trip), hold (-70.2 ps at FF on 296 endpoints, against 1,544 in run 10), signal slew, clock insertion delay and skew are
+open, as are the items listed in [signoff/pending](signoff/pending) with
+their figures. At the freeze the tile's cell area of 5,955.4 um2 gives a
+tile outline of 82.512 x 128.520 um at 58% and a block outline of 750.114 x
+349.110 um (261,872 um2); the layouts still use run 07's taller tile
+(section 8.7 of the specification).
 
 ## Targets and measured results
 
 The figures come from the runs named in the last column, each described in
-[runs/](runs/). Run 07 (tile to GDS and its whole sign-off) used the RTL and
-tile flow of commit eb60806. Run 10 (block to GDS, its whole sign-off run and
-the own checks) used the same RTL with the block flow of commit 88cfed4 and
-the tile of run 07; its database is the flow variant `t10`, so its sign-off
-run is `signoff run signoff/kf_refit.toml -D variant=t10 --out
-build/signoff-top`. Bench, coverage and mutant figures of the block come
-from that run, those of the tile from run 07's.
+[runs/](runs/). Run 07 (tile to GDS and its whole sign-off) used the tile
+flow of commit eb60806; its sign-off run was repeated on the frozen RTL
+(SIGNOFF PASS, 28 checks), which leaves the tile's netlist unchanged. Run 11
+(block to GDS on the frozen RTL) used the block flow of commit 6b63596 and
+the tile of run 07; its database is the flow variant `r11`, and its sign-off
+run was `signoff run signoff/kf_refit.toml -D variant=r11 --only` every check
+but drc, coverage, mutants, frozen, faults and record. Run 10 (commit
+88cfed4, RTL before the freeze) is the last block run with DRC. Bench,
+coverage and mutant figures of the block come from `make signoff-function`
+on the frozen RTL.
 
 | Target | Limit | Measured | Status | Source |
 |---|---|---|---|---|
 | Tile setup, SS, 1.0 GHz, 30 ps uncertainty | slack >= 0 | +8.6 ps (func) | met | run 07, signoff |
 | Tile hold, FF and SS, 10 ps uncertainty | slack >= 0 | +9.1 ps (FF), +24.6 ps (SS) | met | run 07, signoff |
-| Tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | met | run 07 |
-| Block whole sign-off | SIGNOFF PASS | SIGNOFF FAIL on stale pending rows only (OPEN once they are removed, not rerun); open items in [signoff/pending](signoff/pending) | open | run 10, signoff |
-| Block setup, SS, tiles by their Liberty | slack >= 0 | -154.5 ps placed; +3.5 ps after the tree and repair (placement parasitics); -109.3 ps at global route; -108.6 ps routed (138 endpoints) | open | run 10, signoff |
-| Block hold, FF and SS | slack >= 0 | -27.8 ps after the tree with 14,199 hold buffers; -70.2 ps at FF routed (1,544 endpoints); shift mode -116.1 ps on rst_n into the reset synchronizer | open | run 10, signoff |
-| Timing flat across the hierarchy | slack >= 0 | setup -108.6 ps at SS (func); hold -52.4 ps at SS and -70.2 ps at FF (func), -99.7 ps at SS (shift); load bus dispatcher to tile 7 -78.2 ps setup; crossbar responses +125.0 ps setup, -37.1 ps hold at FF; merge +36.6 ps setup, -19.6 ps hold at FF | open | `make check-flat-timing`, run 10 |
-| Block global route, bank row (R8) | no overflow | 0 overflows (10% reserve on M4 to M7) | met | run 10 |
-| Block detailed route | no violation | 0 after 7 iterations (1:56 on 8 threads); LVS and antenna pass | met | run 10, signoff |
-| Block outline | about twice as wide as tall | 750.114 x 362.070 um (2.07) | met | run 10 |
-| Insertion delay over all tiles, SS | <= 595 ps | 728.6 ps at the latest register (tile 12); tiles 0 to 7 end at 660 to 668 ps, tiles 12 to 15 at 723 to 729 ps | missed | `make check-clock-insertion`, run 10 |
-| Skew over all tiles, SS and FF | <= 100 ps | 122.1 ps (SS), 116.1 ps (FF) over all registers; 26.4 ps (SS) inside each tile; 115.3 ps (SS) over the top's own registers | missed | `make check-clock-insertion`, run 10 |
-| Top's own clock: insertion, skew | limits of the sign-off | pass; port skew 63.3 ps against 50 ps and clock-pin slew 130.1 ps against 60 ps fail | open | run 10, signoff |
-| Signal slew | <= 320 ps | 443 pins over at SS, worst 585.9 ps | open | run 10, signoff |
-| SLVT share of all cells | <= 35% | 21.5% (174,545 of 813,574 cells, routed block and tiles) | met | `make check-slvt-all`, run 10 |
+| Tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the frozen RTL | met | run 07, signoff |
+| Block whole sign-off | SIGNOFF PASS | run 11 without DRC: SIGNOFF PARTIAL, 19 checks pass, slack, clocks, electrical, IR, equiv, rtl and gatesim open; run 10 (before the freeze) with DRC: DRC passes on 563 sampled windows | open | runs 10, 11, signoff |
+| Block setup, SS, tiles by their Liberty | slack >= 0 | -187.8 ps placed; -108.6 ps after the tree and repair; -127.1 ps after repair at global route; -130.5 ps routed (246 endpoints, 3.2 ns): candidate port inputs, stub-buffer credit through the arbiter | open | run 11, signoff |
+| Block hold, FF and SS | slack >= 0 | -15.0 ps after repair at global route (8,141 buffers); -70.2 ps at FF routed (296 endpoints, 3.0 ns; run 10: 1,544 endpoints, 24.3 ns), -36.1 ps at SS; the same in shift mode (run 10: -116.1 ps there, on rst_n into the synchronizer) | open | run 11, signoff |
+| Timing flat across the hierarchy | slack >= 0 | setup -130.5 ps at SS (func); hold -15.9 ps at SS and -44.9 ps at FF (func), -41.1 ps at FF (shift); crossbar request from tile 8 -73.7 ps and load bus to tile 15 -65.9 ps setup; crossbar responses -10.9 ps hold at FF; merge +142.8 ps setup, +18.6 ps hold | open | `make check-flat-timing`, run 11 |
+| Block global route, bank row (R8) | no overflow | 0 overflows before and after repair (10% reserve on M4 to M7) | met | run 11 |
+| Block detailed route | no violation | 0 after 7 iterations (1:59 on 8 threads); LVS passes, no antenna violation | met | run 11, signoff |
+| Block outline | about twice as wide as tall | 750.114 x 362.070 um (2.07) as laid out; 750.114 x 349.110 um (2.15) at the frozen tile area | met | run 11, spec 8.7 |
+| Insertion delay over all tiles, SS | <= 595 ps | 738.9 ps at the latest register; tiles end at 678.8 to 729.2 ps | missed | `make check-clock-insertion`, run 11 |
+| Skew over all tiles, SS and FF | <= 100 ps | 102.7 ps (SS), 93.2 ps (FF) over all registers (run 10: 122.1, 116.1); 26.5 ps (SS) inside each tile | missed at SS | `make check-clock-insertion`, run 11 |
+| Top's own clock: insertion, skew | limits of the sign-off | pass; port skew 72.8 ps against 50 ps and clock-pin slew 80.0 ps against 60 ps fail | open | run 11, signoff |
+| Signal slew | <= 320 ps | 102 pins over at SS, worst 536.5 ps on the SRAM clock feeds (run 10: 443 pins) | open | run 11, signoff |
+| SLVT share of all cells | <= 35% | 21.4% (175,611 of 819,399 cells, routed block and tiles) | met | `make check-slvt-all`, run 11 |
 | Tile utilization | 58% | 55.6% routed (core 81.648 x 132.300 um) | missed by 2.4 points | `make check-utilization` |
 | Channels between tiles | <= 12 um | 9.984 to 10.032 um | met | `make check-channels` |
-| Static IR drop per rail | <= 1.5% | tile 0.94%; block 1.81% (VDD), 2.73% (VSS) | open, block | run 07, run 10 |
-| Scan chains shift, both levels | every chain | tile: 4 chains, 5,039 flip-flops; block: 16 chains, 93,248 flip-flops, routed netlists | met | `make check-scan-shift`, run 10 |
+| Static IR drop per rail | <= 1.5% | tile 0.94%; block 1.77% (VDD), 1.58% (VSS) (run 10: 1.81%, 2.73%) | open, block | run 07, run 11 |
+| Scan chains shift, both levels | every chain | tile: 4 chains, 5,039 flip-flops; block: 16 chains, 93,288 flip-flops, routed netlists | met | `make check-scan-shift`, run 11 |
 | Gate-level runs of the block | pass | 0 of 18: the tiles' issue_on_grid assertion fires before the tiles' reset arrives | open | run 10, signoff |
 | Step latency, stub at tile port to write-back | <= 20 cycles | 15 on time, 20 worst (late stubs) | met | tile bench |
 | Result latency, lone candidate | <= 160 cycles | 143 | met | block bench |
 | Rate: interval / (7 x II) | <= 1.02 | 42.03 / 42 = 1.0007 at 6 multipliers | met | block bench |
 | Tile cells (planned 25,000, ceiling 50,000) | 50,000 | 41,448 synthesized, 47,005 placed | over plan, under ceiling | run 07 |
-| Top own cells (planned 17,000, ceiling 34,000) | 34,000 (size bar 1.5 x) | 34,739 in the flow's synthesis | over plan, under the size bar | run 09, signoff size |
-| Mutants caught (tile, block) | 85% / 70% control | tile 93% / 100% (run 07); block 86.7% / 85.0% (run 10), survivors listed in the sign-off report | met; the survivors have no better test yet | signoff mutants |
-| Line and branch coverage (tile, block) | 90% | 99.5% / 98.5%, 99.8% / 98.9% (commit eb60806); block coverage passes again in run 10 | met | signoff coverage |
+| Top own cells (planned 17,000, ceiling 34,000) | 34,000 (size bar 1.5 x) | 34,777 in the flow's synthesis | over plan, under the size bar | run 11, signoff size |
+| Mutants caught (tile, block) | 85% / 70% control | tile 93% / 100% (run 07); block 93.3% / 90.0% (28 of 30, 18 of 20). Survivors: 2 (late-stub order, not reachable from the block's ports: a tile never has two late stubs at once), 28 (a multiplier bit whose other input is always 0), 91 and 106 (no output can differ, by reasoning; the tool's proof gave up on the design's size) | met; survivors listed | signoff mutants, frozen RTL |
+| Line and branch coverage (tile, block) | 90% | 99.5% / 98.5% (tile, commit eb60806), 99.8% / 99.3% (block, frozen RTL) | met | signoff coverage |
 
 The chosen `MULTIPLIERS` is 6: at first synthesis the tile was 42,738 cells
 at 6, 46,092 at 7 and 49,137 at 8, all far above the planned 25,000, so the
@@ -98,7 +100,7 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the model's self-test and vector check, `signoff run --only
+It runs the model's self-test and vector check, the synchronizer proof, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the tile flow through
 global placement with the floorplan and scan check, and `signoff run --early`
 on the placed tile and on the synthesized block. Other targets:
@@ -112,16 +114,17 @@ on the placed tile and on the synthesized block. Other targets:
 | `signoff run signoff/kf_tile.toml --out build/signoff-tile` | the tile's whole sign-off run |
 | `make top-place`, `make top-congestion` | block flow to placement, global route congestion |
 | `make top-final` | block clock tree, routing and GDS on the tile's views |
+| `make top-eco TOP_VARIANT=V` | timing repair on V's routed block into the variant Ve, then its final report and GDS |
 | `make top-repair-trial` | setup repair of the placed block in the sign-off view, as a trial |
 | `make signoff-function` | sign-off lock, design, bench, coverage and mutants at both levels |
 | `make early-top` | early sign-off of the block on a black-box netlist |
 
 `make signoff` builds both levels to GDS, runs the whole sign-off of each
 level and then `make own-checks`. It has not been run as one command from a
-clean checkout (about six hours on this machine); in run 10 its block steps
-were run one by one on the flow variant `t10` (`make top-final
-TOP_VARIANT=t10`, the block's sign-off run, `make own-checks
-TOP_VARIANT=t10`), on the tile of run 07. The project's own checks are:
+clean checkout (about six hours on this machine); in run 11 its block steps
+were run one by one on the flow variant `r11` (`make top-final
+TOP_VARIANT=r11`, the block's sign-off run without DRC, `make own-checks
+TOP_VARIANT=r11`), on the tile of run 07. The project's own checks are:
 
 | Target | What it checks |
 |---|---|
@@ -131,6 +134,7 @@ TOP_VARIANT=t10`), on the tile of run 07. The project's own checks are:
 | `make check-utilization`, `make check-channels` | tile utilization, channel widths of the block |
 | `make check-scan-shift` | a pattern shifted through every chain of both levels at gate level (Verilator) |
 | `make check-four-state` | no unknown control output after reset (Icarus) |
+| `make check-shift-sync` | proof that with test_mode at 1 the reset synchronizer's output equals rst_n for every state of its flip-flops (the shift SDC's one exception inside the clock) |
 | `make own-checks` | all of the above, one verdict line each |
 
 Each was seen to fail on a bad input (`make check-bad-inputs` keeps the quick
@@ -138,8 +142,8 @@ cases), as were the model's self-test and vector check, the floorplan check,
 the schedule generator's `--check` and the CI tally script. The four-state
 check is weak: a missing reset whose unknown value an earlier reset stage or
 a closed port hides is not caught, and the tiles' `scan_out` are constants in
-RTL. The block parts of these checks ran on the routed block of run 10
-(`TOP_VARIANT=t10`); on the default variant `base` they fail until that
+RTL. The block parts of these checks ran on the routed block of run 11
+(`TOP_VARIANT=r11`); on the default variant `base` they fail until that
 variant is routed. The shift-mode flat
 sessions hold `scan_en` at the scan flip-flops' SE pins, not at the port,
 because OpenSTA passes no clock through a clock gate whose SE is held
