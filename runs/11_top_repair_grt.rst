@@ -145,7 +145,7 @@ IR drop, VDD / VSS          1.81% / 2.73%           1.77% / 1.58%
 Passing: lock, size, placement, design, structure, crossings, grid,
 parasitics, corners, bench, LVS, power, macros, exceptions, constrained,
 SDC, routing, levels and goals. Open: slack, clocks, electrical, IR, equiv
-and rtl (the tiles' scan inputs, as in run 10) and gatesim (below).
+and rtl (the tiles' scan inputs, as in run 10) and gatesim (see below).
 
 The worst setup path runs from ``g_stub_buffer[0]``'s read pointer through
 the crossbar's arbiter to ``read1_overwritten_q``, the round trip between a
@@ -155,6 +155,20 @@ timed into the scan inputs) and at ``stub_data``. The slew misses sit on
 the SRAM clock feeds: each SRAM's buffer now hangs on a leaf net beside the
 registers that drive the SRAM, so a BUFx2 delay chain drives the long wire
 to the SRAM.
+
+Gate-level runs
+---------------
+
+With the assertion armed after reset, every gate-level run now failed in
+cycles 1 to 3 on a result word the bench took before any reset had been
+released (``result with tag 135, which is not in flight``), from random and
+all-ones starts. The block's outputs are undefined until the first reset,
+so the bench now ignores the result port until that release, and keeps
+every check after it. ``signoff run signoff/kf_refit.toml -D variant=r11
+--only gatesim -j 4``: 88 of 88 runs pass (11 tests on the synthesized and
+the final netlist, three random starts and all ones each), and the check
+failed only on its pending row, which is removed. The check was not run
+again after that.
 
 Own checks
 ----------

@@ -180,6 +180,7 @@ module kf_refit_tb;
   bit           beats_at_rise;
   int           rise_cycle;
   bit           rise_seen;
+  bit           released;
   bit           ready_after_flag;
   real          reset_phase;
   int           flag_delay;
@@ -392,6 +393,7 @@ module kf_refit_tb;
       end
     end else if (edges_low > 0) begin
       rise_seen     = 1'b1;
+      released      = 1'b1;
       rise_cycle    = cycle + 1;
       edges_low     = 0;
       result_closed = 1'b0;
@@ -448,6 +450,13 @@ module kf_refit_tb;
     packet_t      packet;
     logic [127:0] wanted;
     int           rewrite;
+
+    // The netlist starts from random state, so a word offered before the
+    // first release is neither taken nor checked.
+    if (!released) begin
+      result_held = 1'b0;
+      return;
+    end
 
     // Held results keep their word; a reset may drop them
     if (edges_low == 0 && rise_seen) begin
@@ -1296,6 +1305,7 @@ module kf_refit_tb;
     beats_at_rise   = 1'b0;
     rise_cycle      = NEVER;
     rise_seen       = 1'b0;
+    released        = 1'b0;
     ready_after_flag = 1'b1;
     reset_phase     = 0.5;
     flag_delay      = 0;

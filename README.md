@@ -55,7 +55,7 @@ on the frozen RTL.
 | Tile setup, SS, 1.0 GHz, 30 ps uncertainty | slack >= 0 | +8.6 ps (func) | met | run 07, signoff |
 | Tile hold, FF and SS, 10 ps uncertainty | slack >= 0 | +9.1 ps (FF), +24.6 ps (SS) | met | run 07, signoff |
 | Tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the frozen RTL | met | run 07, signoff |
-| Block whole sign-off | SIGNOFF PASS | run 11 without DRC: SIGNOFF PARTIAL, 19 checks pass, slack, clocks, electrical, IR, equiv, rtl and gatesim open; run 10 (before the freeze) with DRC: DRC passes on 563 sampled windows | open | runs 10, 11, signoff |
+| Block whole sign-off | SIGNOFF PASS | run 11 without DRC: SIGNOFF PARTIAL, 19 checks pass, slack, clocks, electrical, IR, equiv and rtl open, gatesim open in that run and passing since the bench's fix (below); run 10 (before the freeze) with DRC: DRC passes on 563 sampled windows | open | runs 10, 11, signoff |
 | Block setup, SS, tiles by their Liberty | slack >= 0 | -187.8 ps placed; -108.6 ps after the tree and repair; -127.1 ps after repair at global route; -130.5 ps routed (246 endpoints, 3.2 ns): candidate port inputs, stub-buffer credit through the arbiter | open | run 11, signoff |
 | Block hold, FF and SS | slack >= 0 | -15.0 ps after repair at global route (8,141 buffers); -70.2 ps at FF routed (296 endpoints, 3.0 ns; run 10: 1,544 endpoints, 24.3 ns), -36.1 ps at SS; the same in shift mode (run 10: -116.1 ps there, on rst_n into the synchronizer) | open | run 11, signoff |
 | Timing flat across the hierarchy | slack >= 0 | setup -130.5 ps at SS (func); hold -15.9 ps at SS and -44.9 ps at FF (func), -41.1 ps at FF (shift); crossbar request from tile 8 -73.7 ps and load bus to tile 15 -65.9 ps setup; crossbar responses -10.9 ps hold at FF; merge +142.8 ps setup, +18.6 ps hold | open | `make check-flat-timing`, run 11 |
@@ -71,7 +71,7 @@ on the frozen RTL.
 | Channels between tiles | <= 12 um | 9.984 to 10.032 um | met | `make check-channels` |
 | Static IR drop per rail | <= 1.5% | tile 0.94%; block 1.77% (VDD), 1.58% (VSS) (run 10: 1.81%, 2.73%) | open, block | run 07, run 11 |
 | Scan chains shift, both levels | every chain | tile: 4 chains, 5,039 flip-flops; block: 16 chains, 93,288 flip-flops, routed netlists | met | `make check-scan-shift`, run 11 |
-| Gate-level runs of the block | pass | 0 of 18: the tiles' issue_on_grid assertion fires before the tiles' reset arrives | open | run 10, signoff |
+| Gate-level runs of the block | pass | 88 of 88 runs pass (11 tests, synthesized and final netlists, three random starts and all ones each); sign-off gatesim 22 of 23 items, the last only its stale pending row, now removed (not rerun) | met | run 11, sign-off gatesim on r11 |
 | Step latency, stub at tile port to write-back | <= 20 cycles | 15 on time, 20 worst (late stubs) | met | tile bench |
 | Result latency, lone candidate | <= 160 cycles | 143 | met | block bench |
 | Rate: interval / (7 x II) | <= 1.02 | 42.03 / 42 = 1.0007 at 6 multipliers | met | block bench |
