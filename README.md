@@ -29,9 +29,10 @@ global route has no overflow and detailed route ends with no violation.
 Block sign-off of run 11 was run without DRC (see the table); run 10's whole
 run, on the RTL before the freeze, is the last one with DRC. Setup
 (-130.5 ps, input paths into the candidate port and the stub-buffer credit
-round trip), hold (-70.2 ps at FF on 296 endpoints, against 1,544 in run 10), signal slew, clock insertion delay and skew are
+round trip), hold (-70.2 ps at FF on 296 endpoints, against 1,544 in run
+10), signal slew, port skew, IR drop, clock insertion delay and skew are
 open, as are the items listed in [signoff/pending](signoff/pending) with
-their figures. At the freeze the tile's cell area of 5,955.4 um2 gives a
+their figures. The gate-level runs pass on both netlists of run 11. At the freeze the tile's cell area of 5,955.4 um2 gives a
 tile outline of 82.512 x 128.520 um at 58% and a block outline of 750.114 x
 349.110 um (261,872 um2); the layouts still use run 07's taller tile
 (section 8.7 of the specification).
