@@ -46,7 +46,8 @@ covering test.
      - high
      - The grid restarts for a lone track, L is budgeted at 15 and
        MULTIPLIERS is chosen among 6, 7 and 8 (narrowed by S6). A lone
-       candidate takes 136 to 143 of 160 cycles.
+       candidate takes 137 to 144 of 160 cycles (136 to 143 before the
+       candidate port register of section 8.8 of the specification).
      - kf_refit_tb +test=lone (result_latency_cycles)
    * - R2
      - With a ready registered on both sides of the tile edge, the tile

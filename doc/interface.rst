@@ -329,7 +329,7 @@ Interval                                                    Cycles
 ==========================================================  ==================================
 refit_valid of a tile in column c to result_valid           10 - c (3 in column 7, 10 in
                                                             column 0)
-candidate transfer to result transfer, lone candidate       143 - c (136 to 143, limit 160,
+candidate transfer to result transfer, lone candidate       144 - c (137 to 144, limit 160,
                                                             specification, section 4.4)
 ==========================================================  ==================================
 

@@ -494,21 +494,21 @@ port, with ``result_ready`` high.
 ==================================================================  ========
 Segment                                                             Cycles
 ==================================================================  ========
-candidate port register, decode and coefficient read, to the        3
-header beat at the tile pins
+candidate port register, skid buffer, decode and coefficient        4
+read, to the header beat at the tile pins
 header beat to the first issue (first stub requested 2 cycles       17
 after the header and held 5 cycles later, first slot L + 1 cycles
 after the header is registered)
 six stub steps at 16 cycles and the cluster step at 15              111
 step 7 write-back to ``refit_valid`` at the tile pins               2
 merge chain and output register, tile column 7 to column 0          3 to 10
-total                                                               136 to 143
+total                                                               137 to 144
 ==================================================================  ========
 
 The lone track issues every L + 1 = 16 cycles because the grid restarts
-for it, so the latency is the same at 6 and 7 multipliers and leaves 17
+for it, so the latency is the same at 6 and 7 multipliers and leaves 16
 cycles of margin against 160. At 8 multipliers L is 16, and the lone
-latency is 144 to 151 cycles.
+latency is 145 to 152 cycles.
 
 4.5 Bank traffic
 ----------------
@@ -585,7 +585,11 @@ so a candidate presented in the cycle after its last stub's beat counts
 that beat. The reference and a sticky stale bit travel with the candidate
 through the skid buffer, the decode pipeline and the per (tile, context)
 table used by the crossbar. Every held reference is checked in each cycle,
-and its stale bit is set on any of the events below.
+and its stale bit is set on any of the events below. The candidate port
+decides the transfer and the first presentation at the pins and registers
+the word there; the reference and the checks of that cycle are formed one
+cycle later from the registered count, so that the pins reach only the
+port register (section 8.8).
 
 - A full lap has passed, ``WC = ref + 1024`` modulo 2,048. The count
   advances by at most one beat per cycle, so the equality is never
@@ -884,8 +888,38 @@ block area                                             261,872 um2
 
 The block keeps its width, channels and band. Its ratio of width to height
 is 2.15. The routed block of run 11 still uses run 07's tile outline of
-82.512 x 135.000 um (55.6%) and a block outline of 750.114 x 362.070 um,
-until the tile is laid out again at the outline above.
+82.512 x 135.000 um (55.6%) and a block outline of 750.114 x 362.070 um.
+From run 12 on, the tile flow takes the core above (``TILE_CORE`` in the
+tile's flow settings) instead of its estimate from the synthesized area.
+
+8.8 Changes after the freeze
+----------------------------
+
+Each change below has its reason from a run's report.
+
+* **Candidate port register** (run 11: the input paths from
+  ``candidate_valid`` missed setup by 188 ps at placement, -41.7 ns in
+  all, on 448 endpoints; the pin fanned out through the transfer logic to
+  the select of the 190-bit skid buffer about 200 um from the pins). The
+  candidate port now registers the word and the transfer at the pins. The
+  pins reach only that register, ``ready_q`` and the first-presentation
+  bit; the reference, its checks and the skid buffer work one cycle later
+  on registered values, with the equations of the pin cycle (``count`` of
+  that cycle is the ``count_next`` of the one before, and so on). A word
+  enters the skid buffer one cycle after its transfer and takes that
+  cycle's checks on entry. ``candidate_ready`` now promises room two
+  cycles ahead, counting the word in the port register. The lone latency
+  grows by one cycle (section 4.4); the interval of the sustained
+  workload went from 42.03 to 42.05 cycles.
+
+* **Overwrite check one stage later** (run 11: the worst setup path at
+  sign-off, -130.5 ps, ran from a stub buffer's read pointer by its tile
+  through the column select and the comparison to
+  ``read1_overwritten_q`` in the crossbar). The column's reference, stale
+  bit and beat, and the write count, realignment and fill level of the
+  grant cycle are registered in read stage 1, and the comparison runs in
+  stage 2, whose result rides to the fill bus as before. The result is
+  the same bit in the same cycle.
 
 
 9 Test

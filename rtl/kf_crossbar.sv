@@ -58,7 +58,13 @@ module kf_crossbar #(
   logic [COLUMNS-1:0]              read1_south_q;
   logic [COLUMNS-1:0][1:0]         read1_track_q;
   logic [COLUMNS-1:0][BANKS-1:0]   read1_bank_q;
-  logic [COLUMNS-1:0]              read1_overwritten_q;
+  logic [COLUMNS-1:0][9:0]         read1_beat_q;
+  logic [COLUMNS-1:0][10:0]        read1_reference_q;
+  logic [COLUMNS-1:0]              read1_stale_q;
+  logic [10:0]                     read1_count_q;
+  logic                            read1_realign_q;
+  logic [9:0]                      read1_fill_q;
+  logic                            read1_fill_full_q;
   logic [COLUMNS-1:0]              read2_valid_q;
   logic [COLUMNS-1:0]              read2_south_q;
   logic [COLUMNS-1:0][1:0]         read2_track_q;
@@ -77,6 +83,8 @@ module kf_crossbar #(
   logic [COLUMNS-1:0]              column_grant;
   logic [COLUMNS-1:0][BANKS-1:0]   column_bank;
   logic [COLUMNS-1:0]              overwritten;
+  logic [COLUMNS-1:0][10:0]        column_reference;
+  logic [COLUMNS-1:0]              column_stale;
   logic [BANKS-1:0][COLUMNS-1:0]   request;
   logic [BANKS-1:0][COLUMNS-1:0]   grant;
   logic [BANKS-1:0]                write_hit;
@@ -153,26 +161,33 @@ module kf_crossbar #(
       end
     end
 
-    // Overwrite check
-    assign reference = pick_south[column] ? reference_q[SOUTH][column_track[column]]
-                                          : reference_q[NORTH][column_track[column]];
-    assign stale     = pick_south[column] ? stale_q[SOUTH][column_track[column]]
-                                          : stale_q[NORTH][column_track[column]];
+    // Overwrite check: the reference and its stale bit are taken in the
+    // grant cycle, and the comparison runs one cycle later on the registered
+    // operands of that cycle (read pipeline below)
+    assign column_reference[column] = pick_south[column]
+                                    ? reference_q[SOUTH][column_track[column]]
+                                    : reference_q[NORTH][column_track[column]];
+    assign column_stale[column]     = pick_south[column]
+                                    ? stale_q[SOUTH][column_track[column]]
+                                    : stale_q[NORTH][column_track[column]];
+
+    assign reference = read1_reference_q[column];
+    assign stale     = read1_stale_q[column];
 
     // Written since the reference: the beats from it up to the pointer,
     // wrapping once at most because a full lap makes the entry stale. The
-    // count of this cycle holds every write that reaches a bank before a read
-    // granted now.
-    assign beat            = column_address[column][10:1];
+    // count of the grant cycle holds every write that reaches a bank before
+    // the read granted then.
+    assign beat            = read1_beat_q[column];
     assign after_reference = beat >= reference[9:0];
-    assign before_pointer  = beat < count[9:0];
-    assign same_lap        = count[10] == reference[10];
+    assign before_pointer  = beat < read1_count_q[9:0];
+    assign same_lap        = read1_count_q[10] == reference[10];
 
     // Beats at or above the fill level were not written since reset
-    assign unwritten = !fill_full & (beat >= fill);
+    assign unwritten = !read1_fill_full_q & (beat >= read1_fill_q);
 
     // The count restarts one cycle before a realignment reaches the table
-    assign overwritten[column] = stale | realign | unwritten
+    assign overwritten[column] = stale | read1_realign_q | unwritten
                                | (same_lap ? (after_reference & before_pointer)
                                            : (after_reference | before_pointer));
   end
@@ -264,7 +279,16 @@ module kf_crossbar #(
   // Read pipeline per column
   // ==========================================================================
 
-  // Command, macro read, bank output register
+  // Command, macro read, bank output register. The overwrite check's
+  // operands of the grant cycle ride in stage 1; its result joins stage 2.
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_read1
+    always_ff @(posedge clk) begin
+      read1_beat_q[column]      <= column_address[column][10:1];
+      read1_reference_q[column] <= column_reference[column];
+      read1_stale_q[column]     <= column_stale[column];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read1_valid_q <= '0;
@@ -281,11 +305,14 @@ module kf_crossbar #(
     read1_south_q       <= pick_south;
     read1_track_q       <= column_track;
     read1_bank_q        <= column_bank;
-    read1_overwritten_q <= overwritten;
+    read1_count_q       <= count;
+    read1_realign_q     <= realign;
+    read1_fill_q        <= fill;
+    read1_fill_full_q   <= fill_full;
     read2_south_q       <= read1_south_q;
     read2_track_q       <= read1_track_q;
     read2_bank_q        <= read1_bank_q;
-    read2_overwritten_q <= read1_overwritten_q;
+    read2_overwritten_q <= overwritten;
     read3_south_q       <= read2_south_q;
     read3_track_q       <= read2_track_q;
     read3_bank_q        <= read2_bank_q;

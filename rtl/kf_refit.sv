@@ -46,6 +46,7 @@ module kf_refit (
   logic [10:0]                   count_next;
   logic                          realign_next;
   logic                          flag_seen_next;
+  logic                          flag_seen;
   logic [10:0]                   count;
   logic                          realign;
   logic [9:0]                    fill;
@@ -152,6 +153,7 @@ module kf_refit (
     .flag_seen_next (flag_seen_next),
     .count          (count),
     .realign        (realign),
+    .flag_seen      (flag_seen),
     .fill           (fill),
     .fill_full      (fill_full),
     .ring_ready     (ring_ready),
@@ -177,10 +179,10 @@ module kf_refit (
     .candidate_valid (candidate_valid),
     .candidate_data  (candidate_data),
     .candidate_ready (candidate_ready),
-    .count_next      (count_next),
     .count           (count),
+    .realign         (realign),
     .realign_next    (realign_next),
-    .flag_seen_next  (flag_seen_next),
+    .flag_seen       (flag_seen),
     .head_valid      (head_valid),
     .head_data       (head_data),
     .head_reference  (head_reference),

@@ -15,6 +15,7 @@ module kf_stub_write (
   output logic         flag_seen_next,
   output logic [10:0]  count,
   output logic         realign,
+  output logic         flag_seen,
   output logic [9:0]   fill,
   output logic         fill_full,
   output logic         ring_ready,
@@ -83,8 +84,9 @@ module kf_stub_write (
     end
   end
 
-  assign count   = count_q;
-  assign realign = realign_q;
+  assign count     = count_q;
+  assign realign   = realign_q;
+  assign flag_seen = synced_q;
 
   // ==========================================================================
   // Fill level

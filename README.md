@@ -74,7 +74,7 @@ on the frozen RTL.
 | Scan chains shift, both levels | every chain | tile: 4 chains, 5,039 flip-flops; block: 16 chains, 93,288 flip-flops, routed netlists | met | `make check-scan-shift`, run 11 |
 | Gate-level runs of the block | pass | 88 of 88 runs pass (11 tests, synthesized and final netlists, three random starts and all ones each); sign-off gatesim 22 of 23 items, the last only its stale pending row, now removed (not rerun) | met | run 11, sign-off gatesim on r11 |
 | Step latency, stub at tile port to write-back | <= 20 cycles | 15 on time, 20 worst (late stubs) | met | tile bench |
-| Result latency, lone candidate | <= 160 cycles | 143 | met | block bench |
+| Result latency, lone candidate | <= 160 cycles | 144 (143 before the port register of spec 8.8) | met | block bench |
 | Rate: interval / (7 x II) | <= 1.02 | 42.03 / 42 = 1.0007 at 6 multipliers | met | block bench |
 | Tile cells (planned 25,000, ceiling 50,000) | 50,000 | 41,448 synthesized, 47,005 placed | over plan, under ceiling | run 07 |
 | Top own cells (planned 17,000, ceiling 34,000) | 34,000 (size bar 1.5 x) | 34,777 in the flow's synthesis | over plan, under the size bar | run 11, signoff size |
