@@ -55,7 +55,8 @@
       "+test=overwrite +seed=6",
       "+test=burst +seed=7",
       "+test=stress +seed=8",
-      "+test=contexts +seed=9"
+      "+test=contexts +seed=9",
+      "+test=realign +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

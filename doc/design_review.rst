@@ -190,7 +190,10 @@ covering test.
      - In normal operation the flag comes only on a beat that is written
        at address 0 anyway. A flag at any other pointer is a realignment
        and marks every held reference stale.
-     - kf_refit_tb +test=overwrite and +test=reset
+     - kf_refit_tb +test=realign (two realignments in mid-traffic and
+       under back-pressure; added when the sign-off mutant that removes
+       the realignment survived +test=overwrite and +test=reset, which
+       do not realign)
    * - S3
      - Stubs written over before the candidate was accepted, a full lap
        after its acceptance, across a reset of the block, or while it

@@ -247,8 +247,11 @@ after its reset ends.
 
 A flagged beat that arrives while the pointer is not 0 is a realignment. It
 is written at addresses 0 and 1 like any flagged beat, and every candidate
-reference held in the block is marked stale, so the results of those
-candidates carry status bit 98.
+reference held in the block is marked stale. Every later stub read of those
+candidates is then flagged (section 3.5), so the result of a candidate
+carries status bit 98 if it reads any stub after the realignment. A track
+that has read all six stubs before it comes out with a clean status,
+because its stubs were read before the ring restarted.
 
 3.5 Overwritten stubs
 ---------------------

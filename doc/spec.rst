@@ -605,9 +605,15 @@ port register (section 8.8).
 At each stub read of address ``A``, with beat ``b = A[10:1]``, the crossbar
 computes
 
-``overwritten = stale | realigned | unwritten | ((b - ref[9:0]) mod 1024 < (WC - ref) mod 2048)``,
+``overwritten = stale | realigned | unwritten | written``, with
+``written = (ref[9:0] <= b < WC[9:0])`` when ``WC[10] = ref[10]`` and
+``written = (b >= ref[9:0]) | (b < WC[9:0])`` otherwise,
 
-where ``WC`` is the count in the cycle in which the read wins its bank. That
+where ``WC`` is the count in the cycle in which the read wins its bank.
+While fewer than 1,024 beats have been written since ``ref``, ``written``
+equals ``(b - ref[9:0]) mod 1024 < (WC - ref) mod 2048``. A realignment
+restarts ``WC[9:0]`` at 0 and breaks that relation; the stale bit that it
+sets on every held reference then decides. That
 count holds every beat that reaches a bank before the read. A beat that is
 written in the cycle of the read's bank access is not counted, and it always
 uses another bank pair, because the write takes its pair first. The beats

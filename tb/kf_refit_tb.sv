@@ -32,6 +32,11 @@ module kf_refit_tb;
   localparam int N_ACCEPT         = 5;
   localparam int READY_AFTER_FLAG = 64;   // liveness bound on candidate_ready
 
+  // The last stub is requested one cycle after the fifth issue, at least
+  // 3 + 5 x 16 + 1 = 84 cycles after the acceptance, so a track accepted
+  // this many cycles before a realignment still reads a stub after it.
+  localparam int READ_AFTER_ACCEPT = 64;
+
   // Merge share, counted in results that leave between the acceptance of a
   // candidate and its own result. With an equal share a backlogged tile
   // gets one result in every 16. A candidate loaded into a full tile waits
@@ -46,6 +51,9 @@ module kf_refit_tb;
   // Workload
   localparam int  BACKLOG_BEATS   = 400;
   localparam int  WARMUP_CYCLES   = 300;
+
+  // A candidate held at the port this long has found the block full
+  localparam int  FULL_CYCLES     = 300;
 
   localparam int  STALL_CYCLES    = 4000;
   localparam int  CYCLE_LIMIT     = 40000;
@@ -96,6 +104,7 @@ module kf_refit_tb;
     int           index;       // candidate whose stubs it uses, -1 for other packets
     int           after;       // beats driven before it may be presented
     logic         must_set;    // status bit 98 required
+    logic         may_set;     // status bit 98 allowed, the word exact if clear
   } packet_t;
 
   // Vectors
@@ -134,6 +143,9 @@ module kf_refit_tb;
   int           beat_cycle   [MAX_STREAM];
   int           protect      [MAX_STREAM];
   int           flag_cycle;
+  bit           realign_request;
+  int           realign_marked;
+  int           realign_early;
 
   // Candidate port
   packet_t      send_queue   [$];
@@ -269,6 +281,7 @@ module kf_refit_tb;
     packet.index    = index;
     packet.after    = int'(present[index]);
     packet.must_set = 1'b0;
+    packet.may_set  = 1'b0;
     return packet;
   endfunction
 
@@ -295,6 +308,7 @@ module kf_refit_tb;
     packet.index         = -1;
     packet.after         = 0;
     packet.must_set      = 1'b0;
+    packet.may_set       = 1'b0;
     return packet;
   endfunction
 
@@ -316,6 +330,7 @@ module kf_refit_tb;
     packet.index         = -1;
     packet.after         = 0;
     packet.must_set      = 1'b0;
+    packet.may_set       = 1'b0;
     return packet;
   endfunction
 
@@ -492,7 +507,7 @@ module kf_refit_tb;
       results_set++;
       last_set_bit = 1;
       rewrite = first_rewrite(packet.index, pending_appear[tag]);
-      if (!packet.must_set && rewrite > cycle) begin
+      if (!packet.must_set && !packet.may_set && rewrite > cycle) begin
         fail($sformatf("tag %0d: status bit 98 set, but no stub of it was written over", tag));
       end
     end else begin
@@ -500,7 +515,7 @@ module kf_refit_tb;
       wanted = packet.expected;
       wanted[98] = 1'b0;
       if (packet.must_set) begin
-        fail($sformatf("tag %0d: status bit 98 clear, but a stub was written over before acceptance", tag));
+        fail($sformatf("tag %0d: status bit 98 clear, but a stub was written over before acceptance or its reference was stale", tag));
       end else if (result_data !== wanted) begin
         fail($sformatf("tag %0d (candidate %0d): result %h, expected %h", tag, packet.index, result_data, wanted));
       end
@@ -587,11 +602,40 @@ module kf_refit_tb;
     end
   endtask
 
+  // Every candidate that has appeared holds a stale reference once the
+  // flagged beat of a realignment is at the pins. A track accepted long
+  // before may have read all its stubs already. The matcher restarts its
+  // count at the flag, so queued candidates on older stubs are withdrawn.
+  task automatic mark_realigned(input int first);
+    if (port_valid && is_candidate(port_packet)) begin
+      port_packet.must_set = 1'b1;
+      realign_marked++;
+    end
+    for (int tag = 0; tag < TAGS; tag++) begin
+      if (!pending[tag]) begin
+        continue;
+      end
+      if (pending_accept[tag] > cycle - READ_AFTER_ACCEPT) begin
+        pending_packet[tag].must_set = 1'b1;
+        realign_marked++;
+      end else begin
+        pending_packet[tag].may_set = 1'b1;
+        realign_early++;
+      end
+    end
+    drop_queued_before(first);
+  endtask
+
   task automatic drive_beat();
     int beat;
     bit allowed;
 
+    // A realignment: the router restarts its count, so its next beat is the
+    // flagged first beat of the next lap
     beat = beats_driven;
+    if (realign_request) begin
+      beat = (beats_driven / RING_BEATS + 1) * RING_BEATS;
+    end
     allowed = beats_on && cycle + 1 >= beat_start && beat < beat_limit && beat < MAX_STREAM;
     if (allowed && throttle && beat >= RING_BEATS && protect[beat - RING_BEATS] != 0) begin
       allowed = 1'b0;
@@ -602,6 +646,11 @@ module kf_refit_tb;
       stub_valid <= 1'b0;
       stub_data  <= {next_random(), next_random(), next_random(), next_random()};
       return;
+    end
+    if (realign_request) begin
+      realign_request = 1'b0;
+      beats_driven    = beat;
+      mark_realigned(beat);
     end
     stub_valid <= 1'b1;
     stub_data  <= beat_word(beat);
@@ -1164,6 +1213,76 @@ module kf_refit_tb;
     end_run();
   endtask
 
+  function automatic bit marked_in_flight();
+    for (int tag = 0; tag < TAGS; tag++) begin
+      if (pending[tag] && (pending_packet[tag].must_set || pending_packet[tag].may_set)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic realign();
+    realign_request = 1'b1;
+    while (realign_request) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // The router restarts its own count in mid-traffic, so that its flag
+  // comes at a pointer other than 0: first with tracks in the tiles and
+  // candidates on their way to them, then with the results held, the
+  // block full and a candidate waiting at the port. The ring runs on
+  // through both, and the candidates on stubs after each flag come out
+  // exact.
+  task automatic run_realign();
+    int marked;
+    int results_before;
+
+    power_up();
+    throttle = 1'b0;
+    send_range(0, candidate_count - 1, 0);
+
+    wait_beats(pick(300, 700));
+    realign();
+    marked = realign_marked;
+    if (marked < 8) begin
+      fail($sformatf("only %0d candidates certain to read a stub after the first realignment", marked));
+    end
+    results_before = results_taken;
+
+    // The withdrawn candidates close the gap of 256 between two users of a
+    // tag, so the results are held only once those from before the flag are out
+    wait_beats(RING_BEATS + 150);
+    while (marked_in_flight()) begin
+      @(negedge clk);
+    end
+    if (results_taken - results_before < 30) begin
+      fail($sformatf("only %0d results after the first realignment", results_taken - results_before));
+    end
+    ready_hold_low = 1'b1;
+    while (!port_valid || cycle - port_appear < FULL_CYCLES) begin
+      @(negedge clk);
+    end
+    if (beats_driven >= 2 * RING_BEATS - 8) begin
+      fail("bench: the block was not full before the second lap ended");
+    end
+    realign();
+    if (realign_marked != marked + 1) begin
+      fail($sformatf("%0d candidates certain to read a stub after the second realignment, expected the waiting one alone",
+                     realign_marked - marked));
+    end
+    ready_hold_low = 1'b0;
+    results_before = results_taken;
+    wait_quiet();
+    if (results_taken - results_before < 100) begin
+      fail($sformatf("only %0d results after the second realignment", results_taken - results_before));
+    end
+    $display("realignment: %0d references marked stale, %0d more tracks that may have read every stub before",
+             realign_marked, realign_early);
+    end_run();
+  endtask
+
   // Back-to-back candidates with configuration and unknown packets between
   task automatic run_burst();
     int row;
@@ -1183,16 +1302,18 @@ module kf_refit_tb;
     end_run();
   endtask
 
-  // Candidates one at a time while the results are held, so that the
-  // contexts fill level by level. The first stub that each one reads was
-  // written after the previous one appeared, and it is read before the next
-  // load, so a read checked against the reference of another (tile,
-  // context) entry sets bit 98 where it must stay clear.
+  // Candidates one at a time while the results are held, until the block is
+  // full and a candidate waits at the port, so that every context has been
+  // loaded. The ring stops between loads: the first stub that each one reads
+  // is written after the previous one appeared, and it is read before the
+  // next load. A read checked against the reference of another (tile,
+  // context) entry then sets bit 98 where it must stay clear.
   task automatic run_contexts();
     int index;
     int since;
     int loads;
     int previous_beat;
+    bit full;
 
     power_up();
     wait_quiet();
@@ -1200,7 +1321,8 @@ module kf_refit_tb;
     previous_beat  = 0;
     index          = 0;
     loads          = 0;
-    while (loads < 4 * TILES + 8) begin
+    full           = 1'b0;
+    while (!full) begin
       while (index < candidate_count &&
              (int'(present[index]) <= beats_driven + 1 || stub_beat[index][0] < previous_beat)) begin
         index++;
@@ -1208,12 +1330,12 @@ module kf_refit_tb;
       if (index >= candidate_count) begin
         break;
       end
+      beat_limit = int'(present[index]);
       send_candidate(index);
       previous_beat = int'(present[index]);
       index++;
 
-      // Presented, then taken, or the block is full and holds it. The ring
-      // stops once it reaches the stubs of a held result.
+      // Presented, then taken, or held at the port by a full block
       since = 0;
       while (send_queue.size() > 0 && !port_valid && since < 200) begin
         @(negedge clk);
@@ -1223,20 +1345,24 @@ module kf_refit_tb;
         break;
       end
       since = 0;
-      while (port_valid && since < 200) begin
+      while (port_valid && since < FULL_CYCLES) begin
         @(negedge clk);
         since++;
       end
-      if (port_valid) begin
-        break;
+      full = port_valid;
+      if (!full) begin
+        loads++;
+        wait_cycles(12);
       end
-      wait_cycles(8);
-      loads++;
     end
-    $display("contexts: %0d candidates loaded one at a time with the results held", loads);
-    if (loads < 4 * TILES) begin
-      fail($sformatf("only %0d loads before the block was full", loads));
+    $display("contexts: %0d candidates loaded one at a time with the results held, block %0s",
+             loads, full ? "full" : "not full");
+    if (!full) begin
+      fail($sformatf("the block was not full after %0d loads", loads));
+    end else if (loads < 4 * TILES) begin
+      fail($sformatf("the block was full after only %0d loads", loads));
     end
+    beat_limit     = MAX_STREAM;
     ready_hold_low = 1'b0;
     end_run();
   endtask
@@ -1278,6 +1404,9 @@ module kf_refit_tb;
     beats_driven    = 0;
     beat_pauses     = 0;
     flag_cycle      = NEVER;
+    realign_request = 1'b0;
+    realign_marked  = 0;
+    realign_early   = 0;
     port_valid      = 1'b0;
     port_packet     = '0;
     port_appear     = 0;
@@ -1418,6 +1547,7 @@ module kf_refit_tb;
       "burst":        run_burst();
       "stress":       run_stress();
       "contexts":     run_contexts();
+      "realign":      run_realign();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
