@@ -470,6 +470,10 @@ the stub when its issue slot comes near. The rules are:
   cycle n + 3 always goes first, so a held stub is never delayed. Late
   responses take the other cycles, the oldest release first.
 - ``response_valid`` comes only for a track that has been released.
+- The top reads at most one stub of a tile every other cycle. When both
+  requests of a tile wait, the second is read at the earliest two cycles
+  after the first (specification, section 8.8), and its credit pulse comes
+  accordingly.
 
 The tile releases a stub RELEASE_TO_RESPONSE + 1 = 4 cycles before the issue
 slot that it has reserved for the track, so that a held stub is in the

@@ -927,6 +927,20 @@ Each change below has its reason from a run's report.
   stage 2, whose result rides to the fill bus as before. The result is
   the same bit in the same cycle.
 
+* **Registered stub grant** (run 13 placement: with the two changes above,
+  the worst setup path, -231.0 ps and 177 of 181 failing endpoints, ran
+  from a stub buffer's read pointer by its tile through the bank arbiter
+  and back to the stub buffer's entry flags, a loop across the die in one
+  cycle). The crossbar now registers each buffer's grant and sends the
+  register to the buffer, where it frees the entry one cycle later than
+  before; the credit pulse keeps its cycle, since that register was already
+  the first of its two stages. In the cycle after a grant the buffer still
+  shows the granted head, so the crossbar does not offer it: a buffer wins
+  at most every other cycle, which the rate (0.14 stub reads per tile per
+  cycle) leaves unused. Each path of the old loop now runs one way in one
+  cycle. With the mask removed the block bench fails in every run, which
+  shows the double grant that it prevents.
+
 
 9 Test
 ======

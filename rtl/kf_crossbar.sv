@@ -47,6 +47,9 @@ module kf_crossbar #(
   logic [TILES-1:0][3:0][10:0]     reference_q;
   logic [TILES-1:0][3:0]           stale_q;
 
+  logic [TILES-1:0]                grant_q;
+  logic [TILES-1:0]                offered;
+  logic [TILES-1:0]                grant_now;
   logic [COLUMNS-1:0]              south_turn_q;
   logic [BANKS-1:0][COLUMNS-1:0]   after_last_q;
   logic [BANKS-1:0]                enable_q;
@@ -131,6 +134,23 @@ module kf_crossbar #(
   // Column requests
   // ==========================================================================
 
+  // The grant to a stub buffer is registered here and reaches the buffer in
+  // the next cycle, so the bank choice and the buffer's pointer are not one
+  // loop across the die. In that next cycle the buffer still shows the head
+  // it was granted, which is therefore not offered again: a buffer wins at
+  // most every other cycle.
+  assign offered = head_valid & ~grant_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_q <= '0;
+    end else begin
+      grant_q <= grant_now;
+    end
+  end
+
+  assign head_grant = grant_q;
+
   // The north tile c and the south tile c + COLUMNS share one read slot and
   // one fill bus, taking turns when both wait
   for (genvar column = 0; column < COLUMNS; column++) begin : g_column
@@ -145,13 +165,13 @@ module kf_crossbar #(
     logic        same_lap;
     logic        unwritten;
 
-    assign pick_south[column]     = head_valid[SOUTH] & (!head_valid[NORTH] | south_turn_q[column]);
-    assign column_valid[column]   = head_valid[NORTH] | head_valid[SOUTH];
+    assign pick_south[column]     = offered[SOUTH] & (!offered[NORTH] | south_turn_q[column]);
+    assign column_valid[column]   = offered[NORTH] | offered[SOUTH];
     assign column_address[column] = pick_south[column] ? head_address[SOUTH] : head_address[NORTH];
     assign column_track[column]   = pick_south[column] ? head_track[SOUTH] : head_track[NORTH];
 
-    assign head_grant[NORTH] = column_grant[column] & !pick_south[column];
-    assign head_grant[SOUTH] = column_grant[column] & pick_south[column];
+    assign grant_now[NORTH] = column_grant[column] & !pick_south[column];
+    assign grant_now[SOUTH] = column_grant[column] & pick_south[column];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

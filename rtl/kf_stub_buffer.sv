@@ -34,7 +34,6 @@ module kf_stub_buffer (
   wire  [1:0]        entry_track_q      [2];
   logic              write_pointer_q;
   logic              read_pointer_q;
-  logic              credit_first_q;
   logic              credit_second_q;
 
   logic              release_valid_q;
@@ -63,7 +62,9 @@ module kf_stub_buffer (
   // Request buffer
   // ==========================================================================
 
-  // A request beyond the two credits finds no entry and is dropped
+  // A request beyond the two credits finds no entry and is dropped. The
+  // grant comes registered from the crossbar, in the cycle after the bank
+  // was won, and the crossbar does not offer this head again in that cycle.
   assign entry_write = request_valid & !entry_valid_q[write_pointer_q];
 
   always_ff @(posedge clk) begin
@@ -108,14 +109,13 @@ module kf_stub_buffer (
   assign head_address = entry_address_q[read_pointer_q];
   assign head_track   = entry_track_q[read_pointer_q];
 
-  // Credit pulse, registered at the crossbar and again near the tile
+  // Credit pulse, registered at the crossbar (head_grant is that register)
+  // and again near the tile
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit_first_q  <= 1'b0;
       credit_second_q <= 1'b0;
     end else begin
-      credit_first_q  <= head_grant;
-      credit_second_q <= credit_first_q;
+      credit_second_q <= head_grant;
     end
   end
 
