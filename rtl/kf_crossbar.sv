@@ -47,9 +47,7 @@ module kf_crossbar #(
   logic [TILES-1:0][3:0][10:0]     reference_q;
   logic [TILES-1:0][3:0]           stale_q;
 
-  logic [TILES-1:0]                grant_q;
   logic [TILES-1:0]                offered;
-  logic [TILES-1:0]                grant_now;
   logic [COLUMNS-1:0]              south_turn_q;
   logic [BANKS-1:0][COLUMNS-1:0]   after_last_q;
   logic [BANKS-1:0]                enable_q;
@@ -57,7 +55,7 @@ module kf_crossbar #(
   logic [BANKS-1:0][7:0]           address_q;
   logic [BANKS-1:0][63:0]          bank_data_q;
 
-  logic [COLUMNS-1:0]              read1_valid_q;
+  logic [COLUMNS-1:0]              read1_valid;
   logic [COLUMNS-1:0]              read1_south_q;
   logic [COLUMNS-1:0][1:0]         read1_track_q;
   logic [COLUMNS-1:0][BANKS-1:0]   read1_bank_q;
@@ -83,7 +81,6 @@ module kf_crossbar #(
   logic [COLUMNS-1:0]              column_valid;
   logic [COLUMNS-1:0][10:0]        column_address;
   logic [COLUMNS-1:0][1:0]         column_track;
-  logic [COLUMNS-1:0]              column_grant;
   logic [COLUMNS-1:0][BANKS-1:0]   column_bank;
   logic [COLUMNS-1:0]              overwritten;
   logic [COLUMNS-1:0][10:0]        column_reference;
@@ -134,22 +131,13 @@ module kf_crossbar #(
   // Column requests
   // ==========================================================================
 
-  // The grant to a stub buffer is registered here and reaches the buffer in
-  // the next cycle, so the bank choice and the buffer's pointer are not one
-  // loop across the die. In that next cycle the buffer still shows the head
-  // it was granted, which is therefore not offered again: a buffer wins at
-  // most every other cycle.
-  assign offered = head_valid & ~grant_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      grant_q <= '0;
-    end else begin
-      grant_q <= grant_now;
-    end
-  end
-
-  assign head_grant = grant_q;
+  // The grant reaches a stub buffer from read stage 1, whose bank flags are
+  // registered at each bank's arbiter, so the bank choice and the buffer's
+  // pointer are not one loop across the die and no gate joins the eight
+  // banks ahead of a register. In the cycle after a grant the buffer still
+  // shows the head it was granted, which is therefore not offered again: a
+  // buffer wins at most every other cycle.
+  assign offered = head_valid & ~head_grant;
 
   // The north tile c and the south tile c + COLUMNS share one read slot and
   // one fill bus, taking turns when both wait
@@ -170,14 +158,17 @@ module kf_crossbar #(
     assign column_address[column] = pick_south[column] ? head_address[SOUTH] : head_address[NORTH];
     assign column_track[column]   = pick_south[column] ? head_track[SOUTH] : head_track[NORTH];
 
-    assign grant_now[NORTH] = column_grant[column] & !pick_south[column];
-    assign grant_now[SOUTH] = column_grant[column] & pick_south[column];
+    assign read1_valid[column] = |read1_bank_q[column];
+    assign head_grant[NORTH]   = read1_valid[column] & !read1_south_q[column];
+    assign head_grant[SOUTH]   = read1_valid[column] & read1_south_q[column];
 
+    // The turn follows the grant one cycle later, when the granted tile is
+    // not offered anyway
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         south_turn_q[column] <= 1'b0;
-      end else if (column_grant[column]) begin
-        south_turn_q[column] <= !pick_south[column];
+      end else if (read1_valid[column]) begin
+        south_turn_q[column] <= !read1_south_q[column];
       end
     end
 
@@ -288,13 +279,6 @@ module kf_crossbar #(
   assign bank_write   = write_q;
   assign bank_address = address_q;
 
-  always_comb begin
-    column_grant = '0;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      column_grant = column_grant | grant[bank];
-    end
-  end
-
   // ==========================================================================
   // Read pipeline per column
   // ==========================================================================
@@ -311,12 +295,12 @@ module kf_crossbar #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read1_valid_q <= '0;
+      read1_bank_q  <= '0;
       read2_valid_q <= '0;
       read3_valid_q <= '0;
     end else begin
-      read1_valid_q <= column_grant;
-      read2_valid_q <= read1_valid_q;
+      read1_bank_q  <= column_bank;
+      read2_valid_q <= read1_valid;
       read3_valid_q <= read2_valid_q;
     end
   end
@@ -324,7 +308,6 @@ module kf_crossbar #(
   always_ff @(posedge clk) begin
     read1_south_q       <= pick_south;
     read1_track_q       <= column_track;
-    read1_bank_q        <= column_bank;
     read1_count_q       <= count;
     read1_realign_q     <= realign;
     read1_fill_q        <= fill;
