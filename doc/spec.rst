@@ -931,15 +931,19 @@ Each change below has its reason from a run's report.
   the worst setup path, -231.0 ps and 177 of 181 failing endpoints, ran
   from a stub buffer's read pointer by its tile through the bank arbiter
   and back to the stub buffer's entry flags, a loop across the die in one
-  cycle). The crossbar now registers each buffer's grant and sends the
-  register to the buffer, where it frees the entry one cycle later than
-  before; the credit pulse keeps its cycle, since that register was already
-  the first of its two stages. In the cycle after a grant the buffer still
-  shows the granted head, so the crossbar does not offer it: a buffer wins
-  at most every other cycle, which the rate (0.14 stub reads per tile per
-  cycle) leaves unused. Each path of the old loop now runs one way in one
-  cycle. With the mask removed the block bench fails in every run, which
-  shows the double grant that it prevents.
+  cycle). The grant now reaches the buffer from read stage 1, whose bank
+  flags are registered at each bank's arbiter, and the buffer frees the
+  entry one cycle later than before; the credit pulse keeps its cycle,
+  since that register was already the first of its two stages. The valid
+  of the read pipeline and the north/south turn of a column come from the
+  same flags, so no gate joins the eight banks ahead of a register (run 14
+  had one grant register per buffer, which the placer put by the buffer:
+  -302.7 ps from the read pointer to the far bank and back). In the cycle
+  after a grant the buffer still shows the granted head, so the crossbar
+  does not offer it: a buffer wins at most every other cycle, which the
+  rate (0.14 stub reads per tile per cycle) leaves unused. With that mask
+  removed the block bench fails in every run, which shows the double grant
+  that it prevents.
 
 
 9 Test
