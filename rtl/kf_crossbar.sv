@@ -47,7 +47,6 @@ module kf_crossbar #(
   logic [TILES-1:0][3:0][10:0]     reference_q;
   logic [TILES-1:0][3:0]           stale_q;
 
-  logic [TILES-1:0]                offered;
   logic [COLUMNS-1:0]              south_turn_q;
   logic [BANKS-1:0][COLUMNS-1:0]   after_last_q;
   logic [BANKS-1:0]                enable_q;
@@ -135,9 +134,9 @@ module kf_crossbar #(
   // registered at each bank's arbiter, so the bank choice and the buffer's
   // pointer are not one loop across the die and no gate joins the eight
   // banks ahead of a register. In the cycle after a grant the buffer still
-  // shows the head it was granted, which is therefore not offered again: a
-  // buffer wins at most every other cycle.
-  assign offered = head_valid & ~head_grant;
+  // shows the head it was granted, which asks for the same bank again: that
+  // bank takes no request from the column in that cycle (its own flag, see
+  // the arbiters), so a buffer wins at most every other cycle.
 
   // The north tile c and the south tile c + COLUMNS share one read slot and
   // one fill bus, taking turns when both wait
@@ -153,8 +152,8 @@ module kf_crossbar #(
     logic        same_lap;
     logic        unwritten;
 
-    assign pick_south[column]     = offered[SOUTH] & (!offered[NORTH] | south_turn_q[column]);
-    assign column_valid[column]   = offered[NORTH] | offered[SOUTH];
+    assign pick_south[column]     = head_valid[SOUTH] & (!head_valid[NORTH] | south_turn_q[column]);
+    assign column_valid[column]   = head_valid[NORTH] | head_valid[SOUTH];
     assign column_address[column] = pick_south[column] ? head_address[SOUTH] : head_address[NORTH];
     assign column_track[column]   = pick_south[column] ? head_track[SOUTH] : head_track[NORTH];
 
@@ -228,7 +227,8 @@ module kf_crossbar #(
 
     for (genvar column = 0; column < COLUMNS; column++) begin : g_request
       assign request[bank][column]     = column_valid[column]
-                                       & (column_address[column][BANK_BITS-1:0] == BANK_BITS'(bank));
+                                       & (column_address[column][BANK_BITS-1:0] == BANK_BITS'(bank))
+                                       & !read1_bank_q[column][bank];
       assign row_term[column]          = {8{grant[bank][column]}} & column_address[column][10:3];
       assign column_bank[column][bank] = grant[bank][column];
     end
