@@ -939,11 +939,15 @@ Each change below has its reason from a run's report.
   same flags, so no gate joins the eight banks ahead of a register (run 14
   had one grant register per buffer, which the placer put by the buffer:
   -302.7 ps from the read pointer to the far bank and back). In the cycle
-  after a grant the buffer still shows the granted head, so the crossbar
-  does not offer it: a buffer wins at most every other cycle, which the
-  rate (0.14 stub reads per tile per cycle) leaves unused. With that mask
-  removed the block bench fails in every run, which shows the double grant
-  that it prevents.
+  after a grant the buffer still shows the granted head, which asks for
+  the same bank again, so that bank takes no request from the column in
+  that cycle, from its own stage-1 flag (run 15 masked the head with the OR
+  of the column's eight flags instead, which ran back out to every bank:
+  -83.7 ps). A buffer wins at most every other cycle, and a column loses a
+  cycle when its other tile waits behind the masked one; the rate (0.14
+  stub reads per tile per cycle) leaves both unused. With that mask removed
+  the block bench fails in every run, which shows the double grant that it
+  prevents.
 
 
 9 Test
