@@ -47,6 +47,14 @@ if {![info exists ::env(NO_DRIVING_CELL)]} {
 }
 set_load 5 [all_outputs]
 
+# The flow limits fan-out so that repair splits wide nets early. A fan-out
+# of 59 behind one BUFx10 routed to 333 ps of slew at FF against 320 ps
+# (run 12, first layout), with its global-route estimate under the limit.
+# Sign-off reads no fan-out limit (Liberty gives none either).
+if {[info exists ::env(FLOW_MAX_FANOUT)]} {
+    set_max_fanout $::env(FLOW_MAX_FANOUT) [current_design]
+}
+
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------

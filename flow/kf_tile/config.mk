@@ -22,6 +22,8 @@ export VERILOG_FILES  = $(TILE_RTL)
 # The functional SDC holds scan_en at 0 unless this is set, and the flow
 # leaves it free so that shift paths get hold repair.
 export FREE_SCAN_ENABLE = 1
+# Fan-out limit for repair (constraints/kf_tile_func.sdc, run 12)
+export FLOW_MAX_FANOUT  = 32
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -43,6 +45,9 @@ export PRE_FLOORPLAN_TCL    = $(TILE_FLOW)/floorplan.tcl
 export TILE_UTILIZATION     = 0.58
 export TILE_GROWTH          = 1.15
 export TILE_ASPECT          = 110 68
+# The core at RTL freeze: 466 rows, 58% of it for the routed cell area of
+# 5,955.4 um2 (section 8.7 of the specification)
+export TILE_CORE            = 81.648 125.820
 export FOOTPRINT_TCL        = $(TILE_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/scan_swap.tcl
 

@@ -44,6 +44,14 @@ set column 0.432
 set row    0.54
 set core_width  [expr {$column * round(sqrt($core_area / $aspect) / $column)}]
 set core_height [expr {$row * round($core_width * $aspect / $row)}]
+puts [format "Tile core from the synthesized area: %.3f x %.3f um" $core_width $core_height]
+
+# At RTL freeze the outline is fixed from the routed cell area (section 8.7
+# of the specification); TILE_CORE then gives the core and the estimate
+# above is only printed.
+if {[info exists ::env(TILE_CORE)] && $::env(TILE_CORE) ne ""} {
+    lassign $::env(TILE_CORE) core_width core_height
+}
 
 # Keep-out between core and outline: the pin edge (south) is wider, so that
 # the signal pins can fan out before the rows begin. The east and west
