@@ -88,6 +88,6 @@ top-eco:
 	cp $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/6_0_eco.sdc
 	cp $(ECO_SOURCE)/6_final.spef $(ECO_RESULTS)/6_0_eco.spef
 	cp $(ECO_SOURCE)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/top_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds

@@ -39,4 +39,31 @@ report_worst_slack -min
 report_tns
 puts "max slew violation count [sta::max_slew_violation_count]"
 puts "max cap violation count [sta::max_capacitance_violation_count]"
+
+# Clock arrival at the top's registers and at the tiles' clock pins on the
+# global route, at the slow corner, to set against the same figures of the
+# tree's placement estimate and of the routed block (run 11: 722 to 746 ps
+# estimated, 636 to 739 ps routed)
+proc arrival_span {pins} {
+    set low  1e9
+    set high -1e9
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        set low  [expr {min($low, $arrival)}]
+        set high [expr {max($high, $arrival)}]
+    }
+    return [format "%.1f to %.1f ps" $low $high]
+}
+set register_pins {}
+set tile_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[string match SDFH* [$master getName]]} {
+        lappend register_pins [get_pins "[$inst getName]/CLK"]
+    } elseif {[$master getName] eq "kf_tile"} {
+        lappend tile_clock_pins [get_pins "[$inst getName]/clk"]
+    }
+}
+puts "Clock at global route, slow: top registers [arrival_span $register_pins], tile clock pins [arrival_span $tile_clock_pins]"
+
 write_guides $::env(RESULTS_DIR)/route.guide

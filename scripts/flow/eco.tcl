@@ -1,11 +1,13 @@
 # ============================================================================
-# top_eco.tcl : timing repair on the routed block, then routing again
+# eco.tcl : repair on a routed level, then routing again
 # ============================================================================
 
-# Reads the routed database and its extracted parasitics from the source
-# variant (copied into this variant's results as 6_0_eco.*), repairs setup
-# and hold, places only the new and resized cells, reroutes the nets whose
-# pins changed and writes 6_1_fill.odb for the flow's final report and GDS.
+# Reads the routed database and its extracted parasitics (copied into the
+# results as 6_0_eco.*), repairs what ECO_STEPS names (design: slew and
+# capacitance; setup; hold), places only the new and resized cells, reroutes
+# the nets whose pins changed and writes 6_1_fill.odb for the flow's final
+# report and GDS. The tile runs it with design alone, the block with all
+# three.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco.odb 6_0_eco.sdc
@@ -47,15 +49,30 @@ foreach inst [$block getInsts] {
 
 # Layers and capacities as at global route
 source $::env(FASTROUTE_TCL)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
+if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
 
 remove_fillers
 global_route -start_incremental
 
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_gate_cloning -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
-    -max_buffer_percent $::env(REPAIR_BUFFER_PERCENT) -verbose
+set eco_steps [expr {[env_var_exists_and_non_empty ECO_STEPS] ? $::env(ECO_STEPS) : "design setup hold"}]
+foreach step $eco_steps {
+    if {$step ni {design setup hold}} {
+        error "eco.tcl: unknown step $step in ECO_STEPS"
+    }
+}
+puts "ECO steps: $eco_steps"
+if {"design" in $eco_steps} {
+    repair_design -slew_margin 10 -cap_margin 10 -verbose
+}
+if {"setup" in $eco_steps} {
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_gate_cloning -verbose
+}
+if {"hold" in $eco_steps} {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+        -max_buffer_percent $::env(REPAIR_BUFFER_PERCENT) -verbose
+}
 
 # Only new and resized cells move in legalisation
 set locked {}
@@ -101,7 +118,49 @@ orfs_write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
 # Route
 # ----------------------------------------------------------------------------
 
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+# The router can stop with DRT-1231 on a pin that the new cells left without
+# an access point, on a net that was not touched (the tile's ECO of run 12,
+# at the SE pin of a context register). That net's wires are then destroyed
+# as well and the route runs again, a few times at most. The pin's name is
+# read from this session's log, which the flow writes as it goes.
+set log_file $::env(LOG_DIR)/6_0_eco.log
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1} message]} {
+        break
+    }
+    if {$attempt >= 6 || ![string match *DRT-1231* $message]} {
+        error "eco.tcl: detailed route failed: $message"
+    }
+    set channel [open $log_file]
+    set text [read $channel]
+    close $channel
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {[llength $pins] == 0} {
+        error "eco.tcl: DRT-1231 without a pin name in $log_file"
+    }
+    set pin [lindex $pins end]
+    set slash [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$slash - 1}]]
+    set term_name [string range $pin [expr {$slash + 1}] end]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        regsub -all {\\} $inst_name {} inst_name
+        set inst [$block findInst $inst_name]
+    }
+    if {$inst eq "NULL" || [set iterm [$inst findITerm $term_name]] eq "NULL"} {
+        error "eco.tcl: no pin $pin in the database"
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        error "eco.tcl: no net at $pin"
+    }
+    set pin_name $pin
+    puts "ECO: route attempt $attempt stopped at $pin_name; wires of [$net getName] destroyed"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)

@@ -339,18 +339,49 @@ while {$delay_count < 40} {
     incr delay_count
 }
 
-# The top's registers against the tiles' registers
+# The top's registers against the tiles' registers. A delay ahead of the two
+# tile roots, which drive the H-tree, adds about 55 ps, so a gap smaller
+# than that can grow: run 16's first tree went from 13 ps (top later) to
+# 55 ps (tiles later), and two delays at the top then made every register
+# 40 ps later than it needed to be. A delay that leaves a larger gap than
+# before is taken out again, and the balance stops.
+proc undo_delay {name roots} {
+    set block [ord::get_db_block]
+    set inst  [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach root $roots {
+        [$root findITerm A] disconnect
+        [$root findITerm A] connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+}
+
 while {$delay_count < 80} {
     set top  [mean_arrival [concat $ungated_pins $gated_pins]]
     set tile [expr {[mean_arrival $tile_pins] + $tile_insertion}]
     puts [format "Clock balance: top registers %.1f ps, tile registers %.1f ps" $top $tile]
-    if {abs($tile - $top) < 10.0} {
+    set gap [expr {abs($tile - $top)}]
+    if {$gap < 10.0} {
         break
     }
     if {$tile > $top} {
-        delay_roots [list $top_root] clock_top_delay_$delay_count
+        set name  clock_top_delay_$delay_count
+        set roots [list $top_root]
     } else {
-        delay_roots $tile_roots clock_tile_delay_$delay_count
+        set name  clock_tile_delay_$delay_count
+        set roots $tile_roots
+    }
+    delay_roots $roots $name
+    set top_after  [mean_arrival [concat $ungated_pins $gated_pins]]
+    set tile_after [expr {[mean_arrival $tile_pins] + $tile_insertion}]
+    if {abs($tile_after - $top_after) >= $gap} {
+        undo_delay $name $roots
+        puts [format "Clock balance: %s would leave %.1f ps against %.1f ps, taken out" \
+            $name [expr {abs($tile_after - $top_after)}] $gap]
+        break
     }
     incr delay_count
 }
@@ -372,9 +403,13 @@ proc centre {object} {
 # inputs, since it needs 50 ps of hold at every corner. Its input pins are
 # traced back through up to three levels of logic to their registers. The
 # ungated leaf that clocks most of them gives the feed: its driver's input
-# ahead of any leaf delay buffers. A buffer of the SRAM's own stands beside
-# its clock pin on that feed, and gets delay buffers until the SRAM's clock
-# arrives SRAM_LEAD before the registers' mean at the slow corner.
+# ahead of any leaf delay buffers. The SRAM gets two buffers of its own on
+# that feed: one at the feed's driver, which drives the wire to the SRAM,
+# and one beside its clock pin. The first gets delay buffers at its input
+# until the SRAM's clock arrives SRAM_LEAD before the registers' mean at the
+# slow corner. Run 11 had only the buffer at the pin, so the delay buffers
+# stood there too and the feed's driver carried the long wire (536.5 ps of
+# slew at the first delay buffer, the worst of the block's slew misses).
 #
 # The nearest ungated leaf clocked one SRAM 87 ps after its write-data
 # registers at the fast corner (run 10 trial), and a buffer fed after the
@@ -466,12 +501,26 @@ foreach iterm $::top_sram_clock_pins {
     if {$feed eq "NULL"} {
         error "top_cts_finish.tcl: leaf [$best_net getName] has no buffer driver"
     }
+    set source_driver [net_driver $feed]
+    if {$source_driver eq "NULL"} {
+        error "top_cts_finish.tcl: feed [$feed getName] has no driver"
+    }
+    lassign [$source_driver getLocation] source_x source_y
+    set source_name clock_sram_source_$sram_count
+    set source [odb::dbInst_create $block $sram_master $source_name]
+    $source setLocation $source_x $source_y
+    $source setPlacementStatus PLACED
+    [$source findITerm A] connect $feed
+    set wire [odb::dbNet_create $block "${source_name}_net"]
+    $wire setSigType CLOCK
+    [$source findITerm Y] connect $wire
+
     lassign [centre $iterm] pin_x pin_y
     set name clock_sram_$sram_count
     set inst [odb::dbInst_create $block $sram_master $name]
     $inst setLocation [expr {$pin_x - 2 * $dbu}] $pin_y
     $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $feed
+    [$inst findITerm A] connect $wire
     set output [odb::dbNet_create $block "${name}_net"]
     $output setSigType CLOCK
     [$inst findITerm Y] connect $output
@@ -489,7 +538,7 @@ foreach iterm $::top_sram_clock_pins {
         }
         set count [expr {max(1, int(0.7 * $deficit / $leaf_step))}]
         for {set i 0} {$i < $count} {incr i} {
-            delay_input [$inst findITerm A] clock_sram_delay_$sram_delays $leaf_master
+            delay_input [$source findITerm A] clock_sram_delay_$sram_delays $leaf_master
             incr sram_delays
         }
         estimate_parasitics -placement
