@@ -59,3 +59,48 @@ Second layout
 The tile's flow SDC now limits fan-out to 32 (``FLOW_MAX_FANOUT``), so that
 placement repair splits such nets; sign-off reads no fan-out limit. The tile
 was laid out again from an empty folder.
+Placement ended at -21.4 ps with ideal clocks (53.5% of the core), the
+tree's repair at +3 ps with 4,862 hold buffers, and global route's repair at
++20.6 ps of setup and +15.0 ps of hold (182 hold buffers), without
+overflow. Detailed routing took 20:36 on eight threads and ended clean.
+Final report::
+
+    Final setup, slow: WNS 20.7 ps, TNS 0.0 ps
+    Final hold, slow:  WNS 22.2 ps
+    Final hold, fast:  WNS 9.6 ps, TNS 0.0 ps
+
+Sign-off
+--------
+
+``signoff run signoff/kf_tile.toml --record --out build/signoff-tile -j 4``
+on the second layout::
+
+    SIGNOFF PASS kf_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+=============================  ====================  ====================
+Figure                         Run 07                Run 12
+=============================  ====================  ====================
+Die                            82.512 x 135.000 um   82.512 x 128.520 um
+Core                           81.648 x 132.300 um   81.648 x 125.820 um
+Placed cells                   47,005                46,825
+Cell area                      5,955 um2             5,925 um2
+Utilization                    55.6%                 58.1%
+Setup slack, func SS           +8.6 ps               +20.7 ps
+Hold slack, func FF            +9.1 ps               +6.0 ps
+Hold slack, func SS            +24.6 ps              +22.2 ps
+Worst slew, SS                 295.1 ps              249.4 ps
+Clock-pin slew, TT             26.8 ps               41.9 ps
+Clock arrival, SS              224 ps                220.5 ps
+Port skew, SS                  -                     13.4 ps
+IR drop, VDD / VSS             0.94%                 0.90% / 0.87%
+Power (sign-off workload)      16.52 mW              16.27 mW
+Wire                           230,224 um            223,976 um
+=============================  ====================  ====================
+
+``rtl`` and ``equiv`` pass, DRC passes on 36 of the die's 117 windows,
+mutants 28 of 30 (4 more equivalent) and 20 of 20 in control, coverage
+99.5% of lines and 98.6% of branches. ``make check-utilization``: 58.1% of
+the core; ``make check-slvt-tile``: 22.4% SLVT (10,498 of 46,825 cells).
+The block runs 13 to 16 were placed on the first layout's views, which have
+the same outline and pins; run 16's clock tree and later stages use the
+second layout's views.

@@ -30,3 +30,13 @@ run,date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,uti
 11,2026-12-24,kf_refit,cts,6b63596,-108.6,,-62.5,,,,,clock estimated as M4; leaf split 213 buffers fed from the leaf; leaf balance 4628 delay buffers to 722-746 ps; 11182 hold buffers; placement parasitics
 11,2026-12-24,kf_refit,grt,6b63596,-127.1,-44560.4,-15.0,0,,,,repair on global-route parasitics read back from SPEF: 97 slew buffers; 8141 hold buffers; 17 slew misses left; input paths from candidate_valid and stub_valid bind
 11,2026-12-25,kf_refit,final,6b63596,-130.5,-6158.9,-62.7,0,0,,,detailed route 1:59 clean in 7 iterations; sign-off without DRC: setup -130.5 ps (246 endpoints), hold -70.2 ps at FF (296 endpoints), 102 slew pins, IR 1.77% VDD; flat skew 102.7 ps SS
+12,2026-12-25,kf_tile,final,,6.0,0,8.6,0,0,5975.1,58.2,first layout: flow of 3d5e2e8 without its fan-out limit; frozen outline (core 81.648 x 125.820 um); sign-off fails slew at FF on one fan-out-59 net (333.3 ps); not kept
+12,2026-12-25,kf_tile,place,3d5e2e8,-21.4,,-1.8,,,5493.0,53.5,second layout; flow fan-out limit 32
+12,2026-12-25,kf_tile,grt,3d5e2e8,20.6,0,15.0,0,,5972.4,58.1,182 hold buffers
+12,2026-12-25,kf_tile,final,3d5e2e8,20.7,0,9.6,0,0,5972.4,58.1,detailed route 20:36 clean; whole sign-off below
+13,2026-12-25,kf_refit,place,38177ef,-231.0,-12950.1,,,,,,candidate port register and overwrite check one stage later; stub grant loop binds (177 of 181 endpoints); block 750.114 x 349.110 um
+13,2026-12-25,kf_refit,cts,38177ef,-106.0,,-47.0,,,,,SRAM feeds buffered at source; 3577 leaf delay buffers; 10718 hold buffers
+13,2026-12-25,kf_refit,grt,38177ef,,,,29,,,,29 overflows over bank 5 (M6 16 M4 8); the flow's incremental route stopped (GRT-0116)
+14,2026-12-25,kf_refit,place,a0f93b6,-302.7,-9020.9,,,,,,grant registered per buffer; register placed by the buffer
+15,2026-12-25,kf_refit,place,96dee02,-83.7,-7340.3,,,,,,grant from stage-1 bank flags; mask through the OR of the flags binds
+16,2026-12-25,kf_refit,place,f633f35,-16.2,-26.3,,,,,,each bank masks the column it granted; 2 endpoints
