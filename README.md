@@ -19,73 +19,73 @@ integration in [doc/integration.rst](doc/integration.rst). Runs are recorded in
 ## Status
 
 The block is **not signed off**. The RTL, the reference model, both testbenches
-and the constraints are complete at full size, and **the RTL is frozen at
-commit 8f6a435**: from there on an RTL change needs a reason from a report, a
-review or a failing test. The tile is routed to GDS and its whole sign-off run
-ends in **SIGNOFF PASS** (run 07, repeated on the frozen RTL). The block is
-routed to GDS on that tile (run 11, on the frozen RTL): its own flip-flops are
-scan flip-flops in 16 chains, its own clock trunk and H-tree feed the tiles,
-global route has no overflow and detailed route ends with no violation.
-Block sign-off of run 11 was run without DRC (see the table); run 10's whole
-run, on the RTL before the freeze, is the last one with DRC. Setup
-(-130.5 ps, input paths into the candidate port and the stub-buffer credit
-round trip), hold (-70.2 ps at FF on 296 endpoints, against 1,544 in run
-10), signal slew, port skew, IR drop, clock insertion delay and skew are
-open, as are the items listed in [signoff/pending](signoff/pending) with
-their figures. The gate-level runs pass on both netlists of run 11. At the freeze the tile's cell area of 5,955.4 um2 gives a
-tile outline of 82.512 x 128.520 um at 58% and a block outline of 750.114 x
-349.110 um (261,872 um2); the layouts still use run 07's taller tile
-(section 8.7 of the specification).
+and the constraints are complete at full size. **The RTL was frozen at
+commit 8f6a435**; since then it changed only for reasons from run reports,
+each listed in section 8.8 of the specification (a register stage at the
+candidate port, the overwrite check one stage later, the stub grant from the
+crossbar's per-bank read flags). The tile is laid out at the frozen outline
+of 82.512 x 128.520 um (58.1% utilization) and its whole sign-off run ends in
+**SIGNOFF PASS** (run 12). The block at 750.114 x 349.110 um places on that
+tile at **-16.2 ps** with ideal clocks at the slow corner (run 16, RTL
+f633f35), against -187.8 ps on the frozen RTL (run 11). Run 16 has its clock
+tree; its global route and detailed route are not done, so the last routed
+block is still run 11 (frozen RTL, run 07's taller tile): routed to GDS with
+16 scan chains, its own clock trunk and H-tree, no overflow and no detailed
+route violation, and a sign-off run without DRC (see the table). Hold, signal
+slew, port skew, IR drop, clock insertion delay and skew are open there, as
+are the items in [signoff/pending](signoff/pending) with their figures.
 
 ## Targets and measured results
 
 The figures come from the runs named in the last column, each described in
-[runs/](runs/). Run 07 (tile to GDS and its whole sign-off) used the tile
-flow of commit eb60806; its sign-off run was repeated on the frozen RTL
-(SIGNOFF PASS, 28 checks), which leaves the tile's netlist unchanged. Run 11
+[runs/](runs/). Run 12 (tile to GDS at the frozen outline and its whole
+sign-off with `--record`) used the tile flow of commit 3d5e2e8 from an empty
+build folder; the tile's netlist is that of the frozen RTL. Runs 13 to 16
+(block placements after the freeze) used the RTL commits named in
+[runs/13_top_grant_loop.rst](runs/13_top_grant_loop.rst). Run 11
 (block to GDS on the frozen RTL) used the block flow of commit 6b63596 and
 the tile of run 07; its database is the flow variant `r11`, and its sign-off
 run was `signoff run signoff/kf_refit.toml -D variant=r11 --only` every check
 but drc, coverage, mutants, frozen, faults and record. Run 10 (commit
 88cfed4, RTL before the freeze) is the last block run with DRC. Bench,
 coverage and mutant figures of the block come from `make signoff-function`
-on the frozen RTL.
+on the RTL of commit f633f35.
 
 | Target | Limit | Measured | Status | Source |
 |---|---|---|---|---|
-| Tile setup, SS, 1.0 GHz, 30 ps uncertainty | slack >= 0 | +8.6 ps (func) | met | run 07, signoff |
-| Tile hold, FF and SS, 10 ps uncertainty | slack >= 0 | +9.1 ps (FF), +24.6 ps (SS) | met | run 07, signoff |
-| Tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the frozen RTL | met | run 07, signoff |
+| Tile setup, SS, 1.0 GHz, 30 ps uncertainty | slack >= 0 | +20.7 ps (func) | met | run 12, signoff |
+| Tile hold, FF and SS, 10 ps uncertainty | slack >= 0 | +6.0 ps (FF), +22.2 ps (SS) | met | run 12, signoff |
+| Tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (run 07 at the taller outline: PASS, 28) | met | run 12, signoff |
 | Block whole sign-off | SIGNOFF PASS | run 11 without DRC: SIGNOFF PARTIAL, 19 checks pass, slack, clocks, electrical, IR, equiv and rtl open, gatesim open in that run and passing since the bench's fix (below); run 10 (before the freeze) with DRC: DRC passes on 563 sampled windows | open | runs 10, 11, signoff |
-| Block setup, SS, tiles by their Liberty | slack >= 0 | -187.8 ps placed; -108.6 ps after the tree and repair; -127.1 ps after repair at global route; -130.5 ps routed (246 endpoints, 3.2 ns): candidate port inputs, stub-buffer credit through the arbiter | open | run 11, signoff |
+| Block setup, SS, tiles by their Liberty | slack >= 0 | run 16 (RTL after the freeze): -16.2 ps placed (2 endpoints), -46.8 ps after the tree and repair; run 11 (frozen RTL): -187.8 ps placed, -130.5 ps routed (246 endpoints, 3.2 ns) on the paths that spec 8.8 changed | open | runs 11, 16, signoff |
 | Block hold, FF and SS | slack >= 0 | -15.0 ps after repair at global route (8,141 buffers); -70.2 ps at FF routed (296 endpoints, 3.0 ns; run 10: 1,544 endpoints, 24.3 ns), -36.1 ps at SS; the same in shift mode (run 10: -116.1 ps there, on rst_n into the synchronizer) | open | run 11, signoff |
 | Timing flat across the hierarchy | slack >= 0 | setup -130.5 ps at SS (func); hold -15.9 ps at SS and -44.9 ps at FF (func), -41.1 ps at FF (shift); crossbar request from tile 8 -73.7 ps and load bus to tile 15 -65.9 ps setup; crossbar responses -10.9 ps hold at FF; merge +142.8 ps setup, +18.6 ps hold | open | `make check-flat-timing`, run 11 |
 | Block global route, bank row (R8) | no overflow | 0 overflows before and after repair (10% reserve on M4 to M7) | met | run 11 |
 | Block detailed route | no violation | 0 after 7 iterations (1:59 on 8 threads); LVS passes, no antenna violation | met | run 11, signoff |
-| Block outline | about twice as wide as tall | 750.114 x 362.070 um (2.07) as laid out; 750.114 x 349.110 um (2.15) at the frozen tile area | met | run 11, spec 8.7 |
+| Block outline | about twice as wide as tall | 750.114 x 349.110 um (2.15) as laid out from run 13 on, at the frozen tile outline; 750.114 x 362.070 um in run 11 | met | runs 11, 16, spec 8.7 |
 | Insertion delay over all tiles, SS | <= 595 ps | 738.9 ps at the latest register; tiles end at 678.8 to 729.2 ps | missed | `make check-clock-insertion`, run 11 |
 | Skew over all tiles, SS and FF | <= 100 ps | 102.7 ps (SS), 93.2 ps (FF) over all registers (run 10: 122.1, 116.1); 26.5 ps (SS) inside each tile | missed at SS | `make check-clock-insertion`, run 11 |
 | Top's own clock: insertion, skew | limits of the sign-off | pass; port skew 72.8 ps against 50 ps and clock-pin slew 80.0 ps against 60 ps fail | open | run 11, signoff |
 | Signal slew | <= 320 ps | 102 pins over at SS, worst 536.5 ps on the SRAM clock feeds (run 10: 443 pins) | open | run 11, signoff |
 | SLVT share of all cells | <= 35% | 21.4% (175,611 of 819,399 cells, routed block and tiles) | met | `make check-slvt-all`, run 11 |
-| Tile utilization | 58% | 55.6% routed (core 81.648 x 132.300 um) | missed by 2.4 points | `make check-utilization` |
+| Tile utilization | 58% | 58.1% routed (core 81.648 x 125.820 um) | met | `make check-utilization`, run 12 |
 | Channels between tiles | <= 12 um | 9.984 to 10.032 um | met | `make check-channels` |
 | Static IR drop per rail | <= 1.5% | tile 0.94%; block 1.77% (VDD), 1.58% (VSS) (run 10: 1.81%, 2.73%) | open, block | run 07, run 11 |
 | Scan chains shift, both levels | every chain | tile: 4 chains, 5,039 flip-flops; block: 16 chains, 93,288 flip-flops, routed netlists | met | `make check-scan-shift`, run 11 |
 | Gate-level runs of the block | pass | 88 of 88 runs pass (11 tests, synthesized and final netlists, three random starts and all ones each); sign-off gatesim 22 of 23 items, the last only its stale pending row, now removed (not rerun) | met | run 11, sign-off gatesim on r11 |
 | Step latency, stub at tile port to write-back | <= 20 cycles | 15 on time, 20 worst (late stubs) | met | tile bench |
-| Result latency, lone candidate | <= 160 cycles | 144 (143 before the port register of spec 8.8) | met | block bench |
-| Rate: interval / (7 x II) | <= 1.02 | 42.03 / 42 = 1.0007 at 6 multipliers | met | block bench |
-| Tile cells (planned 25,000, ceiling 50,000) | 50,000 | 41,448 synthesized, 47,005 placed | over plan, under ceiling | run 07 |
+| Result latency, lone candidate | <= 160 cycles | 144 (143 before the port register of spec 8.8) | met | block bench, f633f35 |
+| Rate: interval / (7 x II) | <= 1.02 | 42.05 / 42 = 1.0012 at 6 multipliers (42.03 on the frozen RTL) | met | block bench, f633f35 |
+| Tile cells (planned 25,000, ceiling 50,000) | 50,000 | 41,448 synthesized, 46,825 placed | over plan, under ceiling | run 12 |
 | Top own cells (planned 17,000, ceiling 34,000) | 34,000 (size bar 1.5 x) | 34,777 in the flow's synthesis | over plan, under the size bar | run 11, signoff size |
-| Mutants caught (tile, block) | 85% / 70% control | tile 93% / 100% (run 07); block 93.3% / 90.0% (28 of 30, 18 of 20). Survivors: 2 (late-stub order, not reachable from the block's ports: a tile never has two late stubs at once), 28 (a multiplier bit whose other input is always 0), 91 and 106 (no output can differ, by reasoning; the tool's proof gave up on the design's size) | met; survivors listed | signoff mutants, frozen RTL |
-| Line and branch coverage (tile, block) | 90% | 99.5% / 98.5% (tile, commit eb60806), 99.8% / 99.3% (block, frozen RTL) | met | signoff coverage |
+| Mutants caught (tile, block) | 85% / 70% control | tile 93% / 100% (run 12); block 93.3% / 90.0% (28 of 30, 18 of 20). Survivors: 2 (late-stub order, not reachable from the block's ports: a tile never has two late stubs at once), 28 (a multiplier bit whose other input is always 0), 91 and 104 (no output can differ, by reasoning; the tool's proof gave up on the design's size). Survivors 14 (realignment never flagged) and 93 (one reference-table entry written by the wrong tile) appeared after the port register and got the runs `realign` and a fuller `contexts` | met; survivors listed | signoff mutants, f633f35 |
+| Line and branch coverage (tile, block) | 90% | 99.5% / 98.6% (tile, run 12), 99.8% / 99.3% (block, f633f35) | met | signoff coverage |
 
 The chosen `MULTIPLIERS` is 6: at first synthesis the tile was 42,738 cells
 at 6, 46,092 at 7 and 49,137 at 8, all far above the planned 25,000, so the
-smallest value is kept and the planned size is corrected. Run 07 reused its
-first attempt's synthesis and placement for the two later layout attempts,
-so a clean `make tile-views` at the committed settings has not been run.
+smallest value is kept and the planned size is corrected. Run 12's tile was
+built by `make tile-views` from an empty build folder at the committed
+settings of commit 3d5e2e8.
 
 ## Tools
 
