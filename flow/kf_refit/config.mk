@@ -96,9 +96,13 @@ export MAX_ROUTING_LAYER     = M7
 # and every clock net is estimated as M4.
 export MIN_CLK_ROUTING_LAYER = M4
 
-# The router keeps its solution after ten rounds, so that a few overflowing
-# gcells reach detailed routing instead of stopping the run
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# The router keeps its solution after its last round (-allow_congestion),
+# so that a few overflowing gcells reach detailed routing instead of stopping
+# the run. Thirty rounds against congestion: on the shorter block of run 16, ten
+# rounds left 16 single-track overflows over bank 5 (M4 15, M6 1) and the
+# flow's incremental route after power recovery stopped on them; thirty
+# rounds ended with none in 5:04.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # Less reserve on M4 to M7 for the band's buses
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/kf_refit/pre_grt.tcl
