@@ -378,3 +378,98 @@ with their failing case, severity, fix and covering test.
      - The router flags only beats that its count places at address 0.
        This is a duty of the router, stated in the integration notes.
      - Open (router side)
+
+
+4 Findings on the Changes after the Freeze
+==========================================
+
+The three changes of section 8.8 of the specification (candidate port
+register, overwrite check one stage later, stub grant from the crossbar's
+per-bank read flags) were read against the requirements and the rest of the
+plan, and each suspected case was tried in the RTL, in the block bench or
+with a cycle model of the port equations. Mutants named below are one-line
+edits of a copy of the RTL, run against all 12 block bench runs. No case
+broke the RTL; the findings are gaps in the tests and in the documents. The
+cases found sound include: no overflow of the skid buffer for any sequence
+of valid, pop and open (exhaustive over the port's 8 states); the reference
+of the pin cycle equal to the registered one; a candidate presented in the
+cycle after its last stub; the first flag after reset; no third request
+without an entry, no credit before its entry is free and no head read twice
+(the mutant without the bank's mask fails every run); no starvation of
+either tile of a column; release to response exactly 3 cycles (about 30,600
+held releases over 8 runs); the column resets, which all leave one root in
+the same cycle; and the lone latency of 144 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 35 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - A candidate first presented in cycle a while the flagged beat of a
+       realignment is at the stub pins in the same cycle is marked stale
+       through ``realign`` in a + 2. A mutant that uses ``realign_next``
+       there misses that check, so the candidate reads the restarted ring
+       with bit 98 clear, and it passed all 12 runs: the one-cycle offset
+       of the port register had no test.
+     - Medium
+     - A directed case in the realignment run presents candidates 0, 1
+       and 2 cycles before the flagged beat reaches the pins, held and
+       transferred, and requires bit 98.
+     - ``kf_refit_tb +test=realign`` (see the README for its state)
+   * - P2
+     - A read of beat 0 that wins its bank in the cycle after a
+       realignment's beat leaves the stub port register is flagged only
+       by ``read1_realign_q``. With that register tied to 0 the read
+       comes back clean and all 12 runs pass; the cycle is hard to reach
+       from the block's pins.
+     - Low
+     - A bounded proof on the crossbar that every read granted with
+       ``realign`` high or a stale table entry gives ``fill_overwritten``
+       three cycles later.
+     - Open (crossbar proof)
+   * - P3
+     - A candidate that transfers in cycle T with the count of T + 1 equal
+       to ref + 1024 has that lap seen only by the skid buffer's entry
+       check. Without it, a track that then waits another 1,024 beats
+       reads a stub written twice with a clean status; the mutant without
+       the entry term passes all 12 runs.
+     - Low
+     - A bounded proof on the candidate port that a reference held through
+       a cycle with the count at ref + 1024 comes out stale, wherever the
+       word sits (pins, port register, head, tail).
+     - Open (candidate port proof)
+   * - P4
+     - The interface gave 3 cycles from a candidate's transfer to its
+       header beat at the tile; with the port register it is 4 (measured
+       by a probe in the lone run), so a checker written from the
+       interface fails on every candidate.
+     - Low
+     - Interface section 2.6 now gives 4 cycles.
+     - ``kf_refit_tb +test=lone`` (result_latency_cycles 144)
+   * - P5
+     - The interface's round-robin rule did not say that a bank takes no
+       request from the column it served in the cycle before, nor that the
+       turn passes one cycle after the win; the second of two requests
+       sent in consecutive cycles gets its credit after 4 cycles, not 3,
+       with no other contention.
+     - Low
+     - Interface section 6, case 3, and the timing table of section 5.6
+       now state both.
+     - Probe in the lone run: 3 cycles in 432 of 456 requests, 4 in the
+       rest
+   * - P6
+     - ``candidate_ready`` counts the word in the port register even when
+       the dispatcher consumes it at once, as it does configuration
+       packets, so these go in at 2 words per 3 cycles instead of 1 per
+       cycle: a full coefficient load of 128 packets takes 192 cycles.
+       No requirement is broken, and candidates still go in once every
+       two cycles.
+     - Low
+     - None to the RTL. Interface section 2.6 and the integration notes
+       state the rate.
+     - ``kf_refit_tb +test=config`` (rate not measured)

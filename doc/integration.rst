@@ -152,7 +152,8 @@ until the block takes the word. Every coefficient row that a candidate uses
 must be written, lower half then upper half, after power-up and before the
 candidate. The block takes at most one candidate every two cycles at its
 port and refits 16 candidates per 42 cycles in steady state, at the six
-multipliers per tile of the design.
+multipliers per tile of the design. Configuration packets go in at 2 words
+per 3 cycles, so a full coefficient load of 128 packets takes 192 cycles.
 
 8 Electron Sorter
 =================

@@ -178,9 +178,14 @@ against this window.
 2.6 Timing
 ----------
 
-An accepted candidate reaches its tile as the header beat of a load 3
-cycles after its transfer, and the second beat follows in the next cycle,
-when no other candidate competes. The coefficient memory is read exactly
+An accepted candidate reaches its tile as the header beat of a load 4
+cycles after its transfer (3 before the port register of the
+specification's section 8.8), and the second beat follows in the next
+cycle, when no other candidate competes. The port takes configuration
+packets, which the dispatcher consumes at once, at 2 words per 3 cycles
+(a full coefficient load of 128 packets in 192 cycles), because
+``candidate_ready`` counts the word in the port register; candidates
+still transfer once every two cycles. The coefficient memory is read exactly
 once per candidate.
 
 
@@ -508,6 +513,8 @@ request_valid to its request_credit, no contention          3 (4 when a beat is 
                                                             the bank pair)
 request_valid to stub held by the top, no contention        5 (6 when a beat is written to
                                                             the bank pair)
+second of two requests sent in consecutive cycles, to its   4, since the first holds the head
+request_credit, no other contention                         one cycle longer (section 6, case 3)
 release_valid to response_valid, stub held                  3 exactly
 release_valid to the issue of its step, stub held           4 exactly
 port register to write-back, stub held at its release       15
@@ -537,13 +544,16 @@ No.   Case                                Outcome
                                           and status bit 98 shows it.
 3     two tiles on one bank in one cycle  The north and south tile of a column share one request
                                           to the banks. When both wait, the column offers them in
-                                          turn, north first after reset, and the turn passes only
-                                          when the offered request wins. Each bank serves one read
-                                          per cycle, after the stub write, which always goes first,
-                                          by round-robin over the eight columns, starting after the
-                                          column that the bank served last. The others wait. Each
-                                          tile offers only its oldest request, so its requests are
-                                          read in the order it sent them.
+                                          turn, north first after reset, and the turn passes in the
+                                          cycle after the offered request wins. Each bank serves one
+                                          read per cycle, after the stub write, which always goes
+                                          first, by round-robin over the eight columns, starting
+                                          after the column that the bank served last, and takes no
+                                          request in a cycle from the column that it served in the
+                                          cycle before (that tile still shows the head it was
+                                          granted). The others wait. Each tile offers only its
+                                          oldest request, so its requests are read in the order it
+                                          sent them.
 4     reads of different banks in one     Reads from different columns are all served in the same
       cycle                               cycle. A column wins at most one bank per cycle.
 5     two responses due at one tile in    A response due exactly 3 cycles after its release (the
