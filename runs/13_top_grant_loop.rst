@@ -109,3 +109,55 @@ none in 1:28 in run 11 on the taller block::
 The flow's incremental route after power recovery then stopped on the
 congestion (``GRT-0116``), before the project's repair hook. M4 to M7 now
 give up 5% of their tracks instead of 10% (``flow/kf_refit/pre_grt.tcl``).
+
+Run 16: clock tree and global route
+-----------------------------------
+
+The tree was built on the second layout's tile views (run 12). The leaf
+balance took the builder's leaves from 551.2 to 746.2 ps up to 715.8 to
+746.2 ps with 4,141 delay buffers; the top's registers (726.1 ps) and the
+tiles' (716.6 ps) were within the 10 ps tolerance, so no delay went ahead
+of the tile roots (the first try of this tree, before the balance's undo,
+had overshot by 55 ps and was rebuilt). The SRAMs took 23 delay buffers.
+Repair after the tree stopped at -46.8 ps of setup and -49.1 ps of hold
+with 11,126 hold buffers (``RSZ-0064``).
+
+Global route with ten rounds against congestion left 16 single-track
+overflows over bank 5 (M4 15, M6 1), even with 5% of M4 to M7 reserved,
+and the flow stopped again at its incremental route. With thirty rounds
+(``GLOBAL_ROUTE_ARGS``) it ended with none in 5:04. The hook's repair on
+the route's parasitics::
+
+    [INFO RSZ-0038] Inserted 287 buffers in 211 nets.
+    worst slack max -76.15      (before setup repair)
+    final |  2 | 13 |  5 | ... |  5.027 | ...        (setup, 5 ps margin)
+    [INFO RSZ-0032] Inserted 9131 hold buffers.       (hold to +10.0 ps)
+
+The route after repair had no overflow either (14.05% of the tracks), but
+timing on its parasitics fell back::
+
+    worst slack max -186.57
+    worst slack min -69.66
+    tns max -1657.57
+    max slew violation count 45
+    Clock at global route, slow: top registers 707.8 to 877.0 ps, tile clock pins 487.7 to 595.5 ps
+
+The tree's placement estimate had the top's registers within 715.8 to
+746.2 ps and the tiles' clock pins near 496 ps (716.6 ps less the tile's
+220.5 ps). On the second route the clock came up to 131 ps later at the
+top's registers and up to 100 ps later at the tiles' pins, with a spread of
+169 ps and 108 ps: the route after repair routes every net again, the clock
+nets among them, and the setup and hold figures follow the new skew. A
+session that read the saved guides back (``read_guides`` and the global
+route estimate) gave figures that matched neither (+68.7 ps, tile pins 172
+to 297 ps) and was not used. Run 16 was not routed in detail: its clock
+needs balancing on the routed clock nets first.
+
+Next
+----
+
+* Route the clock nets globally before the tree's balance and keep their
+  routes through the repair (or balance again on the route's parasitics
+  before repair), so that the second route does not move the clock.
+* Then detailed route, the whole block sign-off with DRC and ``--record``,
+  flat timing and the clock checks on run 16's successor.
