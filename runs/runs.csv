@@ -41,4 +41,4 @@ run,date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,uti
 15,2026-12-25,kf_refit,place,96dee02,-83.7,-7340.3,,,,,,grant from stage-1 bank flags; mask through the OR of the flags binds
 16,2026-12-25,kf_refit,place,f633f35,-16.2,-26.3,,,,,,each bank masks the column it granted; 2 endpoints
 16,2026-12-25,kf_refit,cts,4f8506e,-46.8,,-49.1,,,,,tiles of run 12; leaf balance 4141 delay buffers to 715.8-746.2 ps; top 726.1 ps and tiles 716.6 ps without a root delay; 11126 hold buffers
-16,2026-12-25,kf_refit,grt,4f8506e,-186.6,-1657.6,-69.7,0,,,,thirty congestion rounds (ten left 16 overflows); repair to +5.0/+10.0 ps with 287 slew and 9131 hold buffers; after the second route the clock moved: top registers 707.8-877.0 ps and tile pins 487.7-595.5 ps; 45 slew pins
+16,2026-12-25,kf_refit,grt,99ba58d,-186.6,-1657.6,-69.7,0,,,,thirty congestion rounds (ten left 16 overflows); repair to +5.0/+10.0 ps with 287 slew and 9131 hold buffers; after the second route the clock moved: top registers 707.8-877.0 ps and tile pins 487.7-595.5 ps; 45 slew pins
