@@ -142,6 +142,15 @@ timing on its parasitics fell back::
     max slew violation count 45
     Clock at global route, slow: top registers 707.8 to 877.0 ps, tile clock pins 487.7 to 595.5 ps
 
+The first route's parasitics, read back from its SPEF files onto the
+repaired database (the clock nets are the same in both), give the clock
+before repair: top registers 676.4 to 795.1 ps, tile clock pins 461.4 to
+544.9 ps, the south row's pins (tiles 8 to 15, 501.9 to 544.9 ps) 23 to 83
+ps later than the north row's (461.4 to 478.9 ps). The south row's H-tree
+line runs in the strip between the bank row and the south tiles, where the
+route's overflows sat before the thirty rounds (15 of 16 on M4, with clock
+leaves among the nets there).
+
 The tree's placement estimate had the top's registers within 715.8 to
 746.2 ps and the tiles' clock pins near 496 ps (716.6 ps less the tile's
 220.5 ps). On the second route the clock came up to 131 ps later at the
@@ -158,6 +167,9 @@ Next
 
 * Route the clock nets globally before the tree's balance and keep their
   routes through the repair (or balance again on the route's parasitics
-  before repair), so that the second route does not move the clock.
+  before repair), so that the second route does not move the clock; and
+  take the south line of the H-tree out of the congested strip. Clock nets
+  held to M6 and M7 overflowed in run 09, and from M5 up they would have
+  M6 alone for their horizontal runs, as there.
 * Then detailed route, the whole block sign-off with DRC and ``--record``,
   flat timing and the clock checks on run 16's successor.
