@@ -28,7 +28,10 @@ of 82.512 x 128.520 um (58.1% utilization) and its whole sign-off run ends in
 **SIGNOFF PASS** (run 12). The block at 750.114 x 349.110 um places on that
 tile at **-16.2 ps** with ideal clocks at the slow corner (run 16, RTL
 f633f35), against -187.8 ps on the frozen RTL (run 11). Run 16 has its clock
-tree; its global route and detailed route are not done, so the last routed
+tree and its global route without overflow; repair on that route met setup
+and hold, but the route that follows repair moved the clock (the top's
+registers at 707.8 to 877.0 ps) and left -186.6 ps of setup and -69.7 ps of
+hold, so it was not routed in detail, and the last routed
 block is still run 11 (frozen RTL, run 07's taller tile): routed to GDS with
 16 scan chains, its own clock trunk and H-tree, no overflow and no detailed
 route violation, and a sign-off run without DRC (see the table). Hold, signal
@@ -57,10 +60,10 @@ on the RTL of commit f633f35.
 | Tile hold, FF and SS, 10 ps uncertainty | slack >= 0 | +6.0 ps (FF), +22.2 ps (SS) | met | run 12, signoff |
 | Tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (run 07 at the taller outline: PASS, 28) | met | run 12, signoff |
 | Block whole sign-off | SIGNOFF PASS | run 11 without DRC: SIGNOFF PARTIAL, 19 checks pass, slack, clocks, electrical, IR, equiv and rtl open, gatesim open in that run and passing since the bench's fix (below); run 10 (before the freeze) with DRC: DRC passes on 563 sampled windows | open | runs 10, 11, signoff |
-| Block setup, SS, tiles by their Liberty | slack >= 0 | run 16 (RTL after the freeze): -16.2 ps placed (2 endpoints), -46.8 ps after the tree and repair; run 11 (frozen RTL): -187.8 ps placed, -130.5 ps routed (246 endpoints, 3.2 ns) on the paths that spec 8.8 changed | open | runs 11, 16, signoff |
-| Block hold, FF and SS | slack >= 0 | -15.0 ps after repair at global route (8,141 buffers); -70.2 ps at FF routed (296 endpoints, 3.0 ns; run 10: 1,544 endpoints, 24.3 ns), -36.1 ps at SS; the same in shift mode (run 10: -116.1 ps there, on rst_n into the synchronizer) | open | run 11, signoff |
+| Block setup, SS, tiles by their Liberty | slack >= 0 | run 16 (RTL after the freeze): -16.2 ps placed (2 endpoints), -46.8 ps after the tree and repair, +5.0 ps after repair at global route and -186.6 ps on the route after it (the clock moved); run 11 (frozen RTL): -187.8 ps placed, -130.5 ps routed (246 endpoints, 3.2 ns) on the paths that spec 8.8 changed | open | runs 11, 16, signoff |
+| Block hold, FF and SS | slack >= 0 | run 16: -49.1 ps after the tree (11,126 buffers), +10.0 ps after repair at global route (9,131 more), -69.7 ps on the route after it; run 11: -15.0 ps after repair at global route (8,141 buffers); -70.2 ps at FF routed (296 endpoints, 3.0 ns; run 10: 1,544 endpoints, 24.3 ns), -36.1 ps at SS; the same in shift mode (run 10: -116.1 ps there, on rst_n into the synchronizer) | open | run 11, signoff |
 | Timing flat across the hierarchy | slack >= 0 | setup -130.5 ps at SS (func); hold -15.9 ps at SS and -44.9 ps at FF (func), -41.1 ps at FF (shift); crossbar request from tile 8 -73.7 ps and load bus to tile 15 -65.9 ps setup; crossbar responses -10.9 ps hold at FF; merge +142.8 ps setup, +18.6 ps hold | open | `make check-flat-timing`, run 11 |
-| Block global route, bank row (R8) | no overflow | 0 overflows before and after repair (10% reserve on M4 to M7) | met | run 11 |
+| Block global route, bank row (R8) | no overflow | 0 overflows before and after repair: run 16 with 5% reserve on M4 to M7 and thirty rounds (ten left 16 over bank 5); run 11 with 10% and ten | met | runs 11, 16 |
 | Block detailed route | no violation | 0 after 7 iterations (1:59 on 8 threads); LVS passes, no antenna violation | met | run 11, signoff |
 | Block outline | about twice as wide as tall | 750.114 x 349.110 um (2.15) as laid out from run 13 on, at the frozen tile outline; 750.114 x 362.070 um in run 11 | met | runs 11, 16, spec 8.7 |
 | Insertion delay over all tiles, SS | <= 595 ps | 738.9 ps at the latest register; tiles end at 678.8 to 729.2 ps | missed | `make check-clock-insertion`, run 11 |
