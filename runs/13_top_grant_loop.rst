@@ -92,7 +92,8 @@ corner, with scan flip-flops, clock gates, 5% derates and 30 ps of
 uncertainty: -16.2 ps, -26.3 ps in all, two endpoints, both a stub
 buffer's read pointer through the head select and the arbiter into a
 bank's enable (a one-way path, 947.9 ps). That is within 2% of the period,
-against -187.8 ps (19%) in run 11.
+against -187.8 ps (19%) in run 11. The placement picture is
+``runs/kf_refit_place.png``.
 
 Global route of run 13
 ----------------------
