@@ -410,17 +410,20 @@ the same cycle; and the lone latency of 144 cycles.
      - Fix, or reason for none
      - Covered by
    * - P1
-     - A candidate first presented in cycle a while the flagged beat of a
-       realignment is at the stub pins in the same cycle is marked stale
-       through ``realign`` in a + 2. A mutant that uses ``realign_next``
-       there misses that check, so the candidate reads the restarted ring
-       with bit 98 clear, and it passed all 12 runs: the one-cycle offset
-       of the port register had no test.
+     - A candidate first presented in cycle a, with ``candidate_ready``
+       low, while the flagged beat of a realignment is at the stub pins in
+       the same cycle is marked stale through ``realign`` in a + 2. A
+       mutant that uses ``realign_next`` there misses that check, so the
+       candidate reads the restarted ring with bit 98 clear, and it passed
+       all 12 runs: the one-cycle offset of the port register had no test.
+       (With ready high the word's entry check still catches it.)
      - Medium
-     - A directed case in the realignment run presents candidates 0, 1
-       and 2 cycles before the flagged beat reaches the pins, held and
-       transferred, and requires bit 98.
-     - ``kf_refit_tb +test=realign`` (see the README for its state)
+     - A directed case in the realignment run puts the flagged beat at the
+       pins 0, 1 and 2 cycles after a candidate's first presentation, with
+       the candidate held across the flag and with a transfer in the next
+       cycle, and requires bit 98. The mutant now fails that run on three
+       candidates; the other 11 runs do not see it.
+     - ``kf_refit_tb +test=realign``
    * - P2
      - A read of beat 0 that wins its bank in the cycle after a
        realignment's beat leaves the stub port register is flagged only

@@ -11,7 +11,7 @@ module kf_refit_tb;
   // ==========================================================================
 
   localparam int MAX_BEATS        = 4096;
-  localparam int MAX_STREAM       = 8192;
+  localparam int MAX_STREAM       = 16384;
   localparam int MAX_CANDIDATES   = 2048;
   localparam int COEF_PACKETS     = 128;
   localparam int ROWS             = 64;
@@ -36,6 +36,13 @@ module kf_refit_tb;
   // 3 + 5 x 16 + 1 = 84 cycles after the acceptance, so a track accepted
   // this many cycles before a realignment still reads a stub after it.
   localparam int READ_AFTER_ACCEPT = 64;
+
+  // Realignment timing: the candidate is presented 0 to 2 cycles before the
+  // flagged beat, and its stale bit is decided by 2 cycles after the flag
+  localparam int REALIGN_OFFSETS  = 3;
+  localparam int DECIDED_AFTER    = 2;
+  localparam int REALIGN_FILLERS  = 140;
+  localparam int REALIGN_TRIES    = 6;
 
   // Merge share, counted in results that leave between the acceptance of a
   // candidate and its own result. With an equal share a backlogged tile
@@ -105,6 +112,7 @@ module kf_refit_tb;
     int           after;       // beats driven before it may be presented
     logic         must_set;    // status bit 98 required
     logic         may_set;     // status bit 98 allowed, the word exact if clear
+    logic         ahead;       // stubs moved at presentation to beats not yet driven
   } packet_t;
 
   // Vectors
@@ -146,6 +154,15 @@ module kf_refit_tb;
   bit           realign_request;
   int           realign_marked;
   int           realign_early;
+  int           realign_offset;
+  int           armed_tag;
+  int           armed_appear;
+  int           armed_flag;
+  int           armed_accept;
+  bit           armed_ready;
+  int           flag_at;
+  int           directed_index;
+  int           directed_tag;
 
   // Candidate port
   packet_t      send_queue   [$];
@@ -165,6 +182,7 @@ module kf_refit_tb;
   int           ready_percent;
   int           ready_low_until;
   bit           ready_hold_low;
+  int           release_results;
   bit           result_held;
   logic [127:0] held_data;
 
@@ -282,6 +300,7 @@ module kf_refit_tb;
     packet.after    = int'(present[index]);
     packet.must_set = 1'b0;
     packet.may_set  = 1'b0;
+    packet.ahead    = 1'b0;
     return packet;
   endfunction
 
@@ -309,6 +328,7 @@ module kf_refit_tb;
     packet.after         = 0;
     packet.must_set      = 1'b0;
     packet.may_set       = 1'b0;
+    packet.ahead         = 1'b0;
     return packet;
   endfunction
 
@@ -331,6 +351,7 @@ module kf_refit_tb;
     packet.after         = 0;
     packet.must_set      = 1'b0;
     packet.may_set       = 1'b0;
+    packet.ahead         = 1'b0;
     return packet;
   endfunction
 
@@ -492,6 +513,9 @@ module kf_refit_tb;
     if (!(result_valid && result_ready)) begin
       return;
     end
+    if (ready_hold_low && release_results > 0) begin
+      release_results--;
+    end
     tag = int'(result_data[7:0]);
     last_progress = cycle;
     if (!pending[tag]) begin
@@ -544,6 +568,9 @@ module kf_refit_tb;
   task automatic take_candidate();
     int tag;
 
+    if (cycle == armed_appear) begin
+      armed_ready = candidate_ready;
+    end
     if (!(candidate_valid && candidate_ready)) begin
       return;
     end
@@ -563,7 +590,10 @@ module kf_refit_tb;
 
     // A stub written over between appearance and acceptance is read after it
     tag = tag_of(port_packet);
-    if (first_rewrite(port_packet.index, port_appear) <= cycle) begin
+    if (tag == armed_tag && port_appear == armed_appear) begin
+      armed_accept = cycle;
+    end
+    if (!port_packet.ahead && first_rewrite(port_packet.index, port_appear) <= cycle) begin
       port_packet.must_set = 1'b1;
     end
     pending[tag]        = 1'b1;
@@ -579,7 +609,7 @@ module kf_refit_tb;
 
     if (!port_valid && send_queue.size() > 0) begin
       head = send_queue[0];
-      if (is_candidate(head) && !stubs_intact(head.index)) begin
+      if (is_candidate(head) && !head.ahead && !stubs_intact(head.index)) begin
         void'(send_queue.pop_front());
         protect_stubs(head.index, -1);
         skipped++;
@@ -590,6 +620,20 @@ module kf_refit_tb;
         port_beats  = beats_driven;
         if (awaiting_flag && is_candidate(port_packet)) begin
           port_packet.must_set = 1'b1;
+        end
+
+        // Stubs on beats still to come are read as written over
+        if (port_packet.ahead) begin
+          for (int step = 0; step < STUB_STEPS; step++) begin
+            port_packet.word[86 + 11*step +: 11] = 11'(((beats_driven + 4 + step) % RING_BEATS) * 2);
+          end
+          port_packet.must_set = 1'b1;
+        end
+
+        // The flagged beat follows the armed candidate by realign_offset cycles
+        if (is_candidate(port_packet) && tag_of(port_packet) == armed_tag && armed_appear == NEVER) begin
+          armed_appear = port_appear;
+          armed_flag   = port_appear + realign_offset;
         end
       end
     end
@@ -633,6 +677,9 @@ module kf_refit_tb;
     // A realignment: the router restarts its count, so its next beat is the
     // flagged first beat of the next lap
     beat = beats_driven;
+    if (cycle + 1 == armed_flag) begin
+      realign_request = 1'b1;
+    end
     if (realign_request) begin
       beat = (beats_driven / RING_BEATS + 1) * RING_BEATS;
     end
@@ -650,6 +697,7 @@ module kf_refit_tb;
     if (realign_request) begin
       realign_request = 1'b0;
       beats_driven    = beat;
+      flag_at         = cycle + 1;
       mark_realigned(beat);
     end
     stub_valid <= 1'b1;
@@ -672,7 +720,7 @@ module kf_refit_tb;
     bit ready;
 
     if (ready_hold_low) begin
-      ready = 1'b0;
+      ready = release_results > 0;
     end else if (cycle + 1 < ready_low_until) begin
       ready = 1'b0;
     end else begin
@@ -1229,6 +1277,189 @@ module kf_refit_tb;
     end
   endtask
 
+  // A candidate on stubs that the ring still holds, under a free tag
+  task automatic directed_packet(input bit ahead, output packet_t packet);
+    int      index;
+    int      tag;
+    bit      used;
+
+    index = -1;
+    for (int tries = 0; tries < candidate_count && index < 0; tries++) begin
+      if (ahead || stubs_intact(directed_index)) begin
+        index = directed_index;
+      end
+      directed_index = (directed_index + 1) % candidate_count;
+    end
+    if (index < 0) begin
+      fail("bench: no candidate with its stubs intact");
+      index = 0;
+    end
+
+    tag = -1;
+    for (int tries = 0; tries < TAGS && tag < 0; tries++) begin
+      used = pending[directed_tag] || (port_valid && is_candidate(port_packet) && tag_of(port_packet) == directed_tag);
+      foreach (send_queue[position]) begin
+        if (is_candidate(send_queue[position]) && tag_of(send_queue[position]) == directed_tag) begin
+          used = 1'b1;
+        end
+      end
+      if (!used) begin
+        tag = directed_tag;
+      end
+      directed_tag = (directed_tag + 1) % TAGS;
+    end
+    if (tag < 0) begin
+      fail("bench: no free tag");
+      tag = 0;
+    end
+
+    packet       = derived_packet(index, int'(candidates[index][13:8]), tag);
+    packet.after = 0;
+    packet.ahead = ahead;
+  endtask
+
+  task automatic arm_realign(input int tag, input int offset);
+    armed_tag      = tag;
+    realign_offset = offset;
+    armed_appear   = NEVER;
+    armed_flag     = NEVER;
+    armed_accept   = NEVER;
+  endtask
+
+  // Outcome of the armed candidate once its stale bit is decided: 1 held at
+  // the port across the flag, 2 taken in the cycle after its presentation
+  // with candidate_ready low, 0 any other case
+  task automatic armed_outcome(output int outcome);
+    while (armed_flag == NEVER || cycle <= armed_flag + DECIDED_AFTER) begin
+      @(negedge clk);
+    end
+    if (flag_at != armed_flag) begin
+      fail($sformatf("bench: flagged beat in cycle %0d, not %0d", flag_at, armed_flag));
+    end
+    if (armed_ready) begin
+      outcome = 0;
+    end else if (armed_accept == NEVER) begin
+      outcome = 1;
+    end else if (armed_accept == armed_appear + 1) begin
+      outcome = 2;
+    end else begin
+      outcome = 0;
+    end
+    $display("realignment %0d cycles after tag %0d was presented in cycle %0d: candidate_ready %0d, taken %0s",
+             realign_offset, armed_tag, armed_appear, armed_ready,
+             armed_accept == NEVER ? "after the flag" : $sformatf("in cycle %0d", armed_accept));
+    armed_tag  = -1;
+    armed_flag = NEVER;
+  endtask
+
+  // The flagged beat comes 0, 1 and 2 cycles after a candidate is first
+  // presented, so that its reference is taken from the count before the
+  // restart and every read of it comes after. Each offset is run with the
+  // candidate held at the port across the flag, and with its transfer in
+  // the cycle after its presentation. The fillers read beats still to come,
+  // so that their results carry bit 98 whatever the ring holds.
+  task automatic realign_timing();
+    bit      held   [REALIGN_OFFSETS];
+    bit      stream [REALIGN_OFFSETS];
+    int      outcome;
+    int      offset;
+    int      since;
+    packet_t packet;
+
+    foreach (held[position]) begin
+      held[position]   = 1'b0;
+      stream[position] = 1'b0;
+    end
+
+    // Held: the block is full with the results held, and results leave one
+    // at a time until the waiting word moves on and the armed one follows.
+    // The offsets run from 2 down to 0, because the flag of a later try would
+    // mark an earlier candidate stale again while it waits for its reads.
+    ready_hold_low = 1'b1;
+    for (int filler = 0; filler < REALIGN_FILLERS; filler++) begin
+      directed_packet(1'b1, packet);
+      send(packet);
+    end
+    while (!port_valid || cycle - port_appear < FULL_CYCLES) begin
+      @(negedge clk);
+    end
+    for (int tries = 0; tries < REALIGN_TRIES; tries++) begin
+      offset = -1;
+      for (int position = 0; position < REALIGN_OFFSETS; position++) begin
+        if (!held[position]) begin
+          offset = position;
+        end
+      end
+      if (offset < 0) begin
+        break;
+      end
+      directed_packet(1'b0, packet);
+      arm_realign(tag_of(packet), offset);
+      protect_stubs(packet.index, 1);
+      send_queue.push_front(packet);
+      while (armed_appear == NEVER) begin
+        release_results = 1;
+        while (release_results > 0 && armed_appear == NEVER) begin
+          @(negedge clk);
+        end
+        since = 0;
+        while (since < 24 && armed_appear == NEVER) begin
+          @(negedge clk);
+          since++;
+        end
+      end
+      release_results = 0;
+      armed_outcome(outcome);
+      if (outcome == 1) begin
+        held[offset] = 1'b1;
+      end else if (outcome == 2) begin
+        stream[offset] = 1'b1;
+      end
+    end
+    ready_hold_low = 1'b0;
+    wait_quiet();
+
+    // Transfer in the next cycle: a short burst into the idle block, armed
+    // at a later word in each try, so that every track in it is accepted
+    // within READ_AFTER_ACCEPT of the flag
+    for (int tries = 0; tries < REALIGN_TRIES; tries++) begin
+      offset = -1;
+      for (int position = REALIGN_OFFSETS - 1; position >= 0; position--) begin
+        if (!stream[position]) begin
+          offset = position;
+        end
+      end
+      if (offset < 0) begin
+        break;
+      end
+      wait_cycles(pick(20, 40));
+      for (int position = 0; position < 6 + tries; position++) begin
+        directed_packet(1'b0, packet);
+        if (position == 3 + tries) begin
+          arm_realign(tag_of(packet), offset);
+        end
+        send(packet);
+      end
+      armed_outcome(outcome);
+      if (outcome == 1) begin
+        held[offset] = 1'b1;
+      end else if (outcome == 2) begin
+        stream[offset] = 1'b1;
+      end
+      wait_quiet();
+    end
+
+    for (int position = 0; position < REALIGN_OFFSETS; position++) begin
+      if (!held[position]) begin
+        fail($sformatf("bench: no candidate held at the port across a flag %0d cycles after its presentation", position));
+      end
+      if (!stream[position]) begin
+        fail($sformatf("bench: no candidate taken in the cycle after its presentation with a flag %0d cycles after it",
+                       position));
+      end
+    end
+  endtask
+
   // The router restarts its own count in mid-traffic, so that its flag
   // comes at a pointer other than 0: first with tracks in the tiles and
   // candidates on their way to them, then with the results held, the
@@ -1280,6 +1511,7 @@ module kf_refit_tb;
     end
     $display("realignment: %0d references marked stale, %0d more tracks that may have read every stub before",
              realign_marked, realign_early);
+    realign_timing();
     end_run();
   endtask
 
@@ -1407,6 +1639,15 @@ module kf_refit_tb;
     realign_request = 1'b0;
     realign_marked  = 0;
     realign_early   = 0;
+    realign_offset  = 0;
+    armed_tag       = -1;
+    armed_appear    = NEVER;
+    armed_flag      = NEVER;
+    armed_accept    = NEVER;
+    armed_ready     = 1'b0;
+    flag_at         = NEVER;
+    directed_index  = 0;
+    directed_tag    = 0;
     port_valid      = 1'b0;
     port_packet     = '0;
     port_appear     = 0;
@@ -1417,6 +1658,7 @@ module kf_refit_tb;
     ready_percent   = 100;
     ready_low_until = 0;
     ready_hold_low  = 1'b0;
+    release_results = 0;
     result_held     = 1'b0;
     held_data       = '0;
     pending_count   = 0;
