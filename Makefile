@@ -87,7 +87,7 @@ CI_LOGS ?= build/ci
 # global placement with its floorplan check, and the early runs of both levels
 ci:
 	scripts/ci/run_checks.sh $(CI_LOGS) \
-	  model        '$(MAKE) --no-print-directory check-model check-vectors check-shift-sync' \
+	  model        '$(MAKE) --no-print-directory check-model check-vectors check-shift-sync check-proofs' \
 	  function     '$(MAKE) --no-print-directory signoff-function' \
 	  tile-place   '$(MAKE) --no-print-directory tile-place tile-check' \
 	  early-tile   '$(MAKE) --no-print-directory early-tile' \

@@ -433,8 +433,10 @@ the same cycle; and the lone latency of 144 cycles.
      - Low
      - A bounded proof on the crossbar that every read granted with
        ``realign`` high or a stale table entry gives ``fill_overwritten``
-       three cycles later.
-     - Open (crossbar proof)
+       three cycles later, with the right tile's fill and track. It passes
+       at 12 cycles after reset and fails with the realignment term or
+       the stale term removed.
+     - ``make check-proofs`` (tests/proofs/kf_crossbar_proof.sby), in CI
    * - P3
      - A candidate that transfers in cycle T with the count of T + 1 equal
        to ref + 1024 has that lap seen only by the skid buffer's entry
@@ -444,7 +446,12 @@ the same cycle; and the lone latency of 144 cycles.
      - Low
      - A bounded proof on the candidate port that a reference held through
        a cycle with the count at ref + 1024 comes out stale, wherever the
-       word sits (pins, port register, head, tail).
+       word sits (pins, port register, head, tail). Tried: from reset the
+       lap comes about 1,026 cycles in, so a proof of 12 cycles passed on
+       the RTL without the entry term as well (it proves nothing), and a
+       run of 1,040 cycles had reached cycle 452 after 21 minutes. A proof
+       from a free start state needs assumptions that the state is
+       reachable.
      - Open (candidate port proof)
    * - P4
      - The interface gave 3 cycles from a candidate's transfer to its

@@ -52,7 +52,7 @@ SRAM_MODELS    = rtl/sim/fakeram_256x64.sv rtl/sim/fakeram7_64x256.sv
 
 .PHONY: own-checks check-slvt-tile check-slvt-all check-four-state check-flat-timing \
 	check-clock-insertion check-utilization check-channels check-scan-shift \
-	check-scan-shift-tile check-scan-shift-block check-bad-inputs check-shift-sync
+	check-scan-shift-tile check-scan-shift-block check-bad-inputs check-shift-sync check-proofs
 
 # ============================================================================
 # SLVT share
@@ -306,6 +306,8 @@ check-bad-inputs:
 	@mkdir -p $(BAD_DIR)
 	@sed -e "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(TILE_NETLIST) > $(BAD_DIR)/kf_tile_cut_chain.v
 	@printf 'not a database\n' > $(BAD_DIR)/junk.odb
+	@rm -rf $(BAD_DIR)/rtl_no_realign && cp -r rtl $(BAD_DIR)/rtl_no_realign
+	@sed -i 's/= stale | read1_realign_q | unwritten/= stale | 1'"'"'b0 | unwritten/' $(BAD_DIR)/rtl_no_realign/kf_crossbar.sv
 	@failed=0; \
 	  $(call expect_failure,missing block netlist, \
 	    $(MAKE) --no-print-directory check-flat-timing BLOCK_NETLIST=$(BAD_DIR)/missing.v CHECKS_DIR=$(BAD_DIR)/run); \
@@ -319,6 +321,8 @@ check-bad-inputs:
 	    $(MAKE) --no-print-directory check-slvt-all BLOCK_ODB=$(TILE_ODB) CHECKS_DIR=$(BAD_DIR)/run); \
 	  $(call expect_failure,synchronizer proof with test_mode at 0, \
 	    $(MAKE) --no-print-directory check-shift-sync PROOF_TEST_MODE=0 CHECKS_DIR=$(BAD_DIR)/run); \
+	  $(call expect_failure,crossbar without the realignment term, \
+	    $(MAKE) --no-print-directory check-proofs PROOF_RTL=$(BAD_DIR)/rtl_no_realign CHECKS_DIR=$(BAD_DIR)/run); \
 	  exit $$failed
 
 # ============================================================================
@@ -345,10 +349,47 @@ check-shift-sync:
 	fi
 
 # ============================================================================
+# Bounded proofs
+# ============================================================================
+
+# SymbiYosys runs on a wrapper that resets the design once and then drives
+# its inputs freely. PROOF_RTL can name a modified copy of rtl/ on which a
+# proof must fail. A run that ends without a readable PASS or FAIL fails.
+PROOF_RTL     ?= rtl
+PROOF_DIR      = $(CHECKS_DIR)/proofs
+PROOF_TIMEOUT ?= 120
+
+# $(call proof_run,LABEL,NAME,DEPTH,STATEMENT)
+define proof_run
+	@mkdir -p $(PROOF_DIR)
+	@rm -rf $(PROOF_DIR)/$(2) $(PROOF_DIR)/$(2).log
+	@start=$$(date +%s); \
+	  PROOF_RTL=$(PROOF_RTL) timeout $(PROOF_TIMEOUT) sby -f -d $(PROOF_DIR)/$(2) tests/proofs/$(2).sby \
+	    > $(PROOF_DIR)/$(2).log 2>&1; status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  result=$$(cat $(PROOF_DIR)/$(2)/status 2> /dev/null | cut -d ' ' -f 1); \
+	  if [ $$status -eq 0 ] && [ "$$result" = PASS ] && \
+	     grep -q 'Checking assertions in step $(3)\.\.' $(PROOF_DIR)/$(2).log; then \
+	    echo "PROOF $(1): PASS: $(4), bounded at $(3) cycles after reset ($$seconds s)"; \
+	  elif [ "$$result" = FAIL ]; then \
+	    grep 'failed assertion' $(PROOF_DIR)/$(2).log | sed 's/^.*summary: */  /'; \
+	    echo "PROOF $(1): FAIL: counterexample in $(PROOF_DIR)/$(2)/engine_0/trace.vcd ($$seconds s)"; exit 1; \
+	  else \
+	    echo "PROOF $(1): FAIL: no result (status $$status, log $(PROOF_DIR)/$(2).log)"; exit 1; \
+	  fi
+endef
+
+check-proofs:
+	@$(call require,PROOF P2,sby $(YOSYS) yosys-smtbmc yices-smt2 timeout, \
+	  tests/cases/icg_cell.sv tests/proofs/kf_crossbar_proof.sby tests/proofs/kf_crossbar_proof.sv \
+	  $(PROOF_RTL)/kf_clock_gate.sv $(PROOF_RTL)/kf_crossbar.sv)
+	$(call proof_run,P2,kf_crossbar_proof,12,every read granted with realign or a stale entry is overwritten at its fill)
+
+# ============================================================================
 # All checks
 # ============================================================================
 
-OWN_CHECKS ?= check-slvt-tile check-slvt-all check-four-state check-shift-sync check-utilization \
+OWN_CHECKS ?= check-slvt-tile check-slvt-all check-four-state check-shift-sync check-proofs check-utilization \
 	      check-channels check-scan-shift check-flat-timing check-clock-insertion
 
 # Each check runs to its end even when an earlier one fails

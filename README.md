@@ -104,7 +104,7 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the model's self-test and vector check, the synchronizer proof, `signoff run --only
+It runs the model's self-test and vector check, the synchronizer proof, the crossbar's bounded proof, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the tile flow through
 global placement with the floorplan and scan check, and `signoff run --early`
 on the placed tile and on the synthesized block. Other targets:
@@ -139,6 +139,7 @@ TOP_VARIANT=r11`), on the tile of run 07. The project's own checks are:
 | `make check-scan-shift` | a pattern shifted through every chain of both levels at gate level (Verilator) |
 | `make check-four-state` | no unknown control output after reset (Icarus) |
 | `make check-shift-sync` | proof that with test_mode at 1 the reset synchronizer's output equals rst_n for every state of its flip-flops (the shift SDC's one exception inside the clock) |
+| `make check-proofs` | bounded proof (SymbiYosys, 12 cycles after reset) that every crossbar read granted with a realignment or a stale reference is flagged overwritten at its fill (review finding P2) |
 | `make own-checks` | all of the above, one verdict line each |
 
 Each was seen to fail on a bad input (`make check-bad-inputs` keeps the quick
