@@ -95,7 +95,7 @@ settings of commit 3d5e2e8.
 The project needs the machine's `signoff` command (the project's sign-off;
 only `SIGNOFF PASS` is signed off), Yosys with `read_slang`, OpenROAD and
 OpenSTA, OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform,
-Verilator 5, Icarus Verilog, KLayout and Python 3. `.ci/run` installs the
+Verilator 5, Icarus Verilog, SymbiYosys with Yices, KLayout and Python 3. `.ci/run` installs the
 Debian packages it uses and fails if one of these tools is missing.
 
 ## Commands
