@@ -381,7 +381,7 @@ endef
 
 check-proofs:
 	@$(call require,PROOF P2,sby $(YOSYS) yosys-smtbmc yices-smt2 timeout, \
-	  tests/cases/icg_cell.sv tests/proofs/kf_crossbar_proof.sby tests/proofs/kf_crossbar_proof.sv \
+	  tests/proofs/icg_cell.sv tests/proofs/kf_crossbar_proof.sby tests/proofs/kf_crossbar_proof.sv \
 	  $(PROOF_RTL)/kf_clock_gate.sv $(PROOF_RTL)/kf_crossbar.sv)
 	$(call proof_run,P2,kf_crossbar_proof,12,every read granted with realign or a stale entry is overwritten at its fill)
 
