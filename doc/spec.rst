@@ -841,6 +841,36 @@ balance tolerance of the top's branches. The first two alone reach 107 ps
 in this estimate, so the tile pins must come within about 30 ps of each
 other for the limit to hold.
 
+7.4 Repair on the route
+-----------------------
+
+The route moves the clock of branches whose feed is a long wire from an
+earlier H-tree tap, so that hold passes at the global-route estimate and
+misses on the extracted route (run 21: +3.4 ps estimated, -41.6 ps at FF
+routed). The routed block is therefore repaired once more on its own
+extraction (``make top-eco``, ``eco.tcl``), in these steps:
+
+=========  ===============================================================
+Step       Action
+=========  ===============================================================
+design     slew and capacitance repair with 10% margin
+clock      delay buffers of the global-route balance taken out of late
+           branches, one at a time, while the branch's worst hold slack
+           improves and setup into it keeps 5 ps
+setup      setup repair to 5 ps, without gate cloning
+hold       hold repair to 4 ps
+ports      a buffer for every output port driven straight from logic
+clockfix   buffers without loads removed, and a buffer beside any register
+           whose clock pin exceeds 60 ps, in a router window of their own
+=========  ===============================================================
+
+A net that an edit changes loses its extracted parasitics, so placement
+estimates are loaded first and the extraction is read over them. Each
+changed net then reads as its placement estimate and every other net keeps
+its extraction. A chain of delay buffers always keeps its first buffer, so
+that only the short nets between them change. Only new and resized cells
+are legalised, and only the nets at their pins are routed again.
+
 8 Floorplan
 ===========
 

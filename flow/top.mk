@@ -75,11 +75,14 @@ top-repair-trial:
 
 # Repairs setup and hold on TOP_VARIANT's routed database with its extracted
 # parasitics, routes the changed nets again and writes ECO_VARIANT, which
-# then gets the flow's final report and GDS
+# then gets the flow's final report and GDS. The run reads a copy of the
+# script, since OpenROAD reads its script as it goes.
 ECO_VARIANT ?= $(TOP_VARIANT)e
 ECO_SOURCE   = $(call flow_results,kf_refit,$(TOP_VARIANT))
 ECO_RESULTS  = $(call flow_results,kf_refit,$(ECO_VARIANT))
-ECO_ORFS     = $(call orfs,kf_refit,$(ECO_VARIANT)) TILE_VIEWS=$(TILE_VIEWS) TILE_GDS=$(TILE_GDS) NUM_CORES=8
+ECO_CORES   ?= 8
+ECO_ORFS     = $(call orfs,kf_refit,$(ECO_VARIANT)) TILE_VIEWS=$(TILE_VIEWS) TILE_GDS=$(TILE_GDS) NUM_CORES=$(ECO_CORES) \
+	ECO_STEPS="design clock setup hold ports clockfix" ECO_HOLD_MARGIN=4
 
 .PHONY: top-eco
 top-eco:
@@ -88,6 +91,8 @@ top-eco:
 	cp $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/6_0_eco.sdc
 	cp $(ECO_SOURCE)/6_final.spef $(ECO_RESULTS)/6_0_eco.spef
 	cp $(ECO_SOURCE)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	cp $(ECO_SOURCE)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SCRIPTS)/eco.tcl $(ECO_RESULTS)/6_0_eco.tcl
+	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_RESULTS)/6_0_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds

@@ -3,14 +3,18 @@
 # ============================================================================
 
 # Reads the routed database and its extracted parasitics (copied into the
-# results as 6_0_eco.*), repairs what ECO_STEPS names (design: slew and
-# capacitance; setup; hold), places only the new and resized cells, reroutes
-# the nets whose pins changed and writes 6_1_fill.odb for the flow's final
-# report and GDS. The tile runs it with design alone, the block with all
-# three.
+# results as 6_0_eco.*), repairs what ECO_STEPS names, places only the new
+# and resized cells, reroutes the nets whose pins changed and writes
+# 6_1_fill.odb for the flow's final report and GDS. The tile runs it with
+# design alone, the block with every step.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_eco.odb 6_0_eco.sdc
+# ECO_LATE_ONLY = 1 runs the clock edits alone on a routed repair
+if {[env_var_equals ECO_LATE_ONLY 1]} {
+    load_design 6_1_fill.odb 6_1_fill.sdc
+} else {
+    load_design 6_0_eco.odb 6_0_eco.sdc
+}
 
 set ::clock_tree_built 1
 source $::env(TIMING_SDC)
@@ -18,9 +22,7 @@ set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco.spef
-}
+
 
 set block [ord::get_db_block]
 
@@ -35,87 +37,316 @@ proc slack_line {label} {
         [sta::time_sta_ui [sta::worst_slack_scene $fast min]] \
         [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]]
 }
-slack_line "before repair"
 
 # ----------------------------------------------------------------------------
-# Repair
+# Clock delay on late branches
 # ----------------------------------------------------------------------------
 
-# Cells as they stand before repair, by master
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-}
-
-# Layers and capacities as at global route
-source $::env(FASTROUTE_TCL)
-if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
-    source $::env(PRE_GLOBAL_ROUTE_TCL)
-}
-
-remove_fillers
-global_route -start_incremental
-
-set eco_steps [expr {[env_var_exists_and_non_empty ECO_STEPS] ? $::env(ECO_STEPS) : "design setup hold"}]
-foreach step $eco_steps {
-    if {$step ni {design setup hold}} {
-        error "eco.tcl: unknown step $step in ECO_STEPS"
-    }
-}
-puts "ECO steps: $eco_steps"
-if {"design" in $eco_steps} {
-    repair_design -slew_margin 10 -cap_margin 10 -verbose
-}
-if {"setup" in $eco_steps} {
-    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_gate_cloning -verbose
-}
-if {"hold" in $eco_steps} {
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
-        -max_buffer_percent $::env(REPAIR_BUFFER_PERCENT) -verbose
-}
-
-# Only new and resized cells move in legalisation
-set locked {}
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    } else {
-        lappend changed $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Wires of every net at a new or resized cell are routed again
-set nets [dict create]
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set nets [$net getName] $net
+# The clock balance of the global route puts delay buffers in front of tile
+# pins, clock gates and region roots. Where the route made a branch's feed
+# later than its estimate (a gate fed from an earlier H-tree tap through a
+# long wire), the branch's registers miss hold, so the delay is taken out
+# again one buffer at a time: a removal stays if the worst hold slack of
+# the branch's inputs and outputs improves and setup into it keeps its
+# margin, and is undone otherwise. A chain keeps its first buffer, so that
+# only the short nets between delay buffers change: a changed net is
+# estimated from placement, and an H-tree net read so (on M4) put setup at
+# -1.28 ns in the first trial.
+proc eco_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
         }
     }
+    return NULL
 }
-dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+
+proc eco_is_delay {inst} {
+    return [regexp {^clock_(grt|branch)_delay_\d+$} [$inst getName]]
+}
+
+proc eco_sta_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Registers, tiles and SRAMs below NET, through buffers and clock gates
+proc eco_clock_sinks {net} {
+    set sinks {}
+    set queue [list $net]
+    while {[llength $queue] > 0} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV|HB)} $master]} {
+                lappend queue [[$inst findITerm Y] getNet]
+            } elseif {[string match ICG* $master]} {
+                lappend sinks $inst
+                lappend queue [[$inst findITerm GCLK] getNet]
+            } else {
+                lappend sinks $inst
+            }
+        }
+    }
+    return $sinks
+}
+
+proc eco_worst {pins property} {
+    set worst 1e9
+    foreach pin $pins {
+        set slack [get_property $pin $property]
+        if {[string is double -strict $slack] && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# Moves the loads of a delay buffer's output onto its input, or back
+proc eco_bypass {inst} {
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set moved {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input
+            lappend moved $iterm
+        }
+    }
+    eco_estimate [list $input $output]
+    return $moved
+}
+
+proc eco_restore {inst moved} {
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    eco_estimate [list $input $output]
+}
+
+proc eco_estimate {nets} {
+    foreach net $nets {
+        set found [get_nets -quiet [$net getName]]
+        if {[llength $found] != 1} {
+            error "eco.tcl: no timing net for [$net getName]"
+        }
+        est::estimate_parasitic_net [lindex $found 0]
     }
 }
-puts "ECO: [llength $changed] new or resized cells, [dict size $nets] nets to route"
-global_route -end_incremental
-orfs_write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
+
+set ::eco_touched {}
+proc eco_clock_trim {margin setup_margin} {
+    set block [ord::get_db_block]
+
+    # Each chain's last buffer, with the chain's buffers in order
+    set chains [dict create]
+    foreach inst [$block getInsts] {
+        if {![eco_is_delay $inst]} {
+            continue
+        }
+        set loads [lsearch -all -inline -not [[[$inst findITerm Y] getNet] getITerms] [$inst findITerm Y]]
+        if {[llength $loads] == 1 && [eco_is_delay [[lindex $loads 0] getInst]]} {
+            continue
+        }
+        set chain [list $inst]
+        while 1 {
+            set net    [[[lindex $chain 0] findITerm A] getNet]
+            set driver [eco_driver $net]
+            if {$driver eq "NULL" || [llength [$net getITerms]] != 2 || ![eco_is_delay [$driver getInst]]} {
+                break
+            }
+            set chain [linsert $chain 0 [$driver getInst]]
+        }
+        dict set chains [$inst getName] $chain
+    }
+
+    # The pins each chain's branch captures on and launches from
+    set capture [dict create]
+    set launch  [dict create]
+    dict for {name chain} $chains {
+        set in_pins  {}
+        set out_pins {}
+        foreach sink [eco_clock_sinks [[[lindex $chain end] findITerm Y] getNet]] {
+            foreach iterm [$sink getITerms] {
+                set term [$iterm getMTerm]
+                if {[$term getName] in {CLK clk GCLK} || [$term getSigType] in {POWER GROUND}} {
+                    continue
+                }
+                if {[$iterm isInputSignal]} {
+                    lappend in_pins [eco_sta_pin $iterm]
+                } elseif {[$iterm isOutputSignal]} {
+                    lappend out_pins [eco_sta_pin $iterm]
+                }
+            }
+        }
+        dict set capture $name $in_pins
+        dict set launch  $name $out_pins
+    }
+    puts "ECO clock: [dict size $chains] delay chains"
+
+    set removed {}
+    for {set pass 0} {$pass < 8} {incr pass} {
+        set changes 0
+        dict for {name chain} $chains {
+            if {[llength $chain] < 2} {
+                continue
+            }
+            set in_pins [dict get $capture $name]
+            set hold [eco_worst $in_pins slack_min]
+            if {$hold >= $margin} {
+                continue
+            }
+            set out_pins [dict get $launch $name]
+            set before [expr {min($hold, [eco_worst $out_pins slack_min])}]
+            set inst  [lindex $chain end]
+            set moved [eco_bypass $inst]
+            set hold_after  [expr {min([eco_worst $in_pins slack_min], [eco_worst $out_pins slack_min])}]
+            set setup_after [eco_worst $in_pins slack_max]
+            if {$hold_after > $before && $setup_after >= $setup_margin} {
+                dict set chains $name [lrange $chain 0 end-1]
+                lappend removed $inst
+                incr changes
+                puts [format "ECO clock: %s out, hold %.1f -> %.1f ps, setup %.1f ps" \
+                    [$inst getName] $before $hold_after $setup_after]
+            } else {
+                eco_restore $inst $moved
+            }
+        }
+        if {$changes == 0} {
+            break
+        }
+    }
+
+    foreach inst $removed {
+        lappend ::eco_touched [[[$inst findITerm A] getNet] getName]
+        set output [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+    puts "ECO clock: [llength $removed] delay buffers removed"
+}
 
 # ----------------------------------------------------------------------------
-# Route
+# Buffers without loads
+# ----------------------------------------------------------------------------
+
+# Timing repair at the clock-tree step left a clone of a region root with no
+# load, 230 um from the pair buffer that drives it (run 21), whose input
+# then broke the slew limit. Such buffers go, and their input nets are
+# routed again. The tree builder's dummy loads (clkload*) stay.
+proc eco_unloaded_buffers {} {
+    set block [ord::get_db_block]
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [string match clkload* [$inst getName]]} {
+            continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} {
+            continue
+        }
+        set input [[$inst findITerm A] getNet]
+        puts "ECO unloaded: [$inst getName] on [$input getName]"
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} {
+            odb::dbNet_destroy $output
+        }
+        lappend ::eco_touched [$input getName]
+        eco_estimate [list $input]
+        incr removed
+    }
+    puts "ECO unloaded: $removed buffers removed"
+}
+
+# ----------------------------------------------------------------------------
+# Register clock pins over the slew limit
+# ----------------------------------------------------------------------------
+
+# A register at the far end of a leaf net gets a buffer of its own beside
+# it. The limit is read at the slow corner, whose slew at these pins came
+# within 1 ps of the typical one in run 21.
+proc eco_clock_pin_slew {limit} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set pin  [get_pins "[$inst getName]/CLK"]
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew] || $slew <= $limit} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set name eco_clock_slew_$count
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL] $name]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set iterm [$inst findITerm CLK]
+        set leaf  [$iterm getNet]
+        set net   [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $leaf
+        [$buffer findITerm Y] connect $net
+        $iterm disconnect
+        $iterm connect $net
+        eco_estimate [list $leaf $net]
+        puts [format "ECO clock slew: %s %.1f ps -> %.1f ps" [get_full_name $pin] $slew [get_property $pin slew_max]]
+        incr count
+    }
+    puts "ECO clock slew: $count register clock pins buffered"
+}
+
+# ----------------------------------------------------------------------------
+# Output ports without a buffer
+# ----------------------------------------------------------------------------
+
+proc eco_port_buffers {} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+    set count  0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT"} {
+            continue
+        }
+        set net    [$bterm getNet]
+        set driver [eco_driver $net]
+        if {$driver eq "NULL" || [regexp {^(BUF|TIE)} [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set name "eco_port_buffer_$count"
+        set inst [odb::dbInst_create $block $master $name]
+        set box  [$bterm getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lassign [[$driver getInst] getLocation] x y
+        $inst setLocation [expr {($pin_x + $x) / 2}] [expr {($pin_y + $y) / 2}]
+        $inst setPlacementStatus PLACED
+        set output [odb::dbNet_create $block "${name}_net"]
+        [$inst findITerm Y] connect $output
+        $bterm disconnect
+        $bterm connect $output
+        [$inst findITerm A] connect $net
+        eco_estimate [list $net $output]
+        puts "ECO port: [$bterm getName] buffered at [[$driver getInst] getName]/[[$driver getMTerm] getName]"
+        incr count
+    }
+    puts "ECO port: $count output ports buffered"
+}
+
+# ----------------------------------------------------------------------------
+# Route with retries
 # ----------------------------------------------------------------------------
 
 # The router can stop with DRT-1231 on a pin that the new cells left without
@@ -123,49 +354,237 @@ orfs_write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
 # at the SE pin of a context register). That net's wires are then destroyed
 # as well and the route runs again, a few times at most. The pin's name is
 # read from this session's log, which the flow writes as it goes.
-set log_file $::env(LOG_DIR)/6_0_eco.log
-for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1} message]} {
-        break
-    }
-    if {$attempt >= 6 || ![string match *DRT-1231* $message]} {
-        error "eco.tcl: detailed route failed: $message"
-    }
-    set channel [open $log_file]
-    set text [read $channel]
-    close $channel
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-    if {[llength $pins] == 0} {
-        error "eco.tcl: DRT-1231 without a pin name in $log_file"
-    }
-    set pin [lindex $pins end]
-    set slash [string last / $pin]
-    set inst_name [string range $pin 0 [expr {$slash - 1}]]
-    set term_name [string range $pin [expr {$slash + 1}] end]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-        regsub -all {\\} $inst_name {} inst_name
+proc eco_route {report} {
+    set block [ord::get_db_block]
+    set log_file $::env(LOG_DIR)/6_0_eco.log
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/$report -verbose 1} message]} {
+            break
+        }
+        if {$attempt >= 6 || ![string match *DRT-1231* $message]} {
+            error "eco.tcl: detailed route failed: $message"
+        }
+        set channel [open $log_file]
+        set text [read $channel]
+        close $channel
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+        if {[llength $pins] == 0} {
+            error "eco.tcl: DRT-1231 without a pin name in $log_file"
+        }
+        set pin [lindex $pins end]
+        set slash [string last / $pin]
+        set inst_name [string range $pin 0 [expr {$slash - 1}]]
+        set term_name [string range $pin [expr {$slash + 1}] end]
         set inst [$block findInst $inst_name]
-    }
-    if {$inst eq "NULL" || [set iterm [$inst findITerm $term_name]] eq "NULL"} {
-        error "eco.tcl: no pin $pin in the database"
-    }
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        error "eco.tcl: no net at $pin"
-    }
-    set pin_name $pin
-    puts "ECO: route attempt $attempt stopped at $pin_name; wires of [$net getName] destroyed"
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+        if {$inst eq "NULL"} {
+            regsub -all {\\} $inst_name {} inst_name
+            set inst [$block findInst $inst_name]
+        }
+        if {$inst eq "NULL" || [set iterm [$inst findITerm $term_name]] eq "NULL"} {
+            error "eco.tcl: no pin $pin in the database"
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            error "eco.tcl: no net at $pin"
+        }
+        set pin_name $pin
+        puts "ECO: route attempt $attempt stopped at $pin_name; wires of [$net getName] destroyed"
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
     }
 }
-check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+# ----------------------------------------------------------------------------
+# Clock edits in a window of their own
+# ----------------------------------------------------------------------------
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# Taking out a buffer without loads, or putting one beside a register's clock
+# pin, stopped the router's incremental mode inside repair_timing with
+# GRT-0703 (run 21 trials). Both edits get a window of their own after the
+# repair's, which closed without an error in trial r21t.
+proc eco_clock_edits {} {
+    set block [ord::get_db_block]
+    global_route -start_incremental
+    set ::eco_touched {}
+    eco_unloaded_buffers
+    eco_clock_pin_slew 60.0
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_clock_slew_* [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst [$block getInsts] {
+        if {[string match eco_clock_slew_* [$inst getName]]} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    lappend ::eco_touched [$net getName]
+                }
+            }
+        }
+    }
+    foreach name [lsort -unique $::eco_touched] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "ECO clock edits: [llength [lsort -unique $::eco_touched]] nets to route"
+    global_route -end_incremental
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+if {[env_var_equals ECO_LATE_ONLY 1]} {
+    source $::env(FASTROUTE_TCL)
+    if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
+        source $::env(PRE_GLOBAL_ROUTE_TCL)
+    }
+    estimate_parasitics -placement
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco.spef
+    }
+} else {
+    # Cells as they stand before repair, by master
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [[$inst getMaster] getName]
+    }
+
+    # Layers and capacities as at global route
+    source $::env(FASTROUTE_TCL)
+    if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
+        source $::env(PRE_GLOBAL_ROUTE_TCL)
+    }
+
+    remove_fillers
+    global_route -start_incremental
+
+    # A net that an edit changes loses its extracted parasitics. With the
+    # extraction alone it then reads as a wire-load net of no length, so a hold
+    # buffer at one load made the other loads early: run 21's ECO put 600
+    # buffers on port paths that only grew worse. Placement estimates go in
+    # first, so that every changed net is estimated again, and the extraction
+    # then replaces them on every unchanged net.
+    estimate_parasitics -placement
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco.spef
+    }
+    slack_line "before repair"
+
+    set eco_steps [expr {[env_var_exists_and_non_empty ECO_STEPS] ? $::env(ECO_STEPS) : "design setup hold"}]
+    foreach step $eco_steps {
+        if {$step ni {design clock setup hold ports clockfix}} {
+            error "eco.tcl: unknown step $step in ECO_STEPS"
+        }
+    }
+    puts "ECO steps: $eco_steps"
+    if {"design" in $eco_steps} {
+        repair_design -slew_margin 10 -cap_margin 10 -verbose
+    }
+    set hold_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
+    if {"clock" in $eco_steps} {
+        eco_clock_trim $hold_margin $::env(SETUP_SLACK_MARGIN)
+        slack_line "after the clock step"
+    }
+    if {"setup" in $eco_steps} {
+        repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_gate_cloning -verbose
+    }
+    if {"hold" in $eco_steps} {
+        repair_timing -hold -hold_margin $hold_margin \
+            -max_buffer_percent $::env(REPAIR_BUFFER_PERCENT) -verbose
+    }
+    if {"ports" in $eco_steps} {
+        eco_port_buffers
+    }
+    slack_line "after repair"
+
+    # Only new and resized cells move in legalisation
+    set locked {}
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        } else {
+            lappend changed $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    # Wires of every net at a new or resized cell are routed again
+    set nets [dict create]
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    foreach name $::eco_touched {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            dict set nets $name $net
+        }
+    }
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "ECO: [llength $changed] new or resized cells, [dict size $nets] nets to route"
+    global_route -end_incremental
+    if {"clockfix" in $eco_steps && [catch {eco_clock_edits} message]} {
+        puts "ECO clock edits: failed ($message); the repair goes to the route without them"
+    }
+    orfs_write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
+    if {[env_var_equals ECO_ROUTE 0]} {
+        puts "ECO: stopped before the route (ECO_ROUTE = 0)"
+        exit
+    }
+
+    # ----------------------------------------------------------------------------
+    # Route
+    # ----------------------------------------------------------------------------
+
+    eco_route 6_0_eco_drc.rpt
+    check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+
+    orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+}
+
+
+if {[env_var_equals ECO_LATE_ONLY 1]} {
+    remove_fillers
+    eco_clock_edits
+    eco_route 6_0_eco_late_drc.rpt
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+    orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+}
