@@ -4,3 +4,4 @@ run,stage,commit,setup_ps,hold_ps,signal_slew_pins,clock_pin_slew_ps,port_skew_p
 16,grt,99ba58d,-186.6,-69.7,45,,,,,,,,,,,not routed,20257,RTL f633f35; hold buffers 11126 after the tree and 9131 at global route; after the second global route the clock moved (top registers 707.8 to 877.0 ps)
 19,grt,63f7e0c,-4.9,-4.1,4,,,,,,,,,,,not routed,7546,tile of run 17; 3493 hold buffers after the tree and 4053 at global route; tile pins 430.7 to 512.0 ps and top registers 549.3 to 697.6 ps at global route
 21,signoff,3228817,-66.0,-41.6,164,84.0,pass,1.16,1.27,pass,pass,706.8,110.0,-67.4,-41.6,fail: 12 markers M4.W.3 and M5.W.3 on the trunk (532 windows),4775,RTL of spec 8.8 and tile of run 17; clock balanced again on the global route (425 delay buffers); 3206 hold buffers after the tree and 1569 at global route; ECO stage not finished
+22,signoff,d47c3d7,-63.0,-42.6,170,83.9,pass,1.16,1.27,pass,pass,,,,,open: 4 markers M6.W.3 on the trunk (532 windows),,run 21 placement; trunk three times the width on M4 and M5; sign-off run without --record; ECO routes r22e and r22f stopped (DRT-1231)

@@ -54,3 +54,4 @@ run,date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,uti
 21,2026-12-25,kf_refit,grt,3228817,-24.6,,3.4,0,,,,4 rounds in 97 s; balance on the route: 425 delay buffers, tile pins 429.4-487.8 -> 484.7-523.8 ps, top registers 543.0-682.4 -> 606.1-682.4 ps; 1569 hold buffers
 21,2026-12-25,kf_refit,route,3228817,-66.0,-1148.2,-41.6,,0,227182.4,,detailed route 44 iterations in 1:47:05 at 10 threads; hold -37.0 ps at SS and -41.6 ps at FF (flow's final report); area with tiles and SRAMs
 22,2026-12-25,kf_refit,grt,,-24.2,,5.7,0,,,,run 21's placement; trunk rule at three times the width on M4 and M5; root 201.4 ps; tile pins 459.4-502.1 ps and top registers 582.5-659.7 ps after the balance; 1610 hold buffers; not routed
+22,2026-12-25,kf_refit,route,d47c3d7,-63.0,-745.4,-42.6,,0,227182.4,,detailed route 49 iterations in 1:52:07 at 10 threads; hold -36.1 ps at SS and -42.6 ps at FF (flow final report); 170 pins over the slew limit in the flow report (the unloaded region-root clone among them)

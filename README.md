@@ -27,49 +27,54 @@ section 8.8).
 * **Tile, run 17:** **SIGNOFF PASS** at the frozen outline, 27 checks,
   recorded; the release run (`--release`) also gives SIGNOFF PASS, 28
   checks (runs/excerpts/17_signoff_tile_release.txt).
-* **Block, run 21** (RTL of section 8.8, tile of run 17, flow of commit
-  3228817): routed without a router violation, whole sign-off run with
-  `--record`
-  (runs/excerpts/21_signoff_top.txt): SIGNOFF FAIL. It passes
-  equivalence, RTL match, LVS, routing, IR drop, port skew, power and the
-  function checks; DRC (the trunk's wire width), setup, hold, signal slew,
-  one clock pin's slew and one unbuffered scan output are open (table
-  below).
-* **ECO on run 21** (`make top-eco TOP_VARIANT=r21`, variant `r21e`):
-  repaired setup to +7.6 ps and hold to -18.0 ps against its 10 ps margin
-  on the extracted route, but its detailed route did not finish (stopped
-  after its first iteration with 18,036 violations); not signed off.
+* **Block, run 22** (run 21's placement, trunk at three times the width on
+  M4 and M5, flow of commit d47c3d7): routed without a router violation,
+  whole sign-off run without `--record` (runs/excerpts/22_signoff_top.txt):
+  SIGNOFF OPEN, 26 checks pass, every failing item on a pending row. Open:
+  DRC (4 markers of M6.W.3, where the trunk is still twice the width on M6
+  and M7; M4.W.3 and M5.W.3 are gone), setup, hold, signal slew, one clock
+  pin's slew and one unbuffered scan output (table below).
+* **Block, run 21**: the last run recorded with `--record`
+  (runs/excerpts/21_signoff_top.txt), SIGNOFF FAIL with 21 checks passed.
+* **ECO** (`make top-eco`, runs/22_top_eco.rst): it now reads placement
+  estimates under the extraction, takes the balance's delay back out of late
+  clock branches, and removes the unloaded region-root clone. On run 22 it
+  reaches +4.5 ps setup and +9.7/+4.0 ps hold (SS/FF) in its own view with
+  54 hold buffers (run 21's version: 1,350 and still -18.0 ps), but its
+  detailed route stops with DRT-1231 on pins of nets it did not change, and
+  did not finish in two tries; not signed off.
 
 ## Targets and measured results
 
-Block figures come from run 21 (`runs/21_top_route.rst`): block flow of
-commit 3228817, RTL unchanged since commit 1fa6026, tile of run 17, routed
-to GDS and put through the whole sign-off with `signoff run
-signoff/kf_refit.toml -D variant=r21 -D tile_variant=t17 --record` at commit
-8a677ff, and through the gate-level runs again at commit 47f740d after the
-fix of the tile port checks (both excerpts in `runs/excerpts/`). Tile figures come from run 17 (tile flow of commit
-6fa1647). Bench, coverage and mutant figures of the block come from run 21's
-sign-off run.
+Block sign-off figures come from run 22 (`runs/22_top_eco.rst`): run 21's
+placement (block flow of commit 3228817), the tree, routes and GDS with the
+flow of commit d47c3d7, tile of run 17, put through the whole sign-off with
+`signoff run signoff/kf_refit.toml -D variant=r22 -D tile_variant=t17` at
+commit a1481c0, without `--record`. Flat timing, insertion, skew, scan shift
+and SLVT figures come from run 21's own checks (`runs/21_top_route.rst`),
+which were not run on run 22. Tile figures come from run 17 (tile flow of
+commit 6fa1647). Bench, coverage and mutant figures of the block come from
+run 22's sign-off run.
 
 | Target | Limit | Measured | Status | Source |
 |---|---|---|---|---|
 | Tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded; `--release`: SIGNOFF PASS, 28 checks | met | run 17 |
 | Tile setup SS, hold FF and SS | slack >= 0 | +22.9 ps; +6.3 ps (FF), +27.4 ps (SS) | met | run 17 |
-| Block whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 21 checks pass; fail: drc (below) and four stale pending rows, now removed, and gatesim (the bench's port checks; 24 of 24 after their fix); open: slack, clocks, electrical | open | run 21 |
-| Block setup, SS, tiles by their Liberty | slack >= 0 | -66.0 ps, 65 of 33,035 endpoints (stub buffer read pointer through the crossbar to the bank address) | missed | run 21, signoff slack |
-| Block hold, SS, TT and FF | slack >= 0 | -37.0 ps (SS), -33.6 ps (TT), -41.6 ps (FF, 124 endpoints) in both modes; 4,775 hold buffers (20,257 in run 16) | missed | run 21, signoff slack |
+| Block whole sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass; open: drc, slack, clocks, electrical (run 21, recorded: SIGNOFF FAIL, 21 pass) | open | run 22 |
+| Block setup, SS, tiles by their Liberty | slack >= 0 | -63.0 ps, 48 of 33,035 endpoints (crossbar read bank register to the bank address) | missed | run 22, signoff slack |
+| Block hold, SS, TT and FF | slack >= 0 | -36.1 ps (SS), -37.9 ps (TT), -42.6 ps (FF, 132 endpoints) in both modes | missed | run 22, signoff slack |
 | Timing flat across the hierarchy | slack >= 0 | setup -67.4 ps at SS (load bus to tile 15 -28.3 ps; crossbar request +542.1, response +200.4, merge +254.9 ps); hold -38.3 ps at SS, -41.6 ps at FF (crossbar response into tile 11 -12.3 ps, load bus into tile 10 -6.7 ps, merge +5.5 ps); run 11: setup -130.5 ps | missed | run 21, `make check-flat-timing` |
-| Block detailed route | no violation | 0 after 44 iterations (1:47 at 10 threads); sign-off routing and LVS pass | met | run 21 |
-| Block DRC (KLayout deck) | no violation | 12 markers in 532 sampled windows, M4.W.3 and M5.W.3, on the trunk's wires at twice the minimum width (an even multiple, which the deck forbids); the flow now sets three times the width there, checked to global route only (run 22) | missed | run 21, signoff drc; run 22 |
+| Block detailed route | no violation | 0 after 49 iterations (1:52 at 10 threads); sign-off routing and LVS pass | met | run 22 |
+| Block DRC (KLayout deck) | no violation | 4 markers of M6.W.3 in 532 sampled windows, on the trunk at twice the minimum width on M6 (run 21: 12 markers of M4.W.3 and M5.W.3, gone with three times the width there) | missed | run 22, signoff drc |
 | Block outline | about twice as wide as tall | 750.114 x 349.110 um (2.15), at the frozen tile outline | met | run 21 |
 | Insertion delay, SS | <= 595 ps | 706.8 ps at the latest register, 532.2 ps at FF (run 11: 738.9 ps at SS) | missed | run 21, `make check-clock-insertion` |
 | Skew over all registers, SS and FF | <= 100 ps | 110.0 ps (SS), 108.5 ps (FF) over all registers; 37.0 to 37.2 ps (SS) inside each tile (run 11: 102.7 ps and 93.2 ps) | missed | run 21, `make check-clock-insertion` |
-| Port registers near their mean arrival | sign-off clocks | pass | met | run 21, signoff clocks |
-| Clock-pin slew, TT | <= 60 ps | 84.0 ps at 1 of 13,712 pins (`u_load_east.load_data[15]`) | missed | run 21, signoff clocks |
-| Signal slew | <= 320 ps | 164 pins over at SS (worst 408.0 ps on the west load bus), 9 at TT, 8 at FF; `scan_out[0]` has no port buffer | missed | run 21, signoff electrical |
-| Static IR drop per rail | <= 1.5% | block 1.16% (VDD), 1.27% (VSS); tile 0.99% | met | run 21, run 17 |
-| Equivalence and RTL match of the block netlist | pass | pass (the tiles' scan pins now driven in the RTL as in the netlist) | met | run 21 |
-| Gate-level runs of the block | pass | 24 of 24 (synthesized and final netlists) | met | run 21, signoff gatesim |
+| Port registers near their mean arrival | sign-off clocks | pass | met | run 22, signoff clocks |
+| Clock-pin slew, TT | <= 60 ps | 83.9 ps at 1 of 13,712 pins (`u_load_east.load_data[15]`) | missed | run 22, signoff clocks |
+| Signal slew | <= 320 ps | 170 pins over at SS (worst 420.9 ps on the west load bus), 8 at TT, 6 at FF (worst at an unloaded clone of a region root); `scan_out[0]` has no port buffer | missed | run 22, signoff electrical |
+| Static IR drop per rail | <= 1.5% | block 1.16% (VDD), 1.27% (VSS); tile 0.99% | met | run 22, run 17 |
+| Equivalence and RTL match of the block netlist | pass | pass | met | run 22 |
+| Gate-level runs of the block | pass | 24 of 24 (synthesized and final netlists) | met | run 22, signoff gatesim |
 | Scan chains shift | every chain | tile 4 chains, 5,039 flip-flops; block 16 chains, 94,334 flip-flops, routed netlists | met | run 21, `make check-scan-shift` |
 | Step latency, stub at tile port to write-back | <= 20 cycles | 15 on time, 20 worst | met | tile bench |
 | Result latency, lone candidate | <= 160 cycles | 145 | met | block bench |
@@ -91,8 +96,10 @@ between top branches whose clocks differ by 76 to 131 ps on the route
 (the balance is done on estimates, and gates fed from earlier H-tree taps
 through long wires move between corners); the insertion delay is bound by
 the 223 ps from the southwest corner to the band's middle plus an H-tree of
-262 to 301 ps; the scripted ECO repairs setup and the slew misses in its own
-view but its detailed route did not finish (runs/21_top_route.rst).
+262 to 301 ps; the scripted ECO closes setup, hold and the slew misses in
+its own view, but its detailed route stops on pins without an access point
+(runs/22_top_eco.rst); DRC needs the trunk at three times the width on M6
+and M7 too.
 
 ## Tools
 
