@@ -749,10 +749,13 @@ ungated registers. The tree builder builds the trees below these roots and
 below each clock gate. Each SRAM clock pin is fed from the nearest pair net
 through two buffers of its own, one at the pair buffer and one at the pin.
 
-The trunk's nets, from the port to the root, are routed at twice the
-default width on M6 and M7 and three times on M4 and M5, where the deck
-forbids an even multiple of the minimum width (rules M4.W.3 and M5.W.3,
-12 markers on run 21's trunk at twice the width). The H-tree lines keep the default rule, because
+The trunk's nets, from the port to the root, are routed at three times the
+default width on M4 to M7 (``top_trunk_rule.tcl``). The deck forbids a width
+that is an even multiple of the minimum on these layers (rules M4.W.3 to
+M7.W.3): twice the width gave 12 markers on M4 and M5 in run 21 and, after
+M4 and M5 went to three times, 4 markers on M6 in run 22. A block routed
+with the older rule gets the new widths in its repair on the route (7.4),
+where the router repairs the spacing around them. The H-tree lines keep the default rule, because
 the strips beside the tile pins are the block's most crowded routing and the
 global router gave up a wider rule there (run 18).
 
@@ -870,6 +873,20 @@ changed net then reads as its placement estimate and every other net keeps
 its extraction. A chain of delay buffers always keeps its first buffer, so
 that only the short nets between them change. Only new and resized cells
 are legalised, and only the nets at their pins are routed again.
+
+Before the route, the trunk's rule takes the widths of 7.1, and the wires
+of nets that could stop the detailed router are removed. The router's
+search-and-repair takes a net's pins from the points where its wires meet
+them inside a window, and stops with DRT-1231 if none of such a pin's access
+points lies in that window. The first route splits wires at window edges,
+which lie on gcell edges, so a wire can meet its pin in a split point on a
+gcell edge while the pin's access point lies across that edge. Run 22's
+repair (r22e) stopped so three times, each at such a pin of a net that the
+repair had not changed. Every net whose wire meets one of its pins on M1 or
+M2 at a point on a gcell edge, with the pin's preferred access point off
+that point across the edge, loses its wire (40 nets in r22e) and is routed
+again along its global route, which stays. ``make top-eco-route`` routes a
+repair again from the database that the repair saved before its route.
 
 8 Floorplan
 ===========

@@ -96,3 +96,13 @@ top-eco:
 	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_RESULTS)/6_0_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds
+
+# Routes ECO_VARIANT's placed repair (6_0_eco_placed.odb) again, from the
+# database that the repair saved, with the script as it stands now
+.PHONY: top-eco-route
+top-eco-route:
+	test -f $(ECO_RESULTS)/6_0_eco_placed.odb
+	cp $(FLOW_SCRIPTS)/eco.tcl $(ECO_RESULTS)/6_0_eco_route.tcl
+	$(ECO_ORFS) ECO_FROM_PLACED=1 run RUN_SCRIPT=$(ECO_RESULTS)/6_0_eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds

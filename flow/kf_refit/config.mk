@@ -60,6 +60,7 @@ export FOOTPRINT_TCL       = $(FLOW_SCRIPTS)/top_pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
 export PDN_TCL             = $(FLOW_SCRIPTS)/top_pdn.tcl
 export POST_PDN_TCL        = $(PROJECT_ROOT)/flow/kf_refit/post_pdn.tcl
+export TRUNK_RULE_TCL      = $(FLOW_SCRIPTS)/top_trunk_rule.tcl
 
 # The top's flip-flops become scan flip-flops right after the floorplan,
 # except the reset synchronizer, whose first stage samples rst_n.

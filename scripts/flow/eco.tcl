@@ -9,9 +9,12 @@
 # design alone, the block with every step.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-# ECO_LATE_ONLY = 1 runs the clock edits alone on a routed repair
+# ECO_LATE_ONLY = 1 runs the clock edits alone on a routed repair;
+# ECO_FROM_PLACED = 1 routes a repair that an earlier run placed and saved
 if {[env_var_equals ECO_LATE_ONLY 1]} {
     load_design 6_1_fill.odb 6_1_fill.sdc
+} elseif {[env_var_equals ECO_FROM_PLACED 1]} {
+    load_design 6_0_eco_placed.odb 6_0_eco.sdc
 } else {
     load_design 6_0_eco.odb 6_0_eco.sdc
 }
@@ -349,14 +352,167 @@ proc eco_port_buffers {} {
 # Route with retries
 # ----------------------------------------------------------------------------
 
-# The router can stop with DRT-1231 on a pin that the new cells left without
-# an access point, on a net that was not touched (the tile's ECO of run 12,
-# at the SE pin of a context register). That net's wires are then destroyed
-# as well and the route runs again, a few times at most. The pin's name is
-# read from this session's log, which the flow writes as it goes.
+# The router's search-and-repair takes a net's pins from the points where
+# its wires meet them inside the window, and then stops with DRT-1231 if
+# none of such a pin's access points lies in the window. The first route
+# splits its wires at the window edges, which lie on gcell edges, so a wire
+# can meet its pin in a split point on a gcell edge while the access point
+# lies across that edge: run 22's ECO (r22e) stopped so three times, each
+# time at such a pin of a net that the repair had not changed. The wires of
+# every such net go before the first attempt; the router then routes them
+# again in its first iteration along their global routes, which stay.
+proc eco_boundary_nets {} {
+    set block [ord::get_db_block]
+    set grid [$block getGCellGrid]
+    set xs [lsort -integer [$grid getGridX]]
+    set ys [lsort -integer [$grid getGridY]]
+    set tech [ord::get_db_tech]
+    set low [list [$tech findLayer M1] [$tech findLayer M2]]
+    set found {}
+    set checked 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        # Each pin's box and its access points in the block's coordinates
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            lassign [$inst getLocation] x0 y0
+            set w [$master getWidth]
+            set h [$master getHeight]
+            set orient [$inst getOrient]
+            set points {}
+            foreach ap [$iterm getPrefAccessPoints] {
+                lassign [$ap getPoint] px py
+                switch $orient {
+                    R0   { lappend points [list [expr {$x0 + $px}] [expr {$y0 + $py}]] }
+                    MX   { lappend points [list [expr {$x0 + $px}] [expr {$y0 + $h - $py}]] }
+                    MY   { lappend points [list [expr {$x0 + $w - $px}] [expr {$y0 + $py}]] }
+                    R180 { lappend points [list [expr {$x0 + $w - $px}] [expr {$y0 + $h - $py}]] }
+                    default { error "eco.tcl: orientation $orient of [$inst getName] not handled" }
+                }
+            }
+            if {[llength $points] == 0} {
+                continue
+            }
+            set box [$iterm getBBox]
+            lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $points]
+        }
+        if {[llength $pins] == 0} {
+            continue
+        }
+        incr checked
+        # Points of the wire on M1 and M2; after a via the layer is not
+        # known here, so the point counts as on either
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        set layer NULL
+        set hit 0
+        while {!$hit} {
+            set op [$decoder next]
+            if {$op == $odb::dbWireDecoder_END_DECODE} {
+                break
+            } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+                set layer [$decoder getLayer]
+            } elseif {$op in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+                set layer ANY
+            } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+                if {$layer ne "ANY" && $layer ni $low} {
+                    continue
+                }
+                lassign [$decoder getPoint] px py
+                foreach pin $pins {
+                    lassign $pin xl yl xh yh points
+                    if {$px < $xl || $px > $xh || $py < $yl || $py > $yh} {
+                        continue
+                    }
+                    foreach point $points {
+                        lassign $point ax ay
+                        if {($px != $ax && [eco_on_edge $xs $px]) || ($py != $ay && [eco_on_edge $ys $py])} {
+                            set hit 1
+                            break
+                        }
+                    }
+                    if {$hit} {
+                        break
+                    }
+                }
+            }
+        }
+        if {$hit} {
+            lappend found $net
+        }
+    }
+    puts "ECO: $checked routed nets read; [llength $found] meet a pin on a gcell edge across from its access point"
+    return $found
+}
+
+# 1 if the coordinate lies on one of the sorted gcell edges
+proc eco_on_edge {edges coordinate} {
+    set index [lsearch -integer -sorted -bisect $edges $coordinate]
+    return [expr {$index >= 0 && [lindex $edges $index] == $coordinate}]
+}
+
+# The trunk's rule of a block routed before a change of its widths takes the
+# widths of TRUNK_RULE_TCL; the router then repairs the spacing around them
+proc eco_trunk_rule {} {
+    if {![env_var_exists_and_non_empty TRUNK_RULE_TCL]} {
+        return
+    }
+    set block [ord::get_db_block]
+    set rule [$block findNonDefaultRule clock_trunk]
+    if {$rule eq "NULL"} {
+        error "eco.tcl: TRUNK_RULE_TCL is set but the block has no rule clock_trunk"
+    }
+    uplevel #0 [list source $::env(TRUNK_RULE_TCL)]
+    set tech [ord::get_db_tech]
+    set dbu [$tech getDbUnitsPerMicron]
+    set changed 0
+    foreach {range width} $::trunk_rule_width {
+        lassign [split $range :] first last
+        set from [[$tech findLayer $first] getRoutingLevel]
+        set to [[$tech findLayer $last] getRoutingLevel]
+        foreach layer [$tech getLayers] {
+            set level [$layer getRoutingLevel]
+            if {$level < $from || $level > $to} {
+                continue
+            }
+            set layer_rule [$rule getLayerRule $layer]
+            if {$layer_rule eq "NULL"} {
+                error "eco.tcl: rule clock_trunk has no width on [$layer getName]"
+            }
+            set new_width [expr {round($width * $dbu)}]
+            if {[$layer_rule getWidth] != $new_width} {
+                puts "ECO: trunk width on [$layer getName] [$layer_rule getWidth] -> $new_width"
+                $layer_rule setWidth $new_width
+                incr changed
+            }
+        }
+    }
+    puts "ECO: trunk rule, $changed layers changed"
+}
+
+# The router can still stop with DRT-1231 on a pin that the check above
+# does not find (the tile's ECO of run 12 stopped at the SE pin of a context
+# register before this check existed). That net's wires are then destroyed
+# as well and the route runs again in the same session, a few times at
+# most; such a retry starts from the wiring that the stopped attempt left.
+# The pin's name is read from this session's log, which the flow writes as
+# it goes.
 proc eco_route {report} {
     set block [ord::get_db_block]
-    set log_file $::env(LOG_DIR)/6_0_eco.log
+    set stem [expr {[env_var_exists_and_non_empty RUN_LOG_NAME_STEM] ? $::env(RUN_LOG_NAME_STEM) : "6_0_eco"}]
+    set log_file $::env(LOG_DIR)/$stem.log
+    eco_trunk_rule
+    foreach net [eco_boundary_nets] {
+        odb::dbWire_destroy [$net getWire]
+    }
     for {set attempt 1} {1} {incr attempt} {
         if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/$report -verbose 1} message]} {
             break
@@ -445,7 +601,19 @@ proc eco_clock_edits {} {
 # Repair
 # ----------------------------------------------------------------------------
 
-if {[env_var_equals ECO_LATE_ONLY 1]} {
+if {[env_var_equals ECO_FROM_PLACED 1]} {
+    source $::env(FASTROUTE_TCL)
+    if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
+        source $::env(PRE_GLOBAL_ROUTE_TCL)
+    }
+    eco_route 6_0_eco_drc.rpt
+    check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+    orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+} elseif {[env_var_equals ECO_LATE_ONLY 1]} {
     source $::env(FASTROUTE_TCL)
     if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
         source $::env(PRE_GLOBAL_ROUTE_TCL)

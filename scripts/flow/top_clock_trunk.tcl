@@ -199,23 +199,19 @@ puts "Register regions: [llength $region_nets] roots for [llength $root_loads] c
 # Wide wires
 # ----------------------------------------------------------------------------
 
-# The trunk's nets, from the port to the root, get twice the width on M6
-# and M7 and three times on M4 and M5, which halves their resistance or
-# more: the trunk took 290 ps of the 515 ps
+# The trunk's nets, from the port to the root, get three times the width
+# on M4 to M7 (top_trunk_rule.tcl), which cuts their resistance to a third:
+# the trunk took 290 ps of the 515 ps
 # from the port to the tile pins (run 16, placement estimate), two thirds of
-# it in the wire. The spacing stays, so a net takes two tracks (about three
-# on M4 and M5). The H-tree
+# it in the wire. The spacing stays, so a net takes about three tracks.
+# The H-tree
 # lines run in the strips beside the tile pins, where the global router
 # gave up the rule of a pair net at double spacing and started its
 # congestion rounds again (run 18 trial), so they keep the default rule.
 # The rule names every routing layer, since the router's wire estimate
-# reads the rule of each layer that a net touches. On M4 and M5 the deck
-# forbids a width that is an even multiple of the minimum (M4.W.3, M5.W.3:
-# 12 markers on run 21's trunk at twice the width), so the trunk takes three
-# times the width there.
-create_ndr -name clock_trunk \
-    -width   {M1:M3 0.018 M4:M5 0.072 M6:M7 0.064} \
-    -spacing {M1:M3 0.018 M4:M5 0.024 M6:M7 0.032}
+# reads the rule of each layer that a net touches.
+source [file join [file dirname [info script]] top_trunk_rule.tcl]
+create_ndr -name clock_trunk -width $trunk_rule_width -spacing $trunk_rule_spacing
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunk_nets 0
 foreach inst [$block getInsts] {
