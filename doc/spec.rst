@@ -856,6 +856,9 @@ extraction (``make top-eco``, ``eco.tcl``), in these steps:
 =========  ===============================================================
 Step       Action
 =========  ===============================================================
+clockfix   buffers without loads removed, and a buffer beside any register
+           whose clock pin exceeds 60 ps, in a router window of their own
+           before the repair
 design     slew and capacitance repair with 10% margin
 clock      delay buffers of the global-route balance taken out of late
            branches, one at a time, while the branch's worst hold slack
@@ -863,8 +866,6 @@ clock      delay buffers of the global-route balance taken out of late
 setup      setup repair to 5 ps, without gate cloning
 hold       hold repair to 4 ps
 ports      a buffer for every output port driven straight from logic
-clockfix   buffers without loads removed, and a buffer beside any register
-           whose clock pin exceeds 60 ps, in a router window of their own
 =========  ===============================================================
 
 A net that an edit changes loses its extracted parasitics, so placement
@@ -873,6 +874,14 @@ changed net then reads as its placement estimate and every other net keeps
 its extraction. A chain of delay buffers always keeps its first buffer, so
 that only the short nets between them change. Only new and resized cells
 are legalised, and only the nets at their pins are routed again.
+
+The clock edits come first so that the repair sees the clock as it will be
+routed. In run 22's repair (r22e) they came after it: taking out the
+unloaded clone on ``clock_north_1_2_net`` made the branch of register
+region north 4 46 ps earlier at SS, and the routed block read setup
+-67.1 ps and hold -33.1 ps at FF against +4.5 ps and +4.0 ps in the repair's
+view. A second repair on r22e's own extraction (r22ee) starts from views that
+agree with the final report (setup -67.1 ps, hold -33.1 ps at FF).
 
 Before the route, the trunk's rule takes the widths of 7.1, and the wires
 of nets that could stop the detailed router are removed. The router's

@@ -282,6 +282,8 @@ proc eco_unloaded_buffers {} {
 proc eco_clock_pin_slew {limit} {
     set block [ord::get_db_block]
     set count 0
+    set index 0
+    set added {}
     foreach inst [$block getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]]} {
             continue
@@ -292,7 +294,12 @@ proc eco_clock_pin_slew {limit} {
             continue
         }
         lassign [$inst getLocation] x y
-        set name eco_clock_slew_$count
+        # a block repaired before may hold buffers of this name already
+        while {[$block findInst eco_clock_slew_$index] ne "NULL"} {
+            incr index
+        }
+        set name eco_clock_slew_$index
+        lappend added $name
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL] $name]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
@@ -309,6 +316,7 @@ proc eco_clock_pin_slew {limit} {
         incr count
     }
     puts "ECO clock slew: $count register clock pins buffered"
+    return $added
 }
 
 # ----------------------------------------------------------------------------
@@ -558,17 +566,20 @@ proc eco_route {report} {
 
 # Taking out a buffer without loads, or putting one beside a register's clock
 # pin, stopped the router's incremental mode inside repair_timing with
-# GRT-0703 (run 21 trials). Both edits get a window of their own after the
-# repair's, which closed without an error in trial r21t.
-proc eco_clock_edits {} {
+# GRT-0703 (run 21 trials). Both edits get a window of their own, which
+# closed without an error after the repair's in trial r21t; the repair now
+# follows them (see Repair). With window 0 the caller opens and closes it.
+proc eco_clock_edits {{window 1}} {
     set block [ord::get_db_block]
-    global_route -start_incremental
+    if {$window} {
+        global_route -start_incremental
+    }
     set ::eco_touched {}
     eco_unloaded_buffers
-    eco_clock_pin_slew 60.0
+    set added [eco_clock_pin_slew 60.0]
     set locked {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_clock_slew_* [$inst getName]]} {
+        if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $added} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -577,13 +588,12 @@ proc eco_clock_edits {} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    foreach inst [$block getInsts] {
-        if {[string match eco_clock_slew_* [$inst getName]]} {
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial]} {
-                    lappend ::eco_touched [$net getName]
-                }
+    foreach name $added {
+        set inst [$block findInst $name]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                lappend ::eco_touched [$net getName]
             }
         }
     }
@@ -594,7 +604,10 @@ proc eco_clock_edits {} {
         }
     }
     puts "ECO clock edits: [llength [lsort -unique $::eco_touched]] nets to route"
-    global_route -end_incremental
+    set ::eco_touched {}
+    if {$window} {
+        global_route -end_incremental
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -623,12 +636,6 @@ if {[env_var_equals ECO_FROM_PLACED 1]} {
         read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco.spef
     }
 } else {
-    # Cells as they stand before repair, by master
-    set before [dict create]
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [[$inst getMaster] getName]
-    }
-
     # Layers and capacities as at global route
     source $::env(FASTROUTE_TCL)
     if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
@@ -648,7 +655,6 @@ if {[env_var_equals ECO_FROM_PLACED 1]} {
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco.spef
     }
-    slack_line "before repair"
 
     set eco_steps [expr {[env_var_exists_and_non_empty ECO_STEPS] ? $::env(ECO_STEPS) : "design setup hold"}]
     foreach step $eco_steps {
@@ -657,6 +663,27 @@ if {[env_var_equals ECO_FROM_PLACED 1]} {
         }
     }
     puts "ECO steps: $eco_steps"
+
+    # The clock edits come first, in a router window of their own, so that
+    # the repair sees the clock as it will be routed. Done after the repair,
+    # as in run 22's ECO (r22e), taking out the unloaded clone on
+    # clock_north_1_2_net made that branch 46 ps earlier at SS after the
+    # repair had closed: setup -67.1 ps and hold -33.1 ps at FF on the route
+    # against +4.5 and +4.0 ps in the repair's view.
+    if {"clockfix" in $eco_steps} {
+        if {[catch {eco_clock_edits 0} message]} {
+            puts "ECO clock edits: failed ($message); the repair goes on without them"
+        }
+        global_route -end_incremental
+        global_route -start_incremental
+    }
+
+    # Cells as they stand before repair, by master
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [[$inst getMaster] getName]
+    }
+    slack_line "before repair"
     if {"design" in $eco_steps} {
         repair_design -slew_margin 10 -cap_margin 10 -verbose
     }
@@ -721,9 +748,6 @@ if {[env_var_equals ECO_FROM_PLACED 1]} {
     }
     puts "ECO: [llength $changed] new or resized cells, [dict size $nets] nets to route"
     global_route -end_incremental
-    if {"clockfix" in $eco_steps && [catch {eco_clock_edits} message]} {
-        puts "ECO clock edits: failed ($message); the repair goes to the route without them"
-    }
     orfs_write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
     if {[env_var_equals ECO_ROUTE 0]} {
         puts "ECO: stopped before the route (ECO_ROUTE = 0)"
