@@ -319,6 +319,124 @@ proc eco_clock_pin_slew {limit} {
     return $added
 }
 
+# A clock net of two pins whose far pin exceeds the slew limit at the slow
+# corner gets a buffer at its middle. Run 22 had one: clock_gate_feed_22/A,
+# 353 ps at SS at the end of the 219 um wire from clock_gate_source_22,
+# which the repair leaves alone because it is a clock net.
+proc eco_clock_net_slew {limit} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+    set index 0
+    set added {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^(clock_|clkbuf_)} [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set load [$inst findITerm A]
+        set net [$load getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+            continue
+        }
+        set pin [get_pins "[$inst getName]/A"]
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew] || $slew <= $limit} {
+            continue
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} {
+            continue
+        }
+        lassign [[$driver getInst] getLocation] x0 y0
+        lassign [$inst getLocation] x1 y1
+        while {[$block findInst eco_clock_repeater_$index] ne "NULL"} {
+            incr index
+        }
+        set name eco_clock_repeater_$index
+        lappend added $name
+        set buffer [odb::dbInst_create $block $master $name]
+        $buffer setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block ${name}_net]
+        $output setSigType CLOCK
+        $load disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $load connect $output
+        eco_estimate [list $net $output]
+        puts [format "ECO clock net slew: %s %.1f ps -> %.1f ps" [get_full_name $pin] $slew [get_property $pin slew_max]]
+    }
+    puts "ECO clock net slew: [llength $added] clock nets buffered at their middle"
+    return $added
+}
+
+# A buffer whose net still exceeds the slew limit after repair_design is
+# sized up at its threshold voltage until the net's worst pin is within the
+# limit. repair_design left 20 of them on run 22's ECO (r22e): buffers of
+# two to three drives on long band nets, 320 to 333 ps at SS, which it
+# neither sized nor split. The clock tree is left to eco_clock_net_slew.
+proc eco_slew_upsize {limit} {
+    set ladder {BUFx2 BUFx3 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> size vt]} {
+            continue
+        }
+        if {[regexp {^(clock_|clkbuf_|eco_clock_)} [$inst getName]]} {
+            continue
+        }
+        set output [$inst findITerm Y]
+        set net [$output getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set start [eco_net_slew $net]
+        set slew $start
+        set step [lsearch $ladder $size]
+        if {$step < 0 || $slew <= $limit} {
+            continue
+        }
+        set from [[$inst getMaster] getName]
+        while {$slew > $limit && [incr step] < [llength $ladder]} {
+            set master [$db findMaster "[lindex $ladder $step]_ASAP7_75t_$vt"]
+            if {$master eq "NULL"} {
+                continue
+            }
+            $inst swapMaster $master
+            set slew [eco_net_slew $net]
+        }
+        puts [format "ECO slew: %s %s -> %s, %.1f ps -> %.1f ps" [$inst getName] $from [[$inst getMaster] getName] $start $slew]
+        incr count
+    }
+    puts "ECO slew: $count buffers sized up"
+}
+
+# Worst slew over the standard-cell pins of a net, at any corner, in ps.
+# The tiles' and memories' pins carry no slew limit and are left out.
+proc eco_net_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            continue
+        }
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {[llength $pin] != 1} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {[string is double -strict $slew] && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+
 # ----------------------------------------------------------------------------
 # Output ports without a buffer
 # ----------------------------------------------------------------------------
@@ -577,6 +695,7 @@ proc eco_clock_edits {{window 1}} {
     set ::eco_touched {}
     eco_unloaded_buffers
     set added [eco_clock_pin_slew 60.0]
+    lappend added {*}[eco_clock_net_slew 300.0]
     set locked {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $added} {
@@ -686,6 +805,7 @@ if {[env_var_equals ECO_FROM_PLACED 1]} {
     slack_line "before repair"
     if {"design" in $eco_steps} {
         repair_design -slew_margin 10 -cap_margin 10 -verbose
+        eco_slew_upsize 300.0
     }
     set hold_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
     if {"clock" in $eco_steps} {
