@@ -689,6 +689,7 @@ proc eco_route {report} {
 # follows them (see Repair). With window 0 the caller opens and closes it.
 proc eco_clock_edits {{window 1}} {
     set block [ord::get_db_block]
+    set ::eco_clock_nets {}
     if {$window} {
         global_route -start_incremental
     }
@@ -723,6 +724,7 @@ proc eco_clock_edits {{window 1}} {
         }
     }
     puts "ECO clock edits: [llength [lsort -unique $::eco_touched]] nets to route"
+    set ::eco_clock_nets [lsort -unique $::eco_touched]
     set ::eco_touched {}
     if {$window} {
         global_route -end_incremental
@@ -795,6 +797,22 @@ if {[env_var_equals ECO_FROM_PLACED 1]} {
         }
         global_route -end_incremental
         global_route -start_incremental
+        # A new window leaves the estimates in a state that the repair
+        # refuses (EST-0104), so they are made again, the extraction read
+        # over them, and the nets that the clock edits changed estimated
+        # once more, since the extraction still holds their old wires
+        estimate_parasitics -placement
+        foreach corner $::env(CORNERS) {
+            read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco.spef
+        }
+        set changed_nets {}
+        foreach name $::eco_clock_nets {
+            set net [$block findNet $name]
+            if {$net ne "NULL"} {
+                lappend changed_nets $net
+            }
+        }
+        eco_estimate $changed_nets
     }
 
     # Cells as they stand before repair, by master
