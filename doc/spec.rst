@@ -856,10 +856,12 @@ extraction (``make top-eco``, ``eco.tcl``), in these steps:
 =========  ===============================================================
 Step       Action
 =========  ===============================================================
-clockfix   buffers without loads removed, and a buffer beside any register
-           whose clock pin exceeds 60 ps, in a router window of their own
+clockfix   buffers without loads removed, a buffer beside any register
+           whose clock pin exceeds 60 ps, and a buffer at the middle of any
+           two-pin clock net over 300 ps, in a router window of their own
            before the repair
-design     slew and capacitance repair with 10% margin
+design     slew and capacitance repair with 10% margin, then every buffer
+           whose net is still over 300 ps sized up at its threshold voltage
 clock      delay buffers of the global-route balance taken out of late
            branches, one at a time, while the branch's worst hold slack
            improves and setup into it keeps 5 ps
@@ -882,6 +884,16 @@ region north 4 46 ps earlier at SS, and the routed block read setup
 -67.1 ps and hold -33.1 ps at FF against +4.5 ps and +4.0 ps in the repair's
 view. A second repair on r22e's own extraction (r22ee) starts from views that
 agree with the final report (setup -67.1 ps, hold -33.1 ps at FF).
+
+The repair reopens the router's window after the clock edits, which leaves
+the parasitic estimates in a state that the repair refuses (EST-0104). The
+estimates are therefore made again and the extraction read over them, and
+the nets that the clock edits changed are estimated once more, because the
+extraction still holds their old wires. The slew repair leaves buffers of
+two or three drives on long band nets over the limit (24 pins of 320 to
+333 ps at SS on r22e's extraction), and it leaves clock nets alone
+(``clock_gate_feed_22/A``, 352.8 ps at the end of a 219 um wire), which the
+two added actions of the design and clockfix steps cover.
 
 Before the route, the trunk's rule takes the widths of 7.1, and the wires
 of nets that could stop the detailed router are removed. The router's
