@@ -639,6 +639,21 @@ proc eco_route {report} {
     foreach net [eco_boundary_nets] {
         odb::dbWire_destroy [$net getWire]
     }
+
+    # The router takes the wires of a net with a non-default rule, read back
+    # from the database, at the default width, and so routed other nets into
+    # the trunk's width in r22e: the sign-off found M4 spacing markers and
+    # three shorts of clock_band_net, clock_trunk_1_net and clock_trunk_2_net
+    # with nets of the band. These nets are therefore routed again in the
+    # same run, where the router draws them at their rule's width.
+    set wide 0
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr wide
+        }
+    }
+    puts "ECO: $wide nets with a non-default rule to route again"
     for {set attempt 1} {1} {incr attempt} {
         if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/$report -verbose 1} message]} {
             break
