@@ -640,20 +640,21 @@ proc eco_route {report} {
         odb::dbWire_destroy [$net getWire]
     }
 
-    # The router takes the wires of a net with a non-default rule, read back
-    # from the database, at the default width, and so routed other nets into
-    # the trunk's width in r22e: the sign-off found M4 spacing markers and
-    # three shorts of clock_band_net, clock_trunk_1_net and clock_trunk_2_net
-    # with nets of the band. These nets are therefore routed again in the
-    # same run, where the router draws them at their rule's width.
+    # r22e's route put nets of the band into the trunk's width: its sign-off
+    # found M4 spacing markers beside clock_trunk_2_net and three shorts of
+    # clock_band_net, clock_trunk_1_net and clock_trunk_2_net with band nets,
+    # where run 22's full route had none. The trunk's nets are therefore
+    # routed again in the same run, as in the full route. The tree's own
+    # nets keep their wires, so that the clock the repair saw stays.
     set wide 0
     foreach net [$block getNets] {
-        if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL" && [$rule getName] eq "clock_trunk" && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
             incr wide
         }
     }
-    puts "ECO: $wide nets with a non-default rule to route again"
+    puts "ECO: $wide trunk nets to route again"
     for {set attempt 1} {1} {incr attempt} {
         if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/$report -verbose 1} message]} {
             break
