@@ -101,6 +101,24 @@ proc eco_clock_sinks {net} {
     return $sinks
 }
 
+# Registers that the interface ports reach or are reached from without
+# another register between, by name without escapes. Their arrivals must stay
+# within 50 ps of their mean, which the clock step does not check, so their
+# branches keep their delay: r22e's clock step left a candidate port
+# register 59.9 ps early.
+proc eco_port_registers {} {
+    set names [dict create]
+    set inputs  [get_ports -quiet {candidate_* stub_*} -filter "direction==input"]
+    set outputs [get_ports -quiet {candidate_* stub_* result_*} -filter "direction==output"]
+    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+        dict set names [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]] 1
+    }
+    foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+        dict set names [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]] 1
+    }
+    return $names
+}
+
 proc eco_worst {pins property} {
     set worst 1e9
     foreach pin $pins {
@@ -177,10 +195,25 @@ proc eco_clock_trim {margin setup_margin} {
     # The pins each chain's branch captures on and launches from
     set capture [dict create]
     set launch  [dict create]
+    set port_registers [eco_port_registers]
+    puts "ECO clock: [dict size $port_registers] port registers"
+    set ports 0
     dict for {name chain} $chains {
         set in_pins  {}
         set out_pins {}
-        foreach sink [eco_clock_sinks [[[lindex $chain end] findITerm Y] getNet]] {
+        set sinks [eco_clock_sinks [[[lindex $chain end] findITerm Y] getNet]]
+        set port_branch 0
+        foreach sink $sinks {
+            if {[dict exists $port_registers [string map {\\ {}} [$sink getName]]]} {
+                set port_branch 1
+                break
+            }
+        }
+        if {$port_branch} {
+            dict set chains $name [lrange $chain end end]
+            incr ports
+        }
+        foreach sink $sinks {
             foreach iterm [$sink getITerms] {
                 set term [$iterm getMTerm]
                 if {[$term getName] in {CLK clk GCLK} || [$term getSigType] in {POWER GROUND}} {
@@ -196,7 +229,7 @@ proc eco_clock_trim {margin setup_margin} {
         dict set capture $name $in_pins
         dict set launch  $name $out_pins
     }
-    puts "ECO clock: [dict size $chains] delay chains"
+    puts "ECO clock: [dict size $chains] delay chains, $ports of them above port registers and kept"
 
     set removed {}
     for {set pass 0} {$pass < 8} {incr pass} {
