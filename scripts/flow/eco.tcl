@@ -743,9 +743,17 @@ proc eco_clock_edits {{window 1}} {
         global_route -start_incremental
     }
     set ::eco_touched {}
-    eco_unloaded_buffers
-    set added [eco_clock_pin_slew 60.0]
-    lappend added {*}[eco_clock_net_slew 300.0]
+    set edits [expr {[env_var_exists_and_non_empty ECO_CLOCK_EDITS] ? $::env(ECO_CLOCK_EDITS) : "unloaded pins nets"}]
+    set added {}
+    if {"unloaded" in $edits} {
+        eco_unloaded_buffers
+    }
+    if {"pins" in $edits} {
+        lappend added {*}[eco_clock_pin_slew 60.0]
+    }
+    if {"nets" in $edits} {
+        lappend added {*}[eco_clock_net_slew 300.0]
+    }
     set locked {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $added} {
