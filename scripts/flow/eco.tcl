@@ -284,6 +284,7 @@ proc eco_clock_trim {margin setup_margin} {
 proc eco_unloaded_buffers {} {
     set block [ord::get_db_block]
     set removed 0
+    set added {}
     foreach inst [$block getInsts] {
         if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [string match clkload* [$inst getName]]} {
             continue
@@ -294,6 +295,19 @@ proc eco_unloaded_buffers {} {
         }
         set input [[$inst findITerm A] getNet]
         puts "ECO unloaded: [$inst getName] on [$input getName]"
+
+        # Arrival after each other buffer on the net, before the removal
+        set before [dict create]
+        foreach iterm [$input getITerms] {
+            set other [$iterm getInst]
+            if {$other eq $inst || ![$iterm isInputSignal]} {
+                continue
+            }
+            if {[string match BUF* [[$other getMaster] getName]]} {
+                dict set before [$other getName] [get_property [get_pins "[$other getName]/Y"] arrival_max_rise]
+            }
+        }
+
         odb::dbInst_destroy $inst
         if {$output ne "NULL"} {
             odb::dbNet_destroy $output
@@ -301,8 +315,121 @@ proc eco_unloaded_buffers {} {
         lappend ::eco_touched [$input getName]
         eco_estimate [list $input]
         incr removed
+
+        # The stub's wire slowed the net's other branches, and the balance
+        # counted on it: taking run 22's clone off clock_north_1_2_net made
+        # region north 4 80 ps earlier at SS on the route. The extraction
+        # still holds the stub here, so the branches are compared once the
+        # estimates are made again (eco_clock_restore).
+        dict for {name arrival} $before {
+            dict set ::eco_clock_before $name $arrival
+        }
     }
     puts "ECO unloaded: $removed buffers removed"
+    return $added
+}
+
+# Branches that the removal of unloaded buffers made earlier get delay
+# buffers back, now that the changed nets read as estimated
+set ::eco_clock_before [dict create]
+proc eco_clock_restore {tolerance} {
+    set block [ord::get_db_block]
+    set added {}
+    dict for {name arrival} $::eco_clock_before {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set now [get_property [get_pins "$name/Y"] arrival_max_rise]
+        puts [format "ECO restore: %s %.1f ps before the edits, %.1f ps now" $name $arrival $now]
+        lappend added {*}[eco_clock_keep $inst $arrival $tolerance]
+    }
+    if {[llength $added] == 0} {
+        return {}
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $added} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set nets {}
+    foreach name $added {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                lappend ::eco_touched [$net getName]
+                lappend nets [$net getName]
+            }
+        }
+    }
+    puts "ECO restore: [llength $added] delay buffers"
+    return [lsort -unique $nets]
+}
+
+# A new router window leaves the estimates in a state that the repair
+# refuses (EST-0104), and so do cells made by hand inside the repair's
+# window. The window is therefore closed and opened again, the estimates
+# made again, the extraction read over them, and the nets NAMES, which the
+# extraction still holds with their old wires, estimated once more.
+proc eco_reload {names} {
+    set block [ord::get_db_block]
+    global_route -end_incremental
+    global_route -start_incremental
+    estimate_parasitics -placement
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco.spef
+    }
+    set nets {}
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            lappend nets $net
+        }
+    }
+    eco_estimate $nets
+}
+
+# Delay buffers in front of a clock buffer, each driving only the next one,
+# until its output is back within TOLERANCE of ARRIVAL (ps, SS, rising)
+proc eco_clock_keep {inst arrival tolerance} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    set pin [get_pins "[$inst getName]/Y"]
+    set now [get_property $pin arrival_max_rise]
+    set start $now
+    set added {}
+    set index 0
+    while {$now < $arrival - $tolerance && [llength $added] < 8} {
+        while {[$block findInst eco_clock_keep_$index] ne "NULL"} {
+            incr index
+        }
+        set name eco_clock_keep_$index
+        set buffer [odb::dbInst_create $block $master $name]
+        lassign [$inst getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set input [$inst findITerm A]
+        set net [$input getNet]
+        set feed [odb::dbNet_create $block ${name}_net]
+        $feed setSigType CLOCK
+        $input disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $feed
+        $input connect $feed
+        eco_estimate [list $net $feed]
+        lappend added $name
+        set now [get_property $pin arrival_max_rise]
+    }
+    if {[llength $added] > 0} {
+        puts [format "ECO restore: %s %.1f ps with %d delay buffers in front" [$inst getName] $now [llength $added]]
+    }
+    return $added
 }
 
 # ----------------------------------------------------------------------------
@@ -746,7 +873,7 @@ proc eco_clock_edits {{window 1}} {
     set edits [expr {[env_var_exists_and_non_empty ECO_CLOCK_EDITS] ? $::env(ECO_CLOCK_EDITS) : "unloaded pins nets"}]
     set added {}
     if {"unloaded" in $edits} {
-        eco_unloaded_buffers
+        lappend added {*}[eco_unloaded_buffers]
     }
     if {"pins" in $edits} {
         lappend added {*}[eco_clock_pin_slew 60.0]
@@ -852,24 +979,11 @@ if {[env_var_equals ECO_FROM_PLACED 1]} {
         if {[catch {eco_clock_edits 0} message]} {
             puts "ECO clock edits: failed ($message); the repair goes on without them"
         }
-        global_route -end_incremental
-        global_route -start_incremental
-        # A new window leaves the estimates in a state that the repair
-        # refuses (EST-0104), so they are made again, the extraction read
-        # over them, and the nets that the clock edits changed estimated
-        # once more, since the extraction still holds their old wires
-        estimate_parasitics -placement
-        foreach corner $::env(CORNERS) {
-            read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco.spef
+        eco_reload $::eco_clock_nets
+        set restored [eco_clock_restore 9.0]
+        if {[llength $restored] > 0} {
+            eco_reload [concat $::eco_clock_nets $restored]
         }
-        set changed_nets {}
-        foreach name $::eco_clock_nets {
-            set net [$block findNet $name]
-            if {$net ne "NULL"} {
-                lappend changed_nets $net
-            }
-        }
-        eco_estimate $changed_nets
     }
 
     # Cells as they stand before repair, by master
