@@ -851,20 +851,22 @@ The route moves the clock of branches whose feed is a long wire from an
 earlier H-tree tap, so that hold passes at the global-route estimate and
 misses on the extracted route (run 21: +3.4 ps estimated, -41.6 ps at FF
 routed). The routed block is therefore repaired once more on its own
-extraction (``make top-eco``, ``eco.tcl``), in these steps:
+extraction (``make top-eco``, ``eco.tcl``), in the steps of the table below,
+in this order.
 
 =========  ===============================================================
 Step       Action
 =========  ===============================================================
 clockfix   buffers without loads removed, a buffer beside any register
            whose clock pin exceeds 60 ps, and a buffer at the middle of any
-           two-pin clock net over 300 ps, in a router window of their own
-           before the repair
+           two-pin clock net over 300 ps; then delay buffers in front of
+           every branch that a removal made more than 9 ps earlier
 design     slew and capacitance repair with 10% margin, then every buffer
            whose net is still over 300 ps sized up at its threshold voltage
 clock      delay buffers of the global-route balance taken out of late
            branches, one at a time, while the branch's worst hold slack
-           improves and setup into it keeps 5 ps
+           improves and setup into it keeps 5 ps; branches above port
+           registers keep theirs
 setup      setup repair to 5 ps, without gate cloning
 hold       hold repair to 4 ps
 ports      a buffer for every output port driven straight from logic
@@ -877,37 +879,50 @@ its extraction. A chain of delay buffers always keeps its first buffer, so
 that only the short nets between them change. Only new and resized cells
 are legalised, and only the nets at their pins are routed again.
 
-The clock edits come first so that the repair sees the clock as it will be
-routed. In run 22's repair (r22e) they came after it: taking out the
-unloaded clone on ``clock_north_1_2_net`` made the branch of register
-region north 4 46 ps earlier at SS, and the routed block read setup
--67.1 ps and hold -33.1 ps at FF against +4.5 ps and +4.0 ps in the repair's
-view. A second repair on r22e's own extraction (r22ee) starts from views that
-agree with the final report (setup -67.1 ps, hold -33.1 ps at FF).
+The clock edits come first, in a router window of their own, so that the
+repair sees the clock as it will be routed. In run 22's first repair
+(r22e) they came after it. Taking out the unloaded clone on
+``clock_north_1_2_net`` then made region north 4 46 ps earlier at SS, and
+the routed block read setup -67.1 ps and hold -33.1 ps at FF against
++4.5 ps and +4.0 ps in the repair's view. The clone's 230 um stub had slowed
+the net's other branches (``clock_grt_delay_45`` by 57 ps), and the balance
+counted on it, so the branches are compared before and after the removal
+and get delay buffers back (35 in r22i).
 
-The repair reopens the router's window after the clock edits, which leaves
-the parasitic estimates in a state that the repair refuses (EST-0104). The
-estimates are therefore made again and the extraction read over them, and
-the nets that the clock edits changed are estimated once more, because the
-extraction still holds their old wires. The slew repair leaves buffers of
-two or three drives on long band nets over the limit (24 pins of 320 to
-333 ps at SS on r22e's extraction), and it leaves clock nets alone
-(``clock_gate_feed_22/A``, 352.8 ps at the end of a 219 um wire), which the
-two added actions of the design and clockfix steps cover.
+A new router window, and cells made by hand inside the repair's window,
+leave the parasitic estimates in a state that the repair refuses (EST-0104).
+After each group of hand edits the window is therefore closed and opened
+again, the estimates are made again, the extraction is read over them, and
+the changed nets are estimated once more, because the extraction still
+holds their old wires. The slew repair leaves buffers of two or three drives
+on long band nets over the limit (24 pins of 320 to 333 ps at SS on r22e's
+extraction), and it leaves clock nets alone (``clock_gate_feed_22/A``,
+352.8 ps at the end of a 219 um wire), which the added actions of the
+design and clockfix steps cover. The port registers (452, the registers
+that the interface ports reach without another register between) must stay
+within 50 ps of their mean arrival. r22e's clock step took delay out above
+some of them and left one 59.9 ps early, so their branches keep their delay.
 
-Before the route, the trunk's rule takes the widths of 7.1, and the wires
-of nets that could stop the detailed router are removed. The router's
-search-and-repair takes a net's pins from the points where its wires meet
-them inside a window, and stops with DRT-1231 if none of such a pin's access
-points lies in that window. The first route splits wires at window edges,
-which lie on gcell edges, so a wire can meet its pin in a split point on a
-gcell edge while the pin's access point lies across that edge. Run 22's
-repair (r22e) stopped so three times, each at such a pin of a net that the
-repair had not changed. Every net whose wire meets one of its pins on M1 or
-M2 at a point on a gcell edge, with the pin's preferred access point off
-that point across the edge, loses its wire (40 nets in r22e) and is routed
-again along its global route, which stays. ``make top-eco-route`` routes a
-repair again from the database that the repair saved before its route.
+Before the route, the trunk's rule takes the widths of 7.1 and the trunk's
+nets lose their wires, to be routed again in the same run. The router reads
+such wires back from the database and, in r22e, routed band nets into the
+trunk's width. The sign-off found three shorts of the trunk's nets, M4
+spacing markers beside them, and M6 spacing markers to VSS where the trunk
+had been widened in place. Run 22's full route had none.
+
+The wires of nets that could stop the detailed router are removed as well.
+The router's search-and-repair takes a net's pins from the points where its
+wires meet them inside a window, and stops with DRT-1231 if none of such a
+pin's access points lies in that window. The first route splits wires at
+window edges, which lie on gcell edges, so a wire can meet its pin in a
+split point on a gcell edge while the pin's access point lies across that
+edge. Run 22's repair (r22e) stopped so three times, each at such a pin of a
+net that the repair had not changed. Every net whose wire meets one of its
+pins on M1 or M2 at a point on a gcell edge, with the pin's preferred access
+point off that point across the edge, loses its wire (40 nets in r22e) and
+is routed again along its global route, which stays. ``make top-eco-route``
+routes a repair again from the database that the repair saved before its
+route.
 
 8 Floorplan
 ===========
