@@ -111,3 +111,50 @@ r22i     run 22, with the branch delay    +6.6 ps setup, +4.8/-2.4 ps hold (SS/F
 The one hold endpoint left in r22h and r22i, ``u_stub_write.port_data_q[74]``
 at -2.4 ps at FF, is a stub port register whose input delay is given against
 a register clock pin; the hold repair gave up on it (RSZ-0064).
+
+Route of r22i
+-------------
+
+r22i was routed from its saved repair (``make top-eco-route``, flow of
+commit b7c7eab) at 12 threads. The four trunk nets lost their wires and 40
+nets their wires at gcell edges before the route, which then ran without a
+stop: 10,821 violations after the first iteration, 1,936 after the second,
+16 after the fifth and none in the end (1:21:04, peak 22.9 GB). The flow's
+final report, against r22e and against r22i's own view:
+
+==========================  ==============  ==============  ==============
+Figure                      r22e, routed    r22i, view      r22i, routed
+==========================  ==============  ==============  ==============
+setup, SS                   -67.1 ps        +6.6 ps         -47.3 ps
+setup TNS, SS               -399.5 ps       0               -68.7 ps
+hold, SS                    -28.7 ps        +4.8 ps         +6.4 ps
+hold, FF                    -33.1 ps        -2.4 ps         -10.6 ps
+pins over 320 ps, SS        25              0               10
+==========================  ==============  ==============  ==============
+
+The worst setup path is again the crossbar's ``bank_address[20]``, now
+from stub buffer 8's read pointer. The restored delay put region north 4's
+capture clock 22.7 ps later than in r22e (three delay buffers in front of
+``clock_grt_delay_45``), and the path still misses by 47.3 ps where the
+view gave +6.6 ps. The ten slew misses are band buffers of the west load
+bus (worst ``place17753/Y``, 333.1 ps, still a BUFx3), which the view read
+within 300 ps, so the slew step left them as they were. The
+repair's view therefore still misjudges what the route makes of nets that
+the repair changes, by tens of picoseconds on long band nets. This was not
+traced further in the session.
+
+Sign-off of r22i
+----------------
+
+r22i went through the sign-off without DRC, bench, coverage and mutants
+(``--only``, 16 minutes, ``runs/excerpts/22i_signoff_top.txt``). LVS and the
+routing check pass (no marker, short or open), so the trunk routed again in
+the ECO's own route cured r22e's shorts. The clock checks pass (port skew
+and clock-pin slew), as do equivalence, the RTL match, IR (1.16% VDD, 1.27%
+VSS) and the 24 gate-level runs. Open are setup (-47.3 ps at SS, 3
+endpoints), hold (-5.5 ps at TT, 1 endpoint, and -10.6 ps at FF, 7
+endpoints, in both modes) and 10 slew pins at SS. The run read the pending
+list at its start, with the row for the clock checks that r22i no longer
+needed, and so failed that check on the row itself; the row is removed.
+A rerun of the clock, slack and electrical checks with the row removed
+gave clocks 10 of 10 passed, and slack and electrical as above.

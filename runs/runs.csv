@@ -55,3 +55,5 @@ run,date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,uti
 21,2026-12-25,kf_refit,route,3228817,-66.0,-1148.2,-41.6,,0,227182.4,,detailed route 44 iterations in 1:47:05 at 10 threads; hold -37.0 ps at SS and -41.6 ps at FF (flow's final report); area with tiles and SRAMs
 22,2026-12-25,kf_refit,grt,,-24.2,,5.7,0,,,,run 21's placement; trunk rule at three times the width on M4 and M5; root 201.4 ps; tile pins 459.4-502.1 ps and top registers 582.5-659.7 ps after the balance; 1610 hold buffers; not routed
 22,2026-12-25,kf_refit,route,d47c3d7,-63.0,-745.4,-42.6,,0,227182.4,,detailed route 49 iterations in 1:52:07 at 10 threads; hold -36.1 ps at SS and -42.6 ps at FF (flow final report); 170 pins over the slew limit in the flow report (the unloaded region-root clone among them)
+22e,2026-12-26,kf_refit,route,022a8ac,-67.1,-399.5,-33.1,,0,,,ECO of run 22 routed from its saved repair at 12 threads: 0 violations after 58 iterations in 1:08:05; trunk M6 and M7 at 96 nm; flow final report
+22i,2026-12-26,kf_refit,route,b7c7eab,-47.3,-68.7,-10.6,,0,,,run 22 repaired again by the ECO (clock edits first with branch delay restored; slew sizing; port-register branches kept) and routed at 12 threads: 0 violations in 1:21:04; trunk routed again; flow final report

@@ -8,7 +8,7 @@ candidate dispatcher, a 2,048-stub ring in eight `fakeram_256x64` banks, a
 result merge. Each lane runs six stub updates and one cluster update per track
 on six modulo-scheduled 18x18 multiply-add units, with four interleaved tracks.
 
-![Block after detailed routing, run 21](runs/kf_refit_routed.png)
+![Block after detailed routing, r22i (run 22 repaired by the ECO and routed)](runs/kf_refit_routed.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and words are in
 [doc/interface.rst](doc/interface.rst), the review findings in
@@ -27,54 +27,62 @@ section 8.8).
 * **Tile, run 17:** **SIGNOFF PASS** at the frozen outline, 27 checks,
   recorded; the release run (`--release`) also gives SIGNOFF PASS, 28
   checks (runs/excerpts/17_signoff_tile_release.txt).
-* **Block, run 22** (run 21's placement, trunk at three times the width on
-  M4 and M5, flow of commit d47c3d7): routed without a router violation,
-  whole sign-off run without `--record` (runs/excerpts/22_signoff_top.txt):
-  SIGNOFF OPEN, 26 checks pass, every failing item on a pending row. Open:
-  DRC (4 markers of M6.W.3, where the trunk is still twice the width on M6
-  and M7; M4.W.3 and M5.W.3 are gone), setup, hold, signal slew, one clock
-  pin's slew and one unbuffered scan output (table below).
-* **Block, run 21**: the last run recorded with `--record`
-  (runs/excerpts/21_signoff_top.txt), SIGNOFF FAIL with 21 checks passed.
-* **ECO** (`make top-eco`, runs/22_top_eco.rst): it now reads placement
-  estimates under the extraction, takes the balance's delay back out of late
-  clock branches, and removes the unloaded region-root clone. On run 22 it
-  reaches +4.5 ps setup and +9.7/+4.0 ps hold (SS/FF) in its own view with
-  54 hold buffers (run 21's version: 1,350 and still -18.0 ps), but its
-  detailed route stops with DRT-1231 on pins of nets it did not change, and
-  did not finish in two tries; not signed off.
+* **Block, r22i** (run 22's routed block repaired again by the ECO and
+  routed, flow of commit b7c7eab, runs/22e_top_eco_route.rst): routed
+  without a router violation. Sign-off run without DRC, bench, coverage
+  and mutants (`--only`, runs/excerpts/22i_signoff_top.txt): LVS, clocks
+  (port skew, clock-pin slew), equivalence, RTL match, IR and gate-level
+  runs and the routing check (no marker, short or open) pass. Open: setup
+  -47.3 ps at SS (3 endpoints), hold -5.5 ps at TT and -10.6 ps at FF (7
+  endpoints), 10 pins over the slew limit at SS; DRC not run on it.
+* **Block, r22e** (run 22's ECO of last session, routed this session): the
+  last run recorded with `--record` (runs/excerpts/22e_signoff_top.txt),
+  SIGNOFF FAIL with 23 checks passed: three shorts of the trunk's nets
+  (LVS, routing), M4.AUX.3 beside the trunk (DRC), setup -67.1 ps, hold
+  -33.1 ps, port skew 59.9 ps, 25 slew pins. M6.W.3 is gone with the trunk
+  at three times the width on M6 and M7.
+* **Block, run 22**: whole sign-off without `--record`
+  (runs/excerpts/22_signoff_top.txt), SIGNOFF OPEN, 26 checks pass.
+* **ECO** (`make top-eco`, `make top-eco-route`, specification 7.4): its
+  route now finishes (the nets whose pins stopped the router with DRT-1231
+  lose their wires first, and the trunk is routed again in the same run).
+  Its view still misjudges nets that the repair changes: on r22i it read
+  +6.6 ps setup and -2.4 ps hold at FF, the routed block -47.3 ps and
+  -10.6 ps.
 
 ## Targets and measured results
 
-Block sign-off figures come from run 22 (`runs/22_top_eco.rst`): run 21's
-placement (block flow of commit 3228817), the tree, routes and GDS with the
-flow of commit d47c3d7, tile of run 17, put through the whole sign-off with
-`signoff run signoff/kf_refit.toml -D variant=r22 -D tile_variant=t17` at
-commit a1481c0, without `--record`. Flat timing, insertion, skew, scan shift
-and SLVT figures come from run 21's own checks (`runs/21_top_route.rst`),
-which were not run on run 22. Tile figures come from run 17 (tile flow of
-commit 6fa1647). Bench, coverage and mutant figures of the block come from
-run 22's sign-off run.
+Block sign-off figures come from r22i (`runs/22e_top_eco_route.rst`): run
+22's routed block (run 21's placement, block flow of commit 3228817, tree,
+routes and GDS with the flow of commit d47c3d7) repaired and routed again
+with the flow of commit b7c7eab, tile of run 17, put through
+`signoff run signoff/kf_refit.toml -D variant=r22i -D tile_variant=t17
+--only ...` without DRC, bench, coverage and mutants, at commit f2eacb7.
+DRC, bench, coverage and mutant figures come from r22e's whole run with
+`--record` at commit bc4c92b, whose figures `runs/signoff.csv` holds. Flat
+timing, insertion and skew come from run 21's own checks
+(`runs/21_top_route.rst`) unless marked r22i. Tile figures come from run 17
+(tile flow of commit 6fa1647).
 
 | Target | Limit | Measured | Status | Source |
 |---|---|---|---|---|
 | Tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded; `--release`: SIGNOFF PASS, 28 checks | met | run 17 |
 | Tile setup SS, hold FF and SS | slack >= 0 | +22.9 ps; +6.3 ps (FF), +27.4 ps (SS) | met | run 17 |
-| Block whole sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass; open: drc, slack, clocks, electrical (run 21, recorded: SIGNOFF FAIL, 21 pass) | open | run 22 |
-| Block setup, SS, tiles by their Liberty | slack >= 0 | -63.0 ps, 48 of 33,035 endpoints (crossbar read bank register to the bank address) | missed | run 22, signoff slack |
-| Block hold, SS, TT and FF | slack >= 0 | -36.1 ps (SS), -37.9 ps (TT), -42.6 ps (FF, 132 endpoints) in both modes | missed | run 22, signoff slack |
+| Block whole sign-off | SIGNOFF PASS | r22e, recorded: SIGNOFF FAIL, 23 checks pass; failed: lvs, routing; open: drc, slack, clocks, electrical. r22i without DRC: open slack and electrical, the rest run passes | open | r22e, r22i |
+| Block setup, SS, tiles by their Liberty | slack >= 0 | -47.3 ps, 3 of 33,035 endpoints (stub buffer 8's read pointer to the crossbar's bank address); r22e -67.1 ps | missed | r22i, signoff slack |
+| Block hold, SS, TT and FF | slack >= 0 | met at SS, -5.5 ps at TT (1 endpoint), -10.6 ps at FF (7 endpoints) in both modes; r22e -28.7/-28.5/-33.1 ps | missed | r22i, signoff slack |
 | Timing flat across the hierarchy | slack >= 0 | setup -67.4 ps at SS (load bus to tile 15 -28.3 ps; crossbar request +542.1, response +200.4, merge +254.9 ps); hold -38.3 ps at SS, -41.6 ps at FF (crossbar response into tile 11 -12.3 ps, load bus into tile 10 -6.7 ps, merge +5.5 ps); run 11: setup -130.5 ps | missed | run 21, `make check-flat-timing` |
-| Block detailed route | no violation | 0 after 49 iterations (1:52 at 10 threads); sign-off routing and LVS pass | met | run 22 |
-| Block DRC (KLayout deck) | no violation | 4 markers of M6.W.3 in 532 sampled windows, on the trunk at twice the minimum width on M6 (run 21: 12 markers of M4.W.3 and M5.W.3, gone with three times the width there) | missed | run 22, signoff drc |
+| Block detailed route | no violation | r22i: 0 after the ECO's route (1:21 at 12 threads); LVS and sign-off routing pass (no marker, short or open); run 22: 0 after 49 iterations | met | r22i |
+| Block DRC (KLayout deck) | no violation | r22e: 132 markers of M4.AUX.3 and 2 of M5.AUX.3 beside the trunk, where its route had shorted band nets into the trunk, in 532 sampled windows; M6.W.3 gone; not run on r22i | missed | r22e, signoff drc |
 | Block outline | about twice as wide as tall | 750.114 x 349.110 um (2.15), at the frozen tile outline | met | run 21 |
 | Insertion delay, SS | <= 595 ps | 706.8 ps at the latest register, 532.2 ps at FF (run 11: 738.9 ps at SS) | missed | run 21, `make check-clock-insertion` |
 | Skew over all registers, SS and FF | <= 100 ps | 110.0 ps (SS), 108.5 ps (FF) over all registers; 37.0 to 37.2 ps (SS) inside each tile (run 11: 102.7 ps and 93.2 ps) | missed | run 21, `make check-clock-insertion` |
-| Port registers near their mean arrival | sign-off clocks | pass | met | run 22, signoff clocks |
-| Clock-pin slew, TT | <= 60 ps | 83.9 ps at 1 of 13,712 pins (`u_load_east.load_data[15]`) | missed | run 22, signoff clocks |
-| Signal slew | <= 320 ps | 170 pins over at SS (worst 420.9 ps on the west load bus), 8 at TT, 6 at FF (worst at an unloaded clone of a region root); `scan_out[0]` has no port buffer | missed | run 22, signoff electrical |
-| Static IR drop per rail | <= 1.5% | block 1.16% (VDD), 1.27% (VSS); tile 0.99% | met | run 22, run 17 |
-| Equivalence and RTL match of the block netlist | pass | pass | met | run 22 |
-| Gate-level runs of the block | pass | 24 of 24 (synthesized and final netlists) | met | run 22, signoff gatesim |
+| Port registers near their mean arrival | sign-off clocks | pass (r22e: 59.9 ps against 50 ps) | met | r22i, signoff clocks |
+| Clock-pin slew, TT | <= 60 ps | pass (`u_load_east.load_data[15]` buffered by the ECO) | met | r22i, signoff clocks |
+| Signal slew | <= 320 ps | 10 pins over at SS (worst 333.1 ps at `place17753/Y` on the west load bus), none at TT and FF; `scan_out[0]` buffered | missed | r22i, signoff electrical |
+| Static IR drop per rail | <= 1.5% | block 1.16% (VDD), 1.27% (VSS); tile 0.99% | met | r22i, run 17 |
+| Equivalence and RTL match of the block netlist | pass | pass | met | r22i |
+| Gate-level runs of the block | pass | 24 of 24 (synthesized and final netlists) | met | r22i, signoff gatesim |
 | Scan chains shift | every chain | tile 4 chains, 5,039 flip-flops; block 16 chains, 94,334 flip-flops, routed netlists | met | run 21, `make check-scan-shift` |
 | Step latency, stub at tile port to write-back | <= 20 cycles | 15 on time, 20 worst | met | tile bench |
 | Result latency, lone candidate | <= 160 cycles | 145 | met | block bench |
@@ -91,15 +99,13 @@ The chosen `MULTIPLIERS` is 6: at first synthesis the tile was 42,738 cells
 at 6, 46,092 at 7 and 49,137 at 8, all far above the planned 25,000, so the
 smallest value is kept and the planned size is corrected.
 
-What limits the misses, in short: the setup and hold misses sit on paths
-between top branches whose clocks differ by 76 to 131 ps on the route
-(the balance is done on estimates, and gates fed from earlier H-tree taps
-through long wires move between corners); the insertion delay is bound by
-the 223 ps from the southwest corner to the band's middle plus an H-tree of
-262 to 301 ps; the scripted ECO closes setup, hold and the slew misses in
-its own view, but its detailed route stops on pins without an access point
-(runs/22_top_eco.rst); DRC needs the trunk at three times the width on M6
-and M7 too.
+What limits the misses, in short: the ECO repairs on placement estimates
+for the nets it changes, and the route then differs from them by tens of
+picoseconds on long band nets (r22i: +6.6 ps setup in the repair's view,
+-47.3 ps routed), so its setup, hold and slew fixes on those nets fall
+short; the insertion delay is bound by the 223 ps from the southwest corner
+to the band's middle plus an H-tree of 262 to 301 ps; DRC has not been run
+on the block whose trunk was routed again (r22i).
 
 ## Tools
 
@@ -131,7 +137,8 @@ on the placed tile and on the synthesized block. Other targets:
 | `signoff run signoff/kf_tile.toml --out build/signoff-tile-m6` | the tile's whole sign-off run |
 | `make top-place`, `make top-congestion` | block flow to placement, global route congestion |
 | `make top-final` | block clock tree, routing and GDS on the tile's views |
-| `make top-eco TOP_VARIANT=V` | timing repair on V's routed block into the variant Ve, then its final report and GDS |
+| `make top-eco TOP_VARIANT=V` | timing repair on V's routed block into the variant Ve (or `ECO_VARIANT`), then its final report and GDS |
+| `make top-eco-route TOP_VARIANT=V ECO_VARIANT=E` | routes E's saved repair again (its `6_0_eco_placed.odb`), then its final report and GDS |
 | `make top-repair-trial` | setup repair of the placed block in the sign-off view, as a trial |
 | `make signoff-function` | sign-off lock, design, bench, coverage and mutants at both levels |
 | `make early-top` | early sign-off of the block on a black-box netlist |
