@@ -904,11 +904,13 @@ within 50 ps of their mean arrival. r22e's clock step took delay out above
 some of them and left one 59.9 ps early, so their branches keep their delay.
 
 Before the route, the trunk's rule takes the widths of 7.1 and the trunk's
-nets lose their wires, to be routed again in the same run. The router reads
-such wires back from the database and, in r22e, routed band nets into the
-trunk's width. The sign-off found three shorts of the trunk's nets, M4
-spacing markers beside them, and M6 spacing markers to VSS where the trunk
-had been widened in place. Run 22's full route had none.
+nets lose their wires, to be routed again in the same run. r22e's route,
+which kept the trunk's wires, put band nets into the trunk's width. Its
+sign-off found three shorts of the trunk's nets, M4 spacing markers beside
+them, and M6 spacing markers to VSS where the trunk had been widened in
+place, and run 22's full route, which drew the trunk itself, had none. Why
+the router did so was not traced. With the trunk routed again, r22i passes
+LVS and the routing check.
 
 The wires of nets that could stop the detailed router are removed as well.
 The router's search-and-repair takes a net's pins from the points where its

@@ -71,8 +71,8 @@ checks found three faults that the flow's report does not show:
   (``clock_band_net``, ``clock_trunk_1_net``, ``clock_trunk_2_net``), and
   the sign-off's routing check found 79 shorts and 68 spacing markers on M4
   beside the trunk and 14 spacing markers on M6 between the trunk and VSS.
-  Run 22's full route had none of them. The ECO's router reads the trunk's
-  wires back from the database and routed band nets into their width, and
+  Run 22's full route had none of them. The ECO's route, which kept the
+  trunk's wires, put band nets into their width (why was not traced), and
   the wider M6 wires that the ECO set on the routed trunk met the VSS straps.
   The trunk's nets are now routed again in the ECO's own route.
 * Port skew: 59.9 ps at SS against 50 ps (a candidate port register early
