@@ -60,8 +60,8 @@ with the flow of commit b7c7eab, tile of run 17, put through
 --only ...` without DRC, bench, coverage and mutants, at commit f2eacb7.
 DRC, bench, coverage and mutant figures come from r22e's whole run with
 `--record` at commit bc4c92b, whose figures `runs/signoff.csv` holds. Flat
-timing, insertion and skew come from run 21's own checks
-(`runs/21_top_route.rst`) unless marked r22i. Tile figures come from run 17
+timing, insertion, skew and scan shift come from r22i's own checks
+(`make own-checks TOP_VARIANT=r22i`). Tile figures come from run 17
 (tile flow of commit 6fa1647).
 
 | Target | Limit | Measured | Status | Source |
@@ -71,12 +71,12 @@ timing, insertion and skew come from run 21's own checks
 | Block whole sign-off | SIGNOFF PASS | r22e, recorded: SIGNOFF FAIL, 23 checks pass; failed: lvs, routing; open: drc, slack, clocks, electrical. r22i without DRC: open slack and electrical, the rest run passes | open | r22e, r22i |
 | Block setup, SS, tiles by their Liberty | slack >= 0 | -47.3 ps, 3 of 33,035 endpoints (stub buffer 8's read pointer to the crossbar's bank address); r22e -67.1 ps | missed | r22i, signoff slack |
 | Block hold, SS, TT and FF | slack >= 0 | met at SS, -5.5 ps at TT (1 endpoint), -10.6 ps at FF (7 endpoints) in both modes; r22e -28.7/-28.5/-33.1 ps | missed | r22i, signoff slack |
-| Timing flat across the hierarchy | slack >= 0 | setup -67.4 ps at SS (load bus to tile 15 -28.3 ps; crossbar request +542.1, response +200.4, merge +254.9 ps); hold -38.3 ps at SS, -41.6 ps at FF (crossbar response into tile 11 -12.3 ps, load bus into tile 10 -6.7 ps, merge +5.5 ps); run 11: setup -130.5 ps | missed | run 21, `make check-flat-timing` |
+| Timing flat across the hierarchy | slack >= 0 | setup -49.0 ps at SS (load bus to tile 15 -9.4 ps; crossbar request +523.8, response +144.1, merge +260.7 ps); hold met at SS, -10.6 ps at FF (crossbar response into tile 11 -1.8 ps, load bus +2.1 ps, merge +4.4 ps); run 21: setup -67.4 ps, hold -41.6 ps | missed | r22i, `make check-flat-timing` |
 | Block detailed route | no violation | r22i: 0 after the ECO's route (1:21 at 12 threads); LVS and sign-off routing pass (no marker, short or open); run 22: 0 after 49 iterations | met | r22i |
 | Block DRC (KLayout deck) | no violation | r22e: 132 markers of M4.AUX.3 and 2 of M5.AUX.3 beside the trunk, where its route had shorted band nets into the trunk, in 532 sampled windows; M6.W.3 gone; not run on r22i | missed | r22e, signoff drc |
 | Block outline | about twice as wide as tall | 750.114 x 349.110 um (2.15), at the frozen tile outline | met | run 21 |
-| Insertion delay, SS | <= 595 ps | 706.8 ps at the latest register, 532.2 ps at FF (run 11: 738.9 ps at SS) | missed | run 21, `make check-clock-insertion` |
-| Skew over all registers, SS and FF | <= 100 ps | 110.0 ps (SS), 108.5 ps (FF) over all registers; 37.0 to 37.2 ps (SS) inside each tile (run 11: 102.7 ps and 93.2 ps) | missed | run 21, `make check-clock-insertion` |
+| Insertion delay, SS | <= 595 ps | 738.4 ps at the latest register (a tile 11 register), 558.5 ps for the top's latest at FF; run 21: 706.8 ps | missed | r22i, `make check-clock-insertion` |
+| Skew over all registers, SS and FF | <= 100 ps | 102.1 ps (SS), 108.6 ps (FF) over all registers; 34.1 to 34.2 ps (SS) inside each tile; run 21: 110.0 ps and 108.5 ps | missed | r22i, `make check-clock-insertion` |
 | Port registers near their mean arrival | sign-off clocks | pass (r22e: 59.9 ps against 50 ps) | met | r22i, signoff clocks |
 | Clock-pin slew, TT | <= 60 ps | pass (`u_load_east.load_data[15]` buffered by the ECO) | met | r22i, signoff clocks |
 | Signal slew | <= 320 ps | 10 pins over at SS (worst 333.1 ps at `place17753/Y` on the west load bus), none at TT and FF; `scan_out[0]` buffered | missed | r22i, signoff electrical |
