@@ -83,7 +83,7 @@ timing, insertion, skew and scan shift come from r22i's own checks
 | Static IR drop per rail | <= 1.5% | block 1.16% (VDD), 1.27% (VSS); tile 0.99% | met | r22i, run 17 |
 | Equivalence and RTL match of the block netlist | pass | pass | met | r22i |
 | Gate-level runs of the block | pass | 24 of 24 (synthesized and final netlists) | met | r22i, signoff gatesim |
-| Scan chains shift | every chain | tile 4 chains, 5,039 flip-flops; block 16 chains, 94,334 flip-flops, routed netlists | met | run 21, `make check-scan-shift` |
+| Scan chains shift | every chain | tile 4 chains, 5,039 flip-flops; block 16 chains, 94,334 flip-flops, routed netlists | met | r22i, `make check-scan-shift` |
 | Step latency, stub at tile port to write-back | <= 20 cycles | 15 on time, 20 worst | met | tile bench |
 | Result latency, lone candidate | <= 160 cycles | 145 | met | block bench |
 | Rate: interval / (7 x II) | <= 1.02 | 42.02 / 42 = 1.0005 at 6 multipliers | met | block bench |
