@@ -1,7 +1,7 @@
 ECO on run 22 routed, its sign-off, and the repair made again
 ==============================================================
 
-Run 22's ECO (variant ``r22e``, repaired last session and saved as
+Run 22's ECO (variant ``r22e``, repaired earlier and saved as
 ``6_0_eco_placed.odb``) was routed from its saved placement with
 ``make top-eco-route`` at 12 threads (flow of commit 022a8ac) and signed off
 as a whole with ``--record``. What the sign-off found led to a new repair of
@@ -32,7 +32,7 @@ first route for all but 10 pins of five new or moved buffers, so the access
 points did not move. The ECO now removes the wires of every net that meets a
 pin so (40 nets in r22e, the three above among them) before its first
 attempt. The route then ran without a stop: 8,453 violations after the
-first iteration (17,021 in last session's third attempt), 1,839 after the
+first iteration (17,021 in the third attempt of run 22's record), 1,839 after the
 second, 38 after the fourth and none after the 58th, in 1:08:05 (peak
 18.3 GB). The trunk's rule went to three times the width on M6 and M7 in the
 same step (64 to 96 nm), and the router repaired the spacing around it.
@@ -141,7 +141,7 @@ bus (worst ``place17753/Y``, 333.1 ps, still a BUFx3), which the view read
 within 300 ps, so the slew step left them as they were. The
 repair's view therefore still misjudges what the route makes of nets that
 the repair changes, by tens of picoseconds on long band nets. This was not
-traced further in the session.
+traced further.
 
 Sign-off of r22i
 ----------------

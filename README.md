@@ -35,7 +35,7 @@ section 8.8).
   runs and the routing check (no marker, short or open) pass. Open: setup
   -47.3 ps at SS (3 endpoints), hold -5.5 ps at TT and -10.6 ps at FF (7
   endpoints), 10 pins over the slew limit at SS; DRC not run on it.
-* **Block, r22e** (run 22's ECO of last session, routed this session): the
+* **Block, r22e** (run 22's ECO, routed from its saved repair): the
   last run recorded with `--record` (runs/excerpts/22e_signoff_top.txt),
   SIGNOFF FAIL with 23 checks passed: three shorts of the trunk's nets
   (LVS, routing), M4.AUX.3 beside the trunk (DRC), setup -67.1 ps, hold
