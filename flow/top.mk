@@ -120,3 +120,27 @@ top-eco-route:
 	$(ECO_ORFS) ECO_FROM_PLACED=1 run RUN_SCRIPT=$(ECO_RESULTS)/6_0_eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds
+
+# Setup repair on TOP_VARIANT's routed database by threshold swaps alone
+# (eco_vt.tcl): logic cells on paths under ECO_VT_MARGIN (ps) go to their
+# SLVT twins, which keep every cell's place and every wire, so the routed
+# extraction judges each swap. Writes ECO_VARIANT (default TOP_VARIANTv),
+# then its final report and GDS.
+VT_VARIANT    ?= $(TOP_VARIANT)v
+VT_RESULTS     = $(call flow_results,kf_refit,$(VT_VARIANT))
+ECO_VT_MARGIN ?= 10
+VT_ORFS        = $(call orfs,kf_refit,$(VT_VARIANT)) TILE_VIEWS=$(TILE_VIEWS) TILE_GDS=$(TILE_GDS) NUM_CORES=$(ECO_CORES) \
+	ECO_VT_MARGIN=$(ECO_VT_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+
+.PHONY: top-eco-vt
+top-eco-vt:
+	mkdir -p $(VT_RESULTS)
+	cp $(ECO_SOURCE)/6_final.odb $(VT_RESULTS)/6_0_eco.odb
+	cp $(ECO_SOURCE)/6_final.sdc $(VT_RESULTS)/6_0_eco.sdc
+	cp $(ECO_SOURCE)/6_final.spef $(VT_RESULTS)/6_0_eco.spef
+	cp $(ECO_SOURCE)/5_route.sdc $(VT_RESULTS)/5_route.sdc
+	cp $(ECO_SOURCE)/1_2_yosys.v $(VT_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SCRIPTS)/eco_vt.tcl $(VT_RESULTS)/6_0_eco_vt.tcl
+	$(VT_ORFS) run RUN_SCRIPT=$(VT_RESULTS)/6_0_eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt
+	test -f $(VT_RESULTS)/6_1_fill.odb
+	$(VT_ORFS) do-6_final.sdc do-6_report do-gds
