@@ -62,19 +62,59 @@ build/early/kf_refit_synth.v: $(TOP_SOURCES)
 # ============================================================================
 
 SIGNOFF_LOGS ?= build/signoff-logs
+STAMPS       ?= build/stamps
+
+# The signed-off build: the tile of run 17 and the block of run 22 with its
+# ECO passes (runs/22ie_top_eco_passes.rst). Each pass starts from the
+# routed database of the one before.
+RELEASE_TILE  = t17
+RELEASE_ROUTE = r22
+RELEASE_TOP   = r22iv
+
+# make handoff, make handoff-readback and make own-checks read the signed-off
+# build unless TOP_VARIANT and TILE_VARIANT are given
+ifneq ($(filter handoff handoff-% own-checks,$(MAKECMDGOALS)),)
+TOP_VARIANT  ?= $(RELEASE_TOP)
+TILE_VARIANT ?= $(RELEASE_TILE)
+endif
 
 .PHONY: signoff
 
-# Both levels from the committed files to GDS, the whole sign-off run of
-# each level in its own folder, then the project's own checks. Every step
-# runs and reports, so one failure does not hide the next.
+# Recipes that hand commands to run_checks.sh call make through SUBMAKE, so
+# that make -n prints them and runs none (make runs a line that names
+# $(MAKE) itself even under -n)
+SUBMAKE = $(MAKE) --no-print-directory
+
+# $(call stage,NAME,INPUTS,OUTPUTS,CLEAN,COMMAND): a layout stage that runs
+# again only when its inputs' content changes (scripts/flow/stage.sh)
+stage = scripts/flow/stage.sh $(1) $(STAMPS) '$(2)' '$(3)' '$(4)' '$(5)'
+flow_dirs = $(foreach folder,results logs reports objects,$(FLOW_BUILD)/$(1)/$(folder)/asap7/$(1)/$(2))
+
+TILE_STAGE_INPUTS = $(patsubst $(PROJECT_ROOT)/%,%,$(TILE_RTL)) designs/kf_tile.json constraints flow/common.mk flow/tile.mk flow/kf_tile \
+	$(addprefix scripts/flow/,scan_swap.tcl scan_stitch.tcl scan_reorder.tcl cts_repair.tcl final_timing.tcl tile_views.tcl)
+TOP_STAGE_INPUTS  = $(STAMPS)/tile-layout.sha256 rtl designs constraints flow/common.mk flow/top.mk flow/kf_refit \
+	$(addprefix scripts/flow/,scan_swap.tcl scan_stitch.tcl scan_reorder.tcl final_timing.tcl) $(wildcard scripts/flow/top_*.tcl)
+ECO_STAGE_INPUTS  = flow/common.mk flow/top.mk flow/kf_refit scripts/flow/eco.tcl
+eco_outputs = $(addprefix $(call flow_results,kf_refit,$(1))/,6_final.odb 6_final.spef 6_final.gds)
+RELEASE_ECO = TILE_VARIANT=$(RELEASE_TILE) ECO_STEPS=design\\ setup\\ hold\\ ports ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=8
+
+# Both levels from the committed files to GDS, the block's ECO passes, the
+# whole sign-off run of each level in its own folder, then the project's own
+# checks. Every step runs and reports, so one failure does not hide the
+# next. A layout stage whose inputs are unchanged since it last passed is
+# not run again, so the command restarts at the first stage that changed or
+# never passed; the sign-off runs and own checks always run.
 signoff:
 	scripts/ci/run_checks.sh $(SIGNOFF_LOGS) \
-	  tile-layout  '$(MAKE) --no-print-directory tile-views' \
-	  top-layout   '$(MAKE) --no-print-directory top-final' \
-	  signoff-tile 'signoff run signoff/kf_tile.toml -D variant=$(TILE_VARIANT) --out build/signoff-tile-$(TILE_VARIANT)' \
-	  signoff-top  'signoff run signoff/kf_refit.toml -D variant=$(TOP_VARIANT) -D tile_variant=$(TILE_VARIANT) --out build/signoff-top' \
-	  own-checks   '$(MAKE) --no-print-directory own-checks'
+	  tile-layout  "$(call stage,tile-layout,$(TILE_STAGE_INPUTS),$(addprefix $(call flow_results,kf_tile,$(RELEASE_TILE))/,6_final.odb 6_final.gds 6_final.v 6_final.spef) $(FLOW_BUILD)/kf_tile/views/$(RELEASE_TILE)/kf_tile_slow.lib,$(call flow_dirs,kf_tile,$(RELEASE_TILE)) $(FLOW_BUILD)/kf_tile/views/$(RELEASE_TILE),$(SUBMAKE) tile-views TILE_VARIANT=$(RELEASE_TILE))" \
+	  top-layout   "$(call stage,top-layout,$(TOP_STAGE_INPUTS),$(call eco_outputs,$(RELEASE_ROUTE)),$(call flow_dirs,kf_refit,$(RELEASE_ROUTE)),$(SUBMAKE) top-final TOP_VARIANT=$(RELEASE_ROUTE) TILE_VARIANT=$(RELEASE_TILE))" \
+	  top-eco-1    "$(call stage,top-eco-1,$(STAMPS)/top-layout.sha256 $(ECO_STAGE_INPUTS),$(call eco_outputs,r22i),$(call flow_dirs,kf_refit,r22i),$(SUBMAKE) top-eco TOP_VARIANT=r22 ECO_VARIANT=r22i TILE_VARIANT=$(RELEASE_TILE) ECO_CORES=12)" \
+	  top-eco-2    "$(call stage,top-eco-2,$(STAMPS)/top-eco-1.sha256 $(ECO_STAGE_INPUTS),$(call eco_outputs,r22ie),$(call flow_dirs,kf_refit,r22ie),$(SUBMAKE) top-eco TOP_VARIANT=r22i ECO_VARIANT=r22ie $(RELEASE_ECO) ECO_CORES=12)" \
+	  top-eco-3    "$(call stage,top-eco-3,$(STAMPS)/top-eco-2.sha256 $(ECO_STAGE_INPUTS),$(call eco_outputs,r22if),$(call flow_dirs,kf_refit,r22if),$(SUBMAKE) top-eco TOP_VARIANT=r22ie ECO_VARIANT=r22if $(RELEASE_ECO) ECO_CORES=8 ECO_SETUP_ROUNDS=3)" \
+	  top-eco-vt   "$(call stage,top-eco-vt,$(STAMPS)/top-eco-3.sha256 flow/common.mk flow/top.mk flow/kf_refit scripts/flow/eco_vt.tcl,$(call eco_outputs,$(RELEASE_TOP)),$(call flow_dirs,kf_refit,$(RELEASE_TOP)),$(SUBMAKE) top-eco-vt TOP_VARIANT=r22if VT_VARIANT=$(RELEASE_TOP) TILE_VARIANT=$(RELEASE_TILE) ECO_CORES=4)" \
+	  signoff-tile 'signoff run signoff/kf_tile.toml -D variant=$(RELEASE_TILE) --record --out build/signoff-tile-$(RELEASE_TILE)' \
+	  signoff-top  'signoff run signoff/kf_refit.toml -D variant=$(RELEASE_TOP) -D tile_variant=$(RELEASE_TILE) --record --out build/signoff-top-$(RELEASE_TOP) -j 8' \
+	  own-checks   '$(SUBMAKE) own-checks TOP_VARIANT=$(RELEASE_TOP) TILE_VARIANT=$(RELEASE_TILE) CHECKS_DIR=build/checks-$(RELEASE_TOP)'
 
 # ============================================================================
 # Continuous integration
@@ -89,12 +129,12 @@ CI_LOGS ?= build/ci
 # floorplan check, and the early runs of both levels
 ci:
 	scripts/ci/run_checks.sh $(CI_LOGS) \
-	  model        '$(MAKE) --no-print-directory check-model check-vectors check-shift-sync check-proofs' \
-	  rtl-checks   '$(MAKE) --no-print-directory check-four-state check-bad-inputs-rtl' \
-	  function     '$(MAKE) --no-print-directory signoff-function' \
-	  tile-place   '$(MAKE) --no-print-directory tile-place tile-check' \
-	  early-tile   '$(MAKE) --no-print-directory early-tile' \
-	  early-top    '$(MAKE) --no-print-directory early-top'
+	  model        '$(SUBMAKE) check-model check-vectors check-shift-sync check-proofs' \
+	  rtl-checks   '$(SUBMAKE) check-four-state check-bad-inputs-rtl' \
+	  function     '$(SUBMAKE) signoff-function' \
+	  tile-place   '$(SUBMAKE) tile-place tile-check' \
+	  early-tile   '$(SUBMAKE) early-tile' \
+	  early-top    '$(SUBMAKE) early-top'
 
 # ============================================================================
 # Help

@@ -167,3 +167,48 @@ Routing it is ``make top-eco-route TOP_VARIANT=r22if ECO_VARIANT=r22ih
 TILE_VARIANT=t17 ECO_CORES=12 ECO_STEPS="design setup hold ports"
 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=8 ECO_SETUP_ROUNDS=3
 ECO_SETUP_ARGS="-skip_buffering -skip_pin_swap"``.
+
+r22ih's route was started in the next session (``make top-eco-route``, 12
+threads) and stopped 17 minutes into its detailed route, at 90% of the
+first iteration, once r22iv below read setup met on r22if's own wires.
+
+r22iv: threshold swaps alone
+----------------------------
+
+Every miss of the three passes sat on a net whose pins the repair had
+changed and which it therefore judged by a placement estimate. A probe on
+r22if (OpenSTA in OpenROAD, r22if's extraction at both corners) swapped the
+LVT and RVT logic cells of the 20 paths under 20 ps to their SLVT twins
+with ``replace_cell``: the worst setup slack went from -25.8 to +3.5 ps,
+with every net still read from the extraction, since an SLVT cell has its
+twin's outline and pins.
+
+That is now a stage of its own, ``make top-eco-vt`` (``eco_vt.tcl``, flow
+of commit 8473e07): on a routed database with its extraction, it takes
+the paths under ``ECO_VT_MARGIN`` (10 ps) at SS, worst first, and swaps each
+logic cell on them that is still under the margin to its SLVT twin of the
+same size and pins. A swap is undone where the hold slack at any of the
+cell's pins falls under ``ECO_HOLD_MARGIN`` (4 ps) at either loaded corner.
+No cell moves and no wire is routed again, so the stage writes the database
+straight for the flow's final report and GDS. Run on r22if at 3 threads
+(``make top-eco-vt TOP_VARIANT=r22if VT_VARIANT=r22iv TILE_VARIANT=t17
+ECO_CORES=3``), the repair took under a minute and the final report and
+GDS 16 minutes:
+
+==========================  ==============  ==============  ==============
+Figure                      r22if, routed   r22iv, view     r22iv, final
+==========================  ==============  ==============  ==============
+setup, SS                   -25.8 ps        +11.3 ps        +11.3 ps
+setup TNS, SS               -25.8 ps        0               0
+hold, SS                    +7.9 ps         +7.9 ps         +7.9 ps
+hold, FF                    +1.7 ps         +1.7 ps         +1.7 ps
+==========================  ==============  ==============  ==============
+
+Four endpoints were under 10 ps, and four cells were swapped (``place17296``
+and ``place17297`` BUFx6f, ``place16366`` BUFx24 from LVT, ``_41311_``
+AO21x2 from RVT); the hold slack at their pins stayed at 121 to 233 ps.
+The final report's extraction equals r22if's line for line but for the four
+cells' names, and its worst path is the same crossbar address path, now at
++11.3 ps. The flow's report still shows its own -3.2 ps hold on
+``scan_in[9]`` into tile 9 at FF, as r22if's did; that port is held by case
+analysis in the sign-off's modes and passed there.
