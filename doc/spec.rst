@@ -940,6 +940,18 @@ while setup in that view is under its margin. Only nets whose pins changed
 (new buffers) then read as estimates; on r22if one such buffer still left
 -25.8 ps against +1.1 ps in the view (runs/22ie_top_eco_passes.rst).
 
+The last setup repair changes no net at all. ``make top-eco-vt``
+(``eco_vt.tcl``) takes a routed block with its extraction, follows the
+paths under ``ECO_VT_MARGIN`` (10 ps) at SS, worst first, and swaps each
+LVT or RVT logic cell on them that is still under the margin to its SLVT
+twin, which has the same outline and pins. No cell moves and no wire is
+routed again, so the repair's view is the routed block's; a swap is undone
+where the hold slack at any of its cell's pins falls under
+``ECO_HOLD_MARGIN``. On r22if four swaps took setup from -25.8 to +11.3 ps
+(r22iv), and the final report's extraction equalled r22if's but for the
+four cells' names. The SLVT share rises by four cells, far under its 35%
+cap.
+
 8 Floorplan
 ===========
 

@@ -129,8 +129,11 @@ top-eco-route:
 VT_VARIANT    ?= $(TOP_VARIANT)v
 VT_RESULTS     = $(call flow_results,kf_refit,$(VT_VARIANT))
 ECO_VT_MARGIN ?= 10
+# Pairs of a pin pattern and a margin (ps) of its own, for endpoints that
+# flat timing finds later than this view does
+ECO_VT_ENDPOINTS ?=
 VT_ORFS        = $(call orfs,kf_refit,$(VT_VARIANT)) TILE_VIEWS=$(TILE_VIEWS) TILE_GDS=$(TILE_GDS) NUM_CORES=$(ECO_CORES) \
-	ECO_VT_MARGIN=$(ECO_VT_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	ECO_VT_MARGIN=$(ECO_VT_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_VT_ENDPOINTS="$(ECO_VT_ENDPOINTS)"
 
 .PHONY: top-eco-vt
 top-eco-vt:

@@ -13,10 +13,10 @@
 # band nets 1.3 to 1.7 times the estimate (r22ie, r22if).
 #
 # A swap is undone where the hold slack at any pin of the cell falls under
-# ECO_HOLD_MARGIN (ps) at any loaded corner, or where the cell's output
-# breaks a slew or capacitance limit. Writes 6_1_fill.odb and 6_1_fill.sdc
-# for the flow's final report and GDS, and the swaps to
-# REPORTS_DIR/6_0_eco_vt.csv.
+# ECO_HOLD_MARGIN (ps) at any loaded corner; slew and capacitance limits
+# are reported after the swaps. ECO_VT_ENDPOINTS gives some endpoints a
+# margin of their own. Writes 6_1_fill.odb and 6_1_fill.sdc for the flow's
+# final report and GDS, and the swaps to REPORTS_DIR/6_0_eco_vt.csv.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco.odb 6_0_eco.sdc
@@ -93,28 +93,72 @@ proc vt_hold {inst} {
     return $worst
 }
 
+# ECO_VT_ENDPOINTS holds pairs of a pin pattern and a margin (ps) for
+# endpoints that need more than ECO_VT_MARGIN in this view: a path into a
+# tile that flat timing finds later than the tile's Liberty view does
+set groups [list [list "" $margin]]
+if {[env_var_exists_and_non_empty ECO_VT_ENDPOINTS]} {
+    foreach {pattern endpoint_margin} $::env(ECO_VT_ENDPOINTS) {
+        if {[llength [get_pins -quiet $pattern]] == 0} {
+            error "eco_vt.tcl: ECO_VT_ENDPOINTS pattern $pattern matches no pin"
+        }
+        lappend groups [list $pattern $endpoint_margin]
+    }
+}
+
+# The paths of one group under its margin, worst first
+proc vt_paths {pattern group_margin} {
+    if {$pattern eq ""} {
+        return [find_timing_paths -path_delay max -sort_by_slack \
+            -group_path_count $::max_paths -endpoint_path_count 1 -slack_max $group_margin]
+    }
+    return [find_timing_paths -path_delay max -sort_by_slack -to [get_pins $pattern] \
+        -group_path_count $::max_paths -endpoint_path_count 1 -slack_max $group_margin]
+}
+
+proc vt_group_line {} {
+    foreach group $::groups {
+        lassign $group pattern group_margin
+        if {$pattern eq ""} continue
+        set paths [vt_paths $pattern 1e6]
+        set worst [expr {[llength $paths] ? [sta::time_sta_ui [[lindex $paths 0] slack]] : "none"}]
+        puts [format "ECO VT endpoints %s: worst setup %s ps (margin %s ps)" $pattern $worst $group_margin]
+    }
+}
+
 set report [open $::env(REPORTS_DIR)/6_0_eco_vt.csv w]
 puts $report "round,instance,from,to,kept,hold_after_ps"
 
 vt_slack_line "before"
+vt_group_line
 set swapped 0
 set undone 0
 for {set round 1} {$round <= $max_rounds} {incr round} {
-    set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
-    if {$worst >= $margin} {
-        break
-    }
-    set paths [find_timing_paths -path_delay max -sort_by_slack \
-        -group_path_count $max_paths -endpoint_path_count 1 -slack_max $margin]
-    puts "ECO VT round $round: [llength $paths] endpoints under $margin ps"
-    # Cells on the failing paths in the order of the paths, worst first
+    # Cells on the paths under their group's margin, in the order of the
+    # paths, worst first, each with the largest margin of its paths
     set candidates {}
-    foreach path $paths {
-        foreach pin [[$path path] pins] {
-            set name [get_full_name [get_cells -quiet -of_objects $pin]]
-            if {$name eq "" || [lsearch -exact $candidates $name] >= 0} continue
-            lappend candidates $name
+    set cell_margin [dict create]
+    set count 0
+    foreach group $groups {
+        lassign $group pattern group_margin
+        set paths [vt_paths $pattern $group_margin]
+        incr count [llength $paths]
+        foreach path $paths {
+            foreach pin [[$path path] pins] {
+                set name [get_full_name [get_cells -quiet -of_objects $pin]]
+                if {$name eq ""} continue
+                if {![dict exists $cell_margin $name]} {
+                    lappend candidates $name
+                    dict set cell_margin $name $group_margin
+                } elseif {[dict get $cell_margin $name] < $group_margin} {
+                    dict set cell_margin $name $group_margin
+                }
+            }
         }
+    }
+    puts "ECO VT round $round: $count endpoints under their margin"
+    if {$count == 0} {
+        break
     }
     set changes 0
     foreach name $candidates {
@@ -123,7 +167,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         set master [$inst getMaster]
         set twin [vt_twin $master]
         if {$twin eq ""} continue
-        # A cell off every failing path by now is left as it is
+        # A cell off every path under its margin by now is left as it is
         set slack_now 1e9
         foreach iterm [$inst getITerms] {
             if {![$iterm isOutputSignal]} continue
@@ -134,7 +178,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
                 set slack_now $slack
             }
         }
-        if {$slack_now >= $margin} continue
+        if {$slack_now >= [dict get $cell_margin $name]} continue
         replace_cell [get_cells $name] [lindex [get_lib_cells */[$twin getName]] 0]
         set hold [vt_hold $inst]
         if {$hold < $hold_margin} {
@@ -148,6 +192,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         puts $report [format "%d,%s,%s,%s,1,%.1f" $round $name [$master getName] [$twin getName] $hold]
     }
     vt_slack_line "after round $round ($changes swaps)"
+    vt_group_line
     if {$changes == 0} {
         break
     }

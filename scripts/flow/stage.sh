@@ -59,7 +59,10 @@ fi
 
 # Folders that hold results which no pass of this stage made (no stamp) are
 # left alone unless STAGE_FORCE=1: they may be databases made by hand
-if [ ! -f "$stamp" ] && [ "${STAGE_FORCE:-0}" != 1 ]; then
+# (a pass that was stopped leaves STAMP_DIR/NAME.started, which marks the
+# folders as this stage's own)
+started="$stamp_dir/$name.started"
+if [ ! -f "$stamp" ] && [ ! -f "$started" ] && [ "${STAGE_FORCE:-0}" != 1 ]; then
     for folder in $clean; do
         if [ -n "$(ls -A "$folder" 2>/dev/null)" ]; then
             echo "stage $name: FAIL: $folder holds results without a stamp of this stage;" \
@@ -70,6 +73,7 @@ if [ ! -f "$stamp" ] && [ "${STAGE_FORCE:-0}" != 1 ]; then
 fi
 
 rm -f "$stamp"
+echo "$digest" > "$started"
 for folder in $clean; do
     rm -rf "$folder"
 done
@@ -82,4 +86,5 @@ for output in $outputs; do
     fi
 done
 echo "$digest" > "$stamp"
+rm -f "$started"
 echo "stage $name: passed, stamp $stamp"
