@@ -24,8 +24,8 @@ and budgets in the specification.
 The chip's top-level owner receives the views below, built from the
 signed-off database of the block. ``make handoff`` writes them into
 ``build/handoff`` from the final databases of the flow variants
-``TOP_VARIANT`` and ``TILE_VARIANT`` (``base`` and ``m6`` by default, as for
-``make signoff``), together with ``MANIFEST.txt``, which gives each file's
+``TOP_VARIANT`` and ``TILE_VARIANT`` (by default ``r22iw`` and ``t17``, the
+build that ``make signoff`` makes and signs off), together with ``MANIFEST.txt``, which gives each file's
 size, SHA-256, source database and the commit it was built from.
 
 =========================  ==============================================  =====================
@@ -61,15 +61,16 @@ with ``kf_tile.spef`` under its path.
 (outline, pin labels, layers and sides) and both netlists, each timing model
 against OpenSTA on the netlist and SPEF, and each SDC against the netlist.
 
-The views of run 21 (``make handoff TOP_VARIANT=r21 TILE_VARIANT=t17``)
-were built and read back (``runs/excerpts/21_handoff_readback.txt``). The
-LEF and the GDS agree on the outline (750.114 x 349.110 um) and on all 491
+The views of r22iw (``make handoff``, manifest at commit 09b4896) were
+built and read back (``runs/excerpts/22iw_handoff_readback.txt``). The LEF
+and the GDS agree on the outline (750.114 x 349.110 um) and on all 491
 pins; both netlists have the LEF's ports; both SDCs read without a
 warning. The timing models agree with OpenSTA on the netlist and SPEF
 within 1 ps at every port that was read but one: ``candidate_ready``'s
 clock-to-output is 9 to 11 ps shorter in each Liberty view than in OpenSTA
-(1,005.5 against 1,016.9 ps at SS), so the readback reports 6 differences.
-Run 21 is not signed off, so these views are not yet deliverable. The SRAM
+(1,061.2 against 1,072.2 ps at SS), so the readback reports 6 differences,
+as it did on run 21. An integrator who times the block by its Liberty
+should add 11 ps to that output's delay; the cause was not found. The SRAM
 macros (``fakeram_256x64`` and ``fakeram7_64x256``) are abstract models,
 so their timing and power, and every figure of the block that rests on
 them, are estimates.
@@ -85,13 +86,15 @@ uncertainty of 10 ps and 5% on-chip variation.
 The insertion delay from the ``clk`` pin to the register clock pins is
 limited to 595 ps at the slow corner, and the neighbouring blocks are
 balanced to this figure. The skew over all registers is limited to 100 ps.
-Neither limit is met yet. The table gives the routed block r22if (run
-22's routed block after three ECO passes, ``runs/22ie_top_eco_passes.rst``;
-the tile of run 17), timed flat across the hierarchy with both netlists and
-their extracted parasitics (``make check-flat-timing``); a register's
-arrival is the midpoint of its early and late arrival. The stage points
-before the tile pins are the global-route estimate of run 21; they were
-not measured on r22if.
+Neither limit is met. The table gives the signed-off block r22iw (run 22's
+routed block after three ECO passes and threshold swaps,
+``runs/23_release_build.rst``; the tile of run 17), timed flat across the
+hierarchy with both netlists and their extracted parasitics (``make
+check-flat-timing``); a register's arrival is the midpoint of its early and
+late arrival. The ECO passes after r22i left the clock alone, so r22if and
+r22iw have the same arrivals. The stage points before the tile pins are the
+global-route estimate of run 21; they were not measured on the routed
+block.
 
 ============================================  ===================  ===================
 Point, slow corner                            Arrival              Source
@@ -99,9 +102,9 @@ Point, slow corner                            Arrival              Source
 band entry, after the climb from the port     81.7 ps              run 21, global route
 root at the band's middle                     223.0 ps             run 21, global route
 tile clock pins                               484.7 to 523.8 ps    run 21, global route
-tile registers (all 16 tiles)                 632.5 to 734.8 ps    r22if, flat, routed
-top's own registers (13,712)                  636.8 to 733.2 ps    r22if, flat, routed
-all registers                                 632.5 to 734.8 ps    r22if, flat, routed
+tile registers (all 16 tiles)                 632.5 to 734.8 ps    r22iw, flat, routed
+top's own registers (13,712)                  636.8 to 733.2 ps    r22iw, flat, routed
+all registers                                 632.5 to 734.8 ps    r22iw, flat, routed
 ============================================  ===================  ===================
 
 So the latest register sees the clock 734.8 ps after the pin, and the skew
@@ -113,7 +116,7 @@ of tile 4 and at FF a load-bus register of the east load stage,
 3.1 Insertion, skew and the paths across the tile boundary
 ----------------------------------------------------------
 
-From the flat timing of r22if (``runs/excerpts/22if_own_checks.txt``),
+From the flat timing of r22iw (``runs/excerpts/22iw_own_checks.txt``),
 func mode, register clock pins, the midpoint of early and late arrival, in
 ps.
 
@@ -154,15 +157,25 @@ crossbar request    setup  +523.8 SS   u_tile_07/request_valid to g_stub_buffer[
 crossbar request    hold   +11.8 FF    u_tile_04/request_address[1] to g_stub_buffer[4].u_stub_buffer.request_address_q[1]
 merge               setup  +260.0 SS   u_tile_15/refit_valid to g_merge[7].u_merge_stage.south_free_valid
 merge               hold   +4.6 FF     u_tile_00/refit_data[40] to g_merge[0].u_merge_stage.u_north.g_entry[1].data_q[40]
-load                setup  -8.7 SS     u_load_east.load_data[136] to u_tile_15/load_data_q[136]
+load                setup  +18.9 SS    u_load_east.load_data[136] to u_tile_15/load_data_q[136]
 load                hold   +3.6 FF     u_load_west.load_data[22] to u_tile_10/load_data_q[22]
 ==================  =====  ==========  =====================================================================
 
-Over the whole block, flat, func: setup -27.5 ps at SS (TNS -56.2 ps) and
-+155.8 ps at FF; hold +4.9 ps at SS and +0.4 ps at FF. The worst setup path
-is inside the top (a stub buffer's read pointer to the crossbar's bank
-address, -25.8 ps in the sign-off's timing of r22if). The block is not
-signed off, so these figures are not yet those of a deliverable.
+Over the whole block, flat, func: setup -20.0 ps at SS on one endpoint and
++155.8 ps at FF; hold +4.9 ps at SS and +0.4 ps at FF. The one setup miss is
+the scan input ``scan_in[8]`` into tile 8's first scan flip-flop
+(``u_tile_08/u_control/hold_count[1]``, pin SI), timed in func mode
+against the port's 500 ps budget; the block's timing with the tile's
+Liberty reads it +54.9 ps. In func mode ``scan_en`` is held at 0, so that
+pin is not selected; in shift mode the path has +5,447 ps. The load bus
+into tile 15, -8.7 ps flat in r22if, is +18.9 ps after the threshold swaps.
+
+The tile's Liberty view reads paths into its inputs 66 to 76 ps earlier
+than flat timing where the input arrives with a slow transition and runs
+through the tile's hold buffers (``load_data`` and ``scan_in``, 281 and 354
+ps of slew at the tile pin): an integrator who times the block by its own
+Liberty sees only the block's pins and is not affected, but one who reuses
+the tile's view should time flat.
 
 The tile's timing views carry its clock latency (150.3 ps at SS, 114.1 ps at
 FF in the views of run 17). The structure of the tree and its budget are
