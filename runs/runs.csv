@@ -59,3 +59,5 @@ run,date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,uti
 22i,2026-12-26,kf_refit,route,b7c7eab,-47.3,-68.7,-10.6,,0,,,run 22 repaired again by the ECO (clock edits first with branch delay restored; slew sizing; port-register branches kept) and routed at 12 threads: 0 violations in 1:21:04; trunk routed again; flow final report
 22ie,2026-12-26,kf_refit,route,a21890e,-30.5,-35.8,1.7,,0,,,second ECO pass on r22i from its own extraction (no clock edits; setup margin 15 ps and hold margin 8 ps): 229 cells and 463 nets changed; 0 violations in 1:10:09 at 12 threads; flow final report
 22if,2026-12-26,kf_refit,route,f63a479,-25.8,-25.8,1.7,,0,,,third ECO pass on r22ie with the extraction read again after each repair for nets whose pins are unchanged (3 setup rounds): 28 cells and 53 nets changed; 0 violations in 1:17:43 at 8 threads; flow final report
+17,2026-12-26,kf_tile,final (rebuilt),6fa1647 flow,22.9,0,8.8,0,0,5885.5,57.8,t17 rebuilt from run 12's placement at 4 threads after its folders were emptied; every figure equal to run 17's record; --release SIGNOFF PASS 28 checks
+22iv,2026-12-26,kf_refit,final (threshold swaps),8473e07,11.3,0,1.7,,,,,r22if with 4 logic cells to SLVT (make top-eco-vt); no cell moved and no wire routed; extraction equal to r22if's but for the cell names; not signed off (r22iw replaces it)

@@ -12,8 +12,8 @@ kf_refit,hold_slack_ns,0.001868
 kf_refit,interval_ratio,1.00048
 kf_refit,max_delays_ns,1
 kf_refit,period_ns,1
-kf_refit,power_mw,349.236
-kf_refit,setup_slack_ns,-0.025772
+kf_refit,power_mw,349.238
+kf_refit,setup_slack_ns,0.011262
 kf_refit,synth_cells,36950
 kf_refit,timed_endpoints,66305
 kf_refit,wire_length_um,1.20284e+06
