@@ -352,13 +352,16 @@ the clock gates take their test enable from ``scan_en``.
 12 Status
 =========
 
-The block is not yet signed off. The tile is signed off (run 17, SIGNOFF
-PASS, and SIGNOFF PASS in its release run). The block's best routed
-database is r22if (run 22's routed block after three ECO passes, on the RTL
-of specification section 8.8). Its whole sign-off (``--record``) passes 28
-checks, DRC (no judged marker), LVS, routing, IR drop, port skew, power,
-bench, coverage, mutants and the gate-level runs among them, and leaves
-one open: setup misses by 25.8 ps at SS on one endpoint inside the top.
-Flat timing (setup -27.5 ps at SS, the load bus to tile 15 -8.7 ps among
-it), the insertion delay (734.8 ps) and the skew (102.3 and 108.9 ps) are
-open (``signoff/pending``). Measured figures are recorded in ``runs/``.
+Both levels are signed off. The tile: run 17, SIGNOFF PASS (recorded), and
+SIGNOFF PASS in its release run on the same layout rebuilt. The block:
+r22iw (run 22's routed block after three ECO passes and threshold swaps,
+on the RTL of specification section 8.8), whole sign-off with ``--record``:
+SIGNOFF PASS, 29 checks, DRC (no judged marker), LVS, routing, IR drop
+(1.16% and 1.27%), port skew, power, bench, coverage, mutants and the
+gate-level runs among them. Open (``signoff/pending``): flat timing, setup
+-20.0 ps on ``scan_in[8]`` into tile 8's first scan flip-flop in func mode
+(section 3.1); the insertion delay (734.8 ps against 595 ps) and the skew
+(102.3 and 108.9 ps against 100 ps); ``candidate_ready``'s clock-to-output
+in the Liberty views (section 2). ``make signoff`` has not yet been run as
+one command from a clean checkout. Measured figures are recorded in
+``runs/``.

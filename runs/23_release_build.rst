@@ -87,9 +87,99 @@ pins is 121 to 308 ps. The final report and GDS took 17 minutes; setup
 Whole sign-off of r22iw
 -----------------------
 
-SIGNOFF_TOP_RESULT
+The first whole run (``signoff run signoff/kf_refit.toml -D variant=r22iw
+-D tile_variant=t17 --record --out build/signoff-top-r22iw -j 8``, at commit
+60194e3, 62 min; ``runs/excerpts/22iw_signoff_top_first.txt``) passed 28
+checks and failed ``levels``: "kf_tile: no run of its own has judged this
+GDS". The block's configuration reads the tile's run from
+``build/signoff-tile-t17``, which then held the failed run of the dry-run
+accident, and with no tile run its power and IR drop counted no tile
+(82.7 mW, 0.77% drop) and were recorded so. The tile's whole run was made
+again there (``--release``, SIGNOFF PASS, 28 checks), and a second block
+run that had started beside it was stopped, since it would have read the
+tile's power before that run ended.
+
+``signoff run signoff/kf_refit.toml -D variant=r22iw -D tile_variant=t17
+--record --out build/signoff-top-r22iw-rec -j 8`` (commit 7148979, 57 min;
+``runs/excerpts/22iw_signoff_top.txt``): **SIGNOFF PASS kf_refit, 29
+passed**. ``runs/signoff.csv`` holds its figures.
+
+================================  ==========================================
+Check                             r22iw
+================================  ==========================================
+setup, func, SS                   +11.3 ps (stub buffer 0's read pointer to
+                                  ``u_crossbar.bank_address[20]``)
+hold, func, SS / TT / FF          +7.9 / +12.4 / +1.9 ps
+setup, shift, SS                  +5,452.1 ps
+port registers from their mean    38.3 ps at SS (limit 50)
+clock-pin slew, TT                54.0 ps (limit 60)
+signal slew                       0 pins over (worst 315 ps at SS)
+IR drop, VDD / VSS                1.16% / 1.27% (each tile with the 16.66 mW
+                                  of its own run; 349.2 mW in all)
+DRC                               0 judged markers in 532 of 2,660 windows
+LVS, routing, equivalence, RTL    pass
+bench, coverage, mutants          pass; 24 of 24 gate-level runs
+================================  ==========================================
+
+RELEASE_RESULT
 
 Own checks
 ----------
 
-OWN_CHECKS_RESULT
+``make own-checks TOP_VARIANT=r22iw TILE_VARIANT=t17
+CHECKS_DIR=build/checks-r22iw FLAT_JOBS=1`` (44 min;
+``runs/excerpts/22iw_own_checks.txt``): SLVT share (22.3% of all cells),
+four-state reset, shift synchronizer, crossbar proof, utilization,
+channels and scan shift pass; flat timing and the clock insertion miss.
+
+Flat timing, func mode, SS: setup -20.0 ps on one endpoint (TNS -20.0 ps),
+hold +4.9 ps; FF: setup +155.8 ps, hold +0.4 ps. The load bus into tile 15
+is +18.9 ps (r22if: -8.65 ps), and the crossbar's address path, -27.5 ps
+flat in r22if, is no longer among the misses. The one miss is the scan
+input ``scan_in[8]`` into tile 8's first scan flip-flop
+(``u_tile_08/u_control/hold_count[1]``, pin SI) against the port's 500 ps
+budget in func mode. It was among r22if's four flat misses too, at the same figure
+(r22if's ``slow_func.setup.rpt``: the crossbar's ``bank_address[20]``
+-27.49, this path -19.96, the load bus -8.65 and ``bank_enable[3]`` -0.10
+ps), and r22if's records named only the first and the third. The
+block's timing with the tile's Liberty reads it +54.9 ps: the port buffer
+``input236`` (BUFx2, already SLVT) drives 29.1 fF to the tile, so the tile
+pin sees 354 ps of slew, and as on the load bus the view reads the tile's
+input path through its hold buffers 75 ps early. In func mode ``scan_en``
+is held at 0, so the SI pin is not selected; in shift mode the path has
++5,447 ps. A threshold swap cannot reach it. What would: a stronger port
+buffer, which needs a routed ECO, or a func-mode exception on ``scan_in``
+with a structural proof that it reaches only SI pins. Neither was done in
+this run.
+
+Clock insertion: unchanged from r22if (the ECO passes after r22i left the
+clock alone): 734.8 ps at the latest register, skew 102.3 ps at SS and
+108.9 ps at FF.
+
+Hand-off views
+--------------
+
+``make handoff TOP_VARIANT=r22iw TILE_VARIANT=t17`` and ``make
+handoff-readback`` (``runs/excerpts/22iw_handoff_readback.txt``): every view
+was written; the LEF and GDS agree on the outline and all 491 pins, both
+netlists have the LEF's ports, both SDCs read without a warning, and the
+timing models agree with OpenSTA within 1 ps at every port read but
+``candidate_ready``, whose clock-to-output is 9 to 11 ps shorter in each
+Liberty view (1,061.2 against 1,072.2 ps at SS), as in run 21. The cause was
+not found.
+
+make signoff from a clean checkout
+----------------------------------
+
+``make signoff`` now builds the chain above as stages (``stage.sh``), each
+run again only when the content of its inputs changed since it last passed.
+It was started in a clean clone of commit 09b4896 with an empty build
+folder, stopped in the tile's placement to free the cores for the sign-off
+runs, and started again from commit 7148979 (the stage's start marker let it
+empty its own folders). Its tile stage passed in 49 minutes (synthesis,
+placement, tree and route at eight threads, views), and matched run 17 to
+the tenth of a picosecond: setup 22.9 ps, hold 28.1 and 8.8 ps, 4,385 hold
+buffers after the tree, view latency 150.339 ps. Its block stage (synthesis
+to GDS of ``r22``, about 3.5 hours) had not ended when the session ended;
+the ECO passes, the sign-off runs and the own checks of this command have
+not run.

@@ -61,3 +61,4 @@ run,date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,uti
 22if,2026-12-26,kf_refit,route,f63a479,-25.8,-25.8,1.7,,0,,,third ECO pass on r22ie with the extraction read again after each repair for nets whose pins are unchanged (3 setup rounds): 28 cells and 53 nets changed; 0 violations in 1:17:43 at 8 threads; flow final report
 17,2026-12-26,kf_tile,final (rebuilt),6fa1647 flow,22.9,0,8.8,0,0,5885.5,57.8,t17 rebuilt from run 12's placement at 4 threads after its folders were emptied; every figure equal to run 17's record; --release SIGNOFF PASS 28 checks
 22iv,2026-12-26,kf_refit,final (threshold swaps),8473e07,11.3,0,1.7,,,,,r22if with 4 logic cells to SLVT (make top-eco-vt); no cell moved and no wire routed; extraction equal to r22if's but for the cell names; not signed off (r22iw replaces it)
+22iw,2026-12-26,kf_refit,signoff,60194e3,11.3,0,1.9,,0,9193.6,,r22if with 6 logic cells to SLVT (make top-eco-vt with 90 ps on the tiles' load_data pins); whole sign-off with --record SIGNOFF PASS 29 checks; flat setup -20.0 ps (scan_in[8] into tile 8 SI in func mode); insertion 734.8 ps; skew 102.3/108.9 ps
