@@ -358,7 +358,8 @@ r22iw (run 22's routed block after three ECO passes and threshold swaps,
 on the RTL of specification section 8.8), whole sign-off with ``--record``:
 SIGNOFF PASS, 29 checks, DRC (no judged marker), LVS, routing, IR drop
 (1.16% and 1.27%), port skew, power, bench, coverage, mutants and the
-gate-level runs among them. Open (``signoff/pending``): flat timing, setup
+gate-level runs among them, and SIGNOFF PASS (30 checks) in its release
+run. Open (``signoff/pending``): flat timing, setup
 -20.0 ps on ``scan_in[8]`` into tile 8's first scan flip-flop in func mode
 (section 3.1); the insertion delay (734.8 ps against 595 ps) and the skew
 (102.3 and 108.9 ps against 100 ps); ``candidate_ready``'s clock-to-output

@@ -121,7 +121,11 @@ LVS, routing, equivalence, RTL    pass
 bench, coverage, mutants          pass; 24 of 24 gate-level runs
 ================================  ==========================================
 
-RELEASE_RESULT
+The release run on the same build (``--release --out
+build/signoff-top-r22iw-release -j 8``, commit 50f8e6a, 65 min;
+``runs/excerpts/22iw_signoff_top_release.txt``): **SIGNOFF PASS kf_refit,
+30 passed**, its ``record`` check finding all 20 figures equal to the
+record.
 
 Own checks
 ----------
@@ -180,6 +184,8 @@ empty its own folders). Its tile stage passed in 49 minutes (synthesis,
 placement, tree and route at eight threads, views), and matched run 17 to
 the tenth of a picosecond: setup 22.9 ps, hold 28.1 and 8.8 ps, 4,385 hold
 buffers after the tree, view latency 150.339 ps. Its block stage (synthesis
-to GDS of ``r22``, about 3.5 hours) had not ended when the session ended;
+to GDS of ``r22``) had reached detailed routing, about an hour after it
+began, when the session ended; a stopped stage starts again from its
+beginning, since ``stage.sh`` stamps whole stages;
 the ECO passes, the sign-off runs and the own checks of this command have
 not run.
