@@ -90,9 +90,14 @@ SUBMAKE = $(MAKE) --no-print-directory
 stage = scripts/flow/stage.sh $(1) $(STAMPS) '$(2)' '$(3)' '$(4)' '$(5)'
 flow_dirs = $(foreach folder,results logs reports objects,$(FLOW_BUILD)/$(1)/$(folder)/asap7/$(1)/$(2))
 
-TILE_STAGE_INPUTS = $(patsubst $(PROJECT_ROOT)/%,%,$(TILE_RTL)) designs/kf_tile.json constraints flow/common.mk flow/tile.mk flow/kf_tile \
+# The flow reads these constraints (the file of sign-off's own exceptions,
+# constraints/kf_refit_signoff.sdc, it does not), in the order in which a
+# digest of the folder would list them
+FLOW_SDCS = $(addprefix constraints/,kf_refit_func.sdc kf_refit_shift.sdc kf_tile_func.sdc kf_tile_shift.sdc)
+
+TILE_STAGE_INPUTS = $(patsubst $(PROJECT_ROOT)/%,%,$(TILE_RTL)) designs/kf_tile.json $(FLOW_SDCS) flow/common.mk flow/tile.mk flow/kf_tile \
 	$(addprefix scripts/flow/,scan_swap.tcl scan_stitch.tcl scan_reorder.tcl cts_repair.tcl final_timing.tcl tile_views.tcl)
-TOP_STAGE_INPUTS  = $(STAMPS)/tile-layout.sha256 rtl designs constraints flow/common.mk flow/top.mk flow/kf_refit \
+TOP_STAGE_INPUTS  = $(STAMPS)/tile-layout.sha256 rtl designs $(FLOW_SDCS) flow/common.mk flow/top.mk flow/kf_refit \
 	$(addprefix scripts/flow/,scan_swap.tcl scan_stitch.tcl scan_reorder.tcl final_timing.tcl) $(wildcard scripts/flow/top_*.tcl)
 ECO_STAGE_INPUTS  = flow/common.mk flow/top.mk flow/kf_refit scripts/flow/eco.tcl
 eco_outputs = $(addprefix $(call flow_results,kf_refit,$(1))/,6_final.odb 6_final.spef 6_final.gds)
