@@ -19,7 +19,7 @@ HANDOFF_DESIGN        ?= kf_refit
 HANDOFF_VARIANT       ?= $(TOP_VARIANT)
 HANDOFF_RESULTS       ?= $(call flow_results,kf_refit,$(TOP_VARIANT))
 HANDOFF_SUPPLY_LAYERS ?= M9
-HANDOFF_SDC_func      ?= $(PROJECT_ROOT)/constraints/$(HANDOFF_DESIGN)_func.sdc
+HANDOFF_SDC_func      ?= $(addprefix $(PROJECT_ROOT)/constraints/$(HANDOFF_DESIGN)_,func.sdc func_scan.sdc)
 HANDOFF_SDC_shift     ?= $(PROJECT_ROOT)/constraints/$(HANDOFF_DESIGN)_shift.sdc
 
 HANDOFF_ODB  = $(HANDOFF_RESULTS)/6_final.odb
@@ -91,9 +91,10 @@ handoff-layout: handoff-inputs
 
 # write_timing_model counts an input's driving cell into every arc, so the
 # timing models read a copy of the functional SDC without it. Scan and test
-# inputs are left free, as for the tile's views, so that they get arcs.
+# inputs are left free, as for the tile's views, so that they get arcs (the
+# scan input exception is left out for the same reason).
 handoff-model-sdc: handoff-inputs
-	grep -v '^[[:space:]]*set_driving_cell' $(HANDOFF_SDC_func) > $(HANDOFF_WORK)/$(HANDOFF_DESIGN)_model.sdc
+	grep -v '^[[:space:]]*set_driving_cell' $(firstword $(HANDOFF_SDC_func)) > $(HANDOFF_WORK)/$(HANDOFF_DESIGN)_model.sdc
 	@! grep -n 'set_driving_cell' $(HANDOFF_WORK)/$(HANDOFF_DESIGN)_model.sdc || \
 	  { echo "HANDOFF: FAIL: a driving cell is left in $(HANDOFF_WORK)/$(HANDOFF_DESIGN)_model.sdc"; exit 1; }
 
@@ -106,7 +107,7 @@ handoff-model-%: handoff-inputs handoff-model-sdc
 handoff-sdc-%: handoff-inputs
 	@$(call handoff_session,sdc,sdc_$*,env -u FREE_SCAN_ENABLE HANDOFF_MODE=$* \
 	  HANDOFF_CORNER=$(HANDOFF_MODE_CORNER) HANDOFF_LIBERTY="$(call handoff_liberty,$(HANDOFF_MODE_CORNER))" \
-	  HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$(HANDOFF_SDC_$*))
+	  HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC="$(HANDOFF_SDC_$*)")
 
 handoff-tile:
 	@$(call require,HANDOFF,,$(HANDOFF_TILE_INPUTS))

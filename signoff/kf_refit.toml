@@ -21,7 +21,7 @@ gds   = "build/flow/kf_refit/results/asap7/kf_refit/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/kf_refit_func.sdc"]
+sdc  = ["constraints/kf_refit_func.sdc", "constraints/kf_refit_func_scan.sdc"]
 
 [[mode]]
 name = "shift"

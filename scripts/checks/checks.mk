@@ -52,7 +52,7 @@ SRAM_MODELS    = rtl/sim/fakeram_256x64.sv rtl/sim/fakeram7_64x256.sv
 
 .PHONY: own-checks check-slvt-tile check-slvt-all check-four-state check-flat-timing \
 	check-clock-insertion check-utilization check-channels check-scan-shift \
-	check-scan-shift-tile check-scan-shift-block check-bad-inputs check-bad-inputs-rtl check-shift-sync check-proofs
+	check-scan-shift-tile check-scan-shift-block check-bad-inputs check-bad-inputs-rtl check-shift-sync check-scan-in-func check-proofs
 
 # ============================================================================
 # SLVT share
@@ -147,7 +147,7 @@ FLAT_JOBS            ?= 1
 FLAT_UNANNOTATED_MAX ?= 10
 FLAT_LIBERTY_slow     = $(call asap7_libs,SS) $(SRAM_LIBS)
 FLAT_LIBERTY_fast     = $(call asap7_libs,FF) $(SRAM_LIBS)
-FLAT_SDC_func        ?= constraints/kf_refit_func.sdc
+FLAT_SDC_func        ?= constraints/kf_refit_func.sdc constraints/kf_refit_func_scan.sdc
 FLAT_SDC_shift       ?= constraints/kf_refit_shift.sdc
 FLAT_SCRIPTS          = scripts/checks/flat_timing.tcl $(FLAT_SDC_func) $(FLAT_SDC_shift)
 FLAT_INPUTS           = $(BLOCK_NETLIST) $(BLOCK_SPEF) $(TILE_NETLIST) $(TILE_SPEF)
@@ -163,7 +163,7 @@ $(FLAT_DIR)/%.summary: $(FLAT_INPUTS) $(FLAT_SCRIPTS)
 	  FLAT_LIBERTY="$(if $(filter slow_%,$*),$(FLAT_LIBERTY_slow),$(FLAT_LIBERTY_fast))" \
 	  FLAT_BLOCK_NETLIST=$(BLOCK_NETLIST) FLAT_BLOCK_SPEF=$(BLOCK_SPEF) \
 	  FLAT_TILE_NETLIST=$(TILE_NETLIST) FLAT_TILE_SPEF=$(TILE_SPEF) \
-	  FLAT_SDC=$(FLAT_SDC_$(lastword $(subst _, ,$*))) FLAT_TOP=kf_refit \
+	  FLAT_SDC="$(FLAT_SDC_$(lastword $(subst _, ,$*)))" FLAT_TOP=kf_refit \
 	  FLAT_TILE=$(TILE_MASTER) FLAT_TILE_COUNT=$(TILE_COPIES) \
 	  FLAT_UNANNOTATED_MAX=$(FLAT_UNANNOTATED_MAX) FLAT_OUT=$(FLAT_DIR)/$* \
 	  FLAT_ENABLE_AT_FLOPS=$(if $(filter %_shift,$*),scan_en) \
@@ -323,6 +323,10 @@ check-bad-inputs:
 	@mkdir -p $(BAD_DIR)
 	@sed -e "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(TILE_NETLIST) > $(BAD_DIR)/kf_tile_cut_chain.v
 	@printf 'not a database\n' > $(BAD_DIR)/junk.odb
+	@sed -e "0,/\.D([^)]*)/s//.D(scan_in[8])/" $(BLOCK_NETLIST) > $(BAD_DIR)/kf_refit_scan_in_logic.v
+	@sed -e "s/\.SE([^)]*)/.SE(1'b1)/g" $(TILE_NETLIST) > $(BAD_DIR)/kf_tile_se_high.v
+	@! cmp -s $(BLOCK_NETLIST) $(BAD_DIR)/kf_refit_scan_in_logic.v && ! cmp -s $(TILE_NETLIST) $(BAD_DIR)/kf_tile_se_high.v || \
+	  { echo "Bad input: FAIL: the scan_in netlist edits changed nothing"; exit 1; }
 	@failed=0; \
 	  $(call expect_failure,missing block netlist, \
 	    $(MAKE) --no-print-directory check-flat-timing BLOCK_NETLIST=$(BAD_DIR)/missing.v CHECKS_DIR=$(BAD_DIR)/run); \
@@ -334,6 +338,12 @@ check-bad-inputs:
 	    $(MAKE) --no-print-directory check-channels BLOCK_ODB=$(TILE_ODB) CHECKS_DIR=$(BAD_DIR)/run); \
 	  $(call expect_failure,tile database in place of the block's, \
 	    $(MAKE) --no-print-directory check-slvt-all BLOCK_ODB=$(TILE_ODB) CHECKS_DIR=$(BAD_DIR)/run); \
+	  $(call expect_failure,scan_in[8] driving a logic input of the block, \
+	    $(MAKE) --no-print-directory check-scan-in-func BLOCK_NETLIST=$(BAD_DIR)/kf_refit_scan_in_logic.v CHECKS_DIR=$(BAD_DIR)/run); \
+	  $(call expect_failure,tile flip-flops with SE tied to 1, \
+	    $(MAKE) --no-print-directory check-scan-in-func TILE_NETLIST=$(BAD_DIR)/kf_tile_se_high.v CHECKS_DIR=$(BAD_DIR)/run); \
+	  $(call expect_failure,shift SDC in place of the functional one, \
+	    $(MAKE) --no-print-directory check-scan-in-func SCAN_IN_SDC=constraints/kf_refit_shift.sdc CHECKS_DIR=$(BAD_DIR)/run); \
 	  $(MAKE) --no-print-directory check-bad-inputs-rtl || failed=1; \
 	  exit $$failed
 
@@ -385,6 +395,28 @@ check-shift-sync:
 	fi
 
 # ============================================================================
+# Functional-mode exception
+# ============================================================================
+
+# The functional SDC cuts the paths from scan_in (kf_refit_func_scan.sdc).
+# The proof, on the routed netlists of both levels: each scan_in bit reaches,
+# through buffers and inverters only, nothing but SI pins of scan
+# flip-flops, each of which takes SE from scan_en through buffers alone,
+# and the functional SDC holds scan_en at 0.
+SCAN_IN_SDC     ?= constraints/kf_refit_func.sdc
+SCAN_IN_LIBERTY  = $(call asap7_libs,SS) $(SRAM_LIBS)
+
+check-scan-in-func:
+	@$(call require,SCAN IN FUNC,python3,$(BLOCK_NETLIST) $(TILE_NETLIST) $(SCAN_IN_SDC) $(SCAN_IN_LIBERTY))
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/checks/scan_in_func.py --block $(BLOCK_NETLIST) --tile $(TILE_NETLIST) \
+	  --tile-master $(TILE_MASTER) --sdc $(SCAN_IN_SDC) --liberty $(SCAN_IN_LIBERTY) \
+	  > $(CHECKS_DIR)/scan_in_func.log 2>&1; status=$$?; \
+	  cat $(CHECKS_DIR)/scan_in_func.log; \
+	  [ $$status -eq 0 ] && grep -q '^SCAN IN FUNC: PASS' $(CHECKS_DIR)/scan_in_func.log || \
+	    { grep -q '^SCAN IN FUNC: FAIL' $(CHECKS_DIR)/scan_in_func.log || echo "SCAN IN FUNC: FAIL: no verdict"; exit 1; }
+
+# ============================================================================
 # Bounded proofs
 # ============================================================================
 
@@ -425,7 +457,7 @@ check-proofs:
 # All checks
 # ============================================================================
 
-OWN_CHECKS ?= check-slvt-tile check-slvt-all check-four-state check-shift-sync check-proofs check-utilization \
+OWN_CHECKS ?= check-slvt-tile check-slvt-all check-four-state check-shift-sync check-scan-in-func check-proofs check-utilization \
 	      check-channels check-scan-shift check-flat-timing check-clock-insertion
 
 # Each check runs to its end even when an earlier one fails

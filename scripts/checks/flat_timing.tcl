@@ -54,7 +54,7 @@ set block_netlist [setting FLAT_BLOCK_NETLIST]
 set block_spef    [setting FLAT_BLOCK_SPEF]
 set tile_netlist  [setting FLAT_TILE_NETLIST]
 set tile_spef     [setting FLAT_TILE_SPEF]
-set sdc           [setting FLAT_SDC]
+set sdc_files     [setting FLAT_SDC]
 set top           [setting FLAT_TOP]
 set tile          [setting FLAT_TILE]
 set tile_count    [setting FLAT_TILE_COUNT]
@@ -63,7 +63,7 @@ set out           [setting FLAT_OUT]
 
 file delete -force {*}[glob -nocomplain $out.summary $out.*.rpt $out.check]
 
-foreach file [concat $liberty_files [list $block_netlist $block_spef $tile_netlist $tile_spef $sdc]] {
+foreach file [concat $liberty_files [list $block_netlist $block_spef $tile_netlist $tile_spef] $sdc_files] {
     if {![file readable $file]} {
         fail "cannot read $file"
     }
@@ -161,8 +161,10 @@ if {$unannotated_count > $allowed} {
 
 # The SDC reads the clock as built, so its port budgets take the mean arrival
 set ::clock_tree_built 1
-if {[catch {read_sdc $sdc} message]} {
-    fail "read_sdc $sdc: $message"
+foreach sdc $sdc_files {
+    if {[catch {read_sdc $sdc} message]} {
+        fail "read_sdc $sdc: $message"
+    }
 }
 set_propagated_clock [all_clocks]
 

@@ -135,7 +135,9 @@ if {$view eq "sdc"} {
     read_spef -corner $corner $spef
 }
 set ::clock_tree_built 1
-read_sdc $sdc
+foreach file $sdc {
+    read_sdc $file
+}
 if {$view ne "sdc"} {
     read_spef -corner $corner $spef
 }
