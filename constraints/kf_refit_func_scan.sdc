@@ -12,7 +12,7 @@
 
 # scan_in[k] reaches only the SI pin of the first flip-flop of tile k's
 # first chain, and that flip-flop's SE comes from scan_en, which this mode
-# holds at 0, so nothing that scan_in carries is captured here. The shift
-# mode times these paths. make check-scan-in-func proves both conditions
-# on the routed netlists of both levels.
+# holds at 0, so nothing that scan_in carries is captured here and its
+# paths are cut. The shift mode times them. make check-scan-in-func proves
+# both conditions on the routed netlists.
 set_false_path -from [get_ports {scan_in[*]}]

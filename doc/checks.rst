@@ -31,6 +31,8 @@ The table lists each check and what it reads.
      - from an all-unknown start, 805 control registers read by name known from the ninth edge of a 32-cycle reset, and ``candidate_ready``, ``result_valid`` and every offered result word known from its end, through coefficient, stub and candidate traffic with result back-pressure (Icarus, about 40 s)
    * - ``make check-shift-sync``
      - proof that with test_mode at 1 the reset synchronizer's output equals rst_n for every state of its flip-flops (the shift SDC's one exception inside the clock)
+   * - ``make check-scan-in-func``
+     - on the routed netlists of both levels, that each ``scan_in`` bit reaches through buffers and inverters only the SI pins of scan flip-flops whose SE comes from ``scan_en`` through buffers, and that the functional SDC holds ``scan_en`` at 0 (the functional SDC's one exception inside the clock, constraints/kf_refit_func_scan.sdc)
    * - ``make check-proofs``
      - bounded proof (SymbiYosys, 12 cycles after reset) that every crossbar read granted with a realignment or a stale reference is flagged overwritten at its fill (review finding P2)
    * - ``make own-checks``
@@ -66,7 +68,11 @@ crossbar's stale bits, which are written with each table entry, and the stub
 buffer's release order, which each release writes before two tracks can be
 late together. It covers the reset at power-up only, not a reset in mid-
 traffic, which ``kf_refit_tb +test=reset`` covers in two states.
-``scan_out`` is not sampled, because the RTL ties it off. The block parts of
+``scan_out`` is not sampled, because the RTL ties it off. The scan-input
+proof has three bad inputs, each seen to fail: the block netlist with
+``scan_in[8]`` also driving a logic input (``_37115_/D``, an OR4 in r22iw),
+the tile netlist with every SE pin tied to 1, and the shift SDC, which
+holds ``scan_en`` at 1, in place of the functional one. The block parts of
 these checks ran on the routed block of run 11 (``TOP_VARIANT=r11``); on the
 default variant ``base`` they fail until that variant is routed. The shift-
 mode flat sessions hold ``scan_en`` at the scan flip-flops' SE pins, not at

@@ -107,3 +107,10 @@ scheme = "other"
 from   = ["rst_n"]
 modes  = ["shift"]
 reason = "test_mode passes rst_n around the synchronizer as a tester pin that is static while the chains shift"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_tile_*.scan_in"]
+modes  = ["func"]
+reason = "func mode holds scan_en at 0, so the SI pins that scan_in reaches capture nothing (make check-scan-in-func), and its paths are cut in this mode"
