@@ -149,6 +149,8 @@ FLAT_LIBERTY_slow     = $(call asap7_libs,SS) $(SRAM_LIBS)
 FLAT_LIBERTY_fast     = $(call asap7_libs,FF) $(SRAM_LIBS)
 FLAT_SDC_func        ?= constraints/kf_refit_func.sdc constraints/kf_refit_func_scan.sdc
 FLAT_SDC_shift       ?= constraints/kf_refit_shift.sdc
+FLAT_CUT_FROM_func   ?= scan_in[*]
+FLAT_CUT_FROM_shift  ?=
 FLAT_SCRIPTS          = scripts/checks/flat_timing.tcl $(FLAT_SDC_func) $(FLAT_SDC_shift)
 FLAT_INPUTS           = $(BLOCK_NETLIST) $(BLOCK_SPEF) $(TILE_NETLIST) $(TILE_SPEF)
 FLAT_SESSIONS         = $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(FLAT_DIR)/$(corner)_$(mode).summary))
@@ -163,7 +165,8 @@ $(FLAT_DIR)/%.summary: $(FLAT_INPUTS) $(FLAT_SCRIPTS)
 	  FLAT_LIBERTY="$(if $(filter slow_%,$*),$(FLAT_LIBERTY_slow),$(FLAT_LIBERTY_fast))" \
 	  FLAT_BLOCK_NETLIST=$(BLOCK_NETLIST) FLAT_BLOCK_SPEF=$(BLOCK_SPEF) \
 	  FLAT_TILE_NETLIST=$(TILE_NETLIST) FLAT_TILE_SPEF=$(TILE_SPEF) \
-	  FLAT_SDC="$(FLAT_SDC_$(lastword $(subst _, ,$*)))" FLAT_TOP=kf_refit \
+	  FLAT_SDC="$(FLAT_SDC_$(lastword $(subst _, ,$*)))" FLAT_CUT_FROM="$(FLAT_CUT_FROM_$(lastword $(subst _, ,$*)))" \
+	  FLAT_TOP=kf_refit \
 	  FLAT_TILE=$(TILE_MASTER) FLAT_TILE_COUNT=$(TILE_COPIES) \
 	  FLAT_UNANNOTATED_MAX=$(FLAT_UNANNOTATED_MAX) FLAT_OUT=$(FLAT_DIR)/$* \
 	  FLAT_ENABLE_AT_FLOPS=$(if $(filter %_shift,$*),scan_en) \

@@ -198,18 +198,40 @@ if {[regexp -line {^Warning.*} $clocking warning]} {
     fail "check_setup: $warning ($out.check)"
 }
 
+# Endpoints reached from ports whose paths the mode's SDC cuts (the scan
+# inputs in func mode) are unconstrained by intent.
+set cut_pins [dict create]
+set cut_from ""
+if {[info exists ::env(FLAT_CUT_FROM)]} {
+    set cut_from $::env(FLAT_CUT_FROM)
+}
+if {$cut_from ne ""} {
+    set cut_ports [get_ports $cut_from]
+    if {![llength $cut_ports]} {
+        fail "FLAT_CUT_FROM $cut_from names no port"
+    }
+    foreach pin [get_fanout -from $cut_ports -endpoints_only -flat] {
+        dict set cut_pins [get_full_name $pin] 1
+    }
+}
+
 # An endpoint that only a set_max_delay bounds, such as the first stage of
 # the reset synchronizer, is constrained. So are the clock gates' SE pins
 # that the shift mode holds through the cut enable.
 set unconstrained {}
 set bounded       0
 set static        0
+set cut           0
 foreach line [split $endpoints "\n"] {
     if {![regexp {^\s+(\S+)$} $line -> name]} {
         continue
     }
     if {[dict exists $static_pins $name]} {
         incr static
+        continue
+    }
+    if {[dict exists $cut_pins $name]} {
+        incr cut
         continue
     }
     set pin [sta::find_pin $name]
@@ -223,14 +245,14 @@ foreach line [split $endpoints "\n"] {
         lappend unconstrained $name
     }
 }
-set read [expr {[llength $unconstrained] + $bounded + $static}]
+set read [expr {[llength $unconstrained] + $bounded + $static + $cut}]
 if {[regexp {There (?:are|is) (\d+) unconstrained} $endpoints -> listed] && $listed != $read} {
     fail "check_setup lists $listed unconstrained endpoints, of which $read were read"
 }
 if {[llength $unconstrained]} {
     fail "[llength $unconstrained] unconstrained endpoints, first [lrange $unconstrained 0 4] ($out.check)"
 }
-puts "Endpoints: none unconstrained, $bounded bounded by set_max_delay alone, $static clock gate enables held"
+puts "Endpoints: none unconstrained, $bounded bounded by set_max_delay alone, $static clock gate enables held, $cut cut from [expr {$cut_from eq "" ? "no port" : $cut_from}]"
 
 # ============================================================================
 # Slack

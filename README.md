@@ -20,8 +20,8 @@ burn-down by class in [runs/burndown.csv](runs/burndown.csv).
 
 ## Status
 
-Both levels are signed off; flat timing, the insertion delay and the skew
-are open. The RTL was frozen at commit 8f6a435 and changed since only for
+Both levels are signed off and flat timing is met; the insertion delay
+and the skew are open. The RTL was frozen at commit 8f6a435 and changed since only for
 reasons from run reports (specification section 8.8).
 
 * **Tile, run 17 (t17):** **SIGNOFF PASS**, 27 checks, recorded; rebuilt
@@ -36,9 +36,11 @@ reasons from run reports (specification section 8.8).
   release run (`--release`, at commit 50f8e6a): **SIGNOFF PASS kf_refit, 30
   checks**, every figure equal to the record
   (runs/excerpts/22iw_signoff_top_release.txt).
-* **Open** (signoff/pending): flat timing misses by 20.0 ps on one
-  endpoint, `scan_in[8]` into tile 8's first scan flip-flop in func mode,
-  which the tile's Liberty reads +54.9 ps; the insertion delay is 734.8 ps
+* **Flat timing** (own check, r22iw with the func-mode scan input
+  exception of runs/24_scan_in_exception.rst): met at SS and FF in both
+  modes, setup +9.55 ps and hold +0.42 ps worst
+  (runs/excerpts/24_own_checks.txt).
+* **Open** (signoff/pending): the insertion delay is 734.8 ps
   against 595 ps and the skew 102.3 and 108.9 ps against 100 ps, after the
   three attempts listed there; `candidate_ready`'s clock-to-output in the
   hand-off Liberty is 9 to 11 ps short.
@@ -66,7 +68,7 @@ same way and signed off again with `--release`
 | Block whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded; `--release`: SIGNOFF PASS, 30 checks | met | r22iw |
 | Block setup, SS, tiles by their Liberty | slack >= 0 | +11.3 ps (the crossbar's bank address from stub buffer 0's read pointer); r22if -25.8 ps before the threshold swaps | met | r22iw, signoff slack |
 | Block hold, SS, TT and FF | slack >= 0 | met in both modes: +7.9 ps at SS, +12.4 ps at TT, +1.9 ps at FF | met | r22iw, signoff slack |
-| Timing flat across the hierarchy | slack >= 0 | setup -20.0 ps at SS func on one endpoint (`scan_in[8]` to tile 8's first scan flip-flop, pin SI, not selected in func mode; +5,447 ps in shift mode); crossbar request +523.8, response +143.7, merge +260.0, load +18.9 ps; hold +4.9 ps at SS and +0.4 ps at FF | missed | r22iw, `make check-flat-timing` |
+| Timing flat across the hierarchy | slack >= 0 | setup +9.55 ps at SS func (the crossbar's bank address); crossbar request +523.8, response +143.7, merge +260.0, load +18.9 ps; hold +4.85 ps at SS and +0.42 ps at FF; `scan_in`'s 16 paths cut in func mode by an exception that `make check-scan-in-func` proves (r22iw before it: -20.0 ps on `scan_in[8]`) | met | r22iw, `make check-flat-timing`, run 24 |
 | Block detailed route | no violation | 0 after the ECO's route (r22if, 1:18 at 8 threads); the threshold swaps route nothing; LVS and sign-off routing pass | met | r22iw |
 | Block DRC (KLayout deck) | no violation | 0 judged markers in 532 of the die's 2,660 windows (the 19 rule classes that stock blocks break are not judged) | met | r22iw, signoff drc |
 | Block outline | about twice as wide as tall | 750.114 x 349.110 um (2.15), at the frozen tile outline | met | run 21 |
@@ -97,9 +99,9 @@ smallest value is kept and the planned size is corrected.
 
 What limits the misses, in short: the insertion delay is bound by the 223 ps
 from the southwest corner to the band's middle plus an H-tree of 262 to 301
-ps and the tile's 150 ps; the one flat setup miss is a scan input whose
-long wire reaches tile 8 with 354 ps of slew, which the tile's Liberty view
-reads 75 ps too early, and its port buffer can only grow by a routed ECO.
+ps and the tile's 150 ps; `candidate_ready`'s short Liberty arc is the 19.2 ps
+of wire between its last buffer and the pin, of which the timing model
+keeps 8.2 ps.
 
 ## Tools
 
