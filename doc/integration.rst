@@ -161,14 +161,21 @@ load                setup  +18.9 SS    u_load_east.load_data[136] to u_tile_15/l
 load                hold   +3.6 FF     u_load_west.load_data[22] to u_tile_10/load_data_q[22]
 ==================  =====  ==========  =====================================================================
 
-Over the whole block, flat, func: setup -20.0 ps at SS on one endpoint and
-+155.8 ps at FF; hold +4.9 ps at SS and +0.4 ps at FF. The one setup miss is
-the scan input ``scan_in[8]`` into tile 8's first scan flip-flop
-(``u_tile_08/u_control/hold_count[1]``, pin SI), timed in func mode
-against the port's 500 ps budget; the block's timing with the tile's
-Liberty reads it +54.9 ps. In func mode ``scan_en`` is held at 0, so that
-pin is not selected; in shift mode the path has +5,447 ps. The load bus
-into tile 15, -8.7 ps flat in r22if, is +18.9 ps after the threshold swaps.
+Over the whole block, flat, func: setup +9.55 ps at SS (the crossbar's
+bank address from stub buffer 0's read pointer) and +155.8 ps at FF; hold
++4.85 ps at SS and +0.42 ps at FF (``runs/excerpts/24_own_checks.txt``).
+The load bus into tile 15, -8.7 ps flat in r22if, is +18.9 ps after the
+threshold swaps.
+
+The func SDC cuts every path from ``scan_in`` (``kf_refit_func_scan.sdc``,
+which the hand-off SDC of func mode carries). Each ``scan_in[i]`` reaches
+only the SI pin of the first flip-flop of tile i, whose SE comes from
+``scan_en``, and func mode holds ``scan_en`` at 0, so nothing on
+``scan_in`` is captured in that mode. Timed against the port's 500 ps
+budget, ``scan_in[8]`` read -20.0 ps flat before the exception. In shift
+mode these paths have +5,447 ps at SS. Logic that drives ``scan_in``
+and toggles in func mode therefore needs no timing constraint in that
+mode.
 
 The tile's Liberty view reads paths into its inputs 66 to 76 ps earlier
 than flat timing where the input arrives with a slow transition and runs
@@ -359,9 +366,8 @@ on the RTL of specification section 8.8), whole sign-off with ``--record``:
 SIGNOFF PASS, 29 checks, DRC (no judged marker), LVS, routing, IR drop
 (1.16% and 1.27%), port skew, power, bench, coverage, mutants and the
 gate-level runs among them, and SIGNOFF PASS (30 checks) in its release
-run. Open (``signoff/pending``): flat timing, setup
--20.0 ps on ``scan_in[8]`` into tile 8's first scan flip-flop in func mode
-(section 3.1); the insertion delay (734.8 ps against 595 ps) and the skew
+run. Flat timing across the hierarchy is met at SS and FF in both modes
+(section 3.1). Open (``signoff/pending``): the insertion delay (734.8 ps against 595 ps) and the skew
 (102.3 and 108.9 ps against 100 ps); ``candidate_ready``'s clock-to-output
 in the Liberty views (section 2). ``make signoff`` has not yet been run as
 one command from a clean checkout. Measured figures are recorded in

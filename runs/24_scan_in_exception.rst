@@ -106,10 +106,21 @@ while a whole sign-off run (about 9 GB) and a flat timing session (14 GB)
 ran beside it. The stage was started a third time at 22:52. A flat
 session must not run beside the block's detailed route.
 
-Not done
---------
+Hand-off views and what was not run
+-----------------------------------
 
-The hand-off views were not built again with the exception in this run.
+The hand-off views of r22iw were built again at commit 5c354ad (the
+manifest reads it as dirty, since doc/integration.rst was being edited)
+and read back (runs/excerpts/24_handoff_readback.txt). The func SDC now
+carries the false path from ``scan_in``, and it reads setup +11.3 ps and
+hold +7.9 ps at SS on the hand-off netlist and SPEF. The six differences are
+those of run 23, ``candidate_ready``'s clock-to-output 8.6 to 11.0 ps short
+in each Liberty view. Its path ends in 19.2 ps of wire at SS from the last
+buffer (``wire15501``, BUFx16f, 16.9 fF) to the pin, with the slew rising
+from 27.9 to 68.1 ps, and the model's arc keeps 8.2 ps of that (OpenSTA's
+report_checks on the hand-off netlist and SPEF, against the Liberty
+value).
+
 The other own checks (scan shift, four-state, utilization, channels, SLVT)
 do not read the SDC and were not run again; their figures stay those of
 runs/excerpts/22iw_own_checks.txt.
