@@ -143,23 +143,26 @@ on the placed tile and on the synthesized block. Other targets:
 | `make handoff-readback` | the views read back: LEF against the GDS and both netlists, each Liberty against OpenSTA on the netlist and SPEF, each SDC against the netlist |
 
 `make signoff` builds the signed-off build from the committed files and
-signs it off: the tile `t17` (`make tile-views`), the block `r22`
-(`make top-final`), the three ECO passes `r22i`, `r22ie` and `r22if`
-(`make top-eco` with the settings of runs/22ie_top_eco_passes.rst), the
-threshold swaps `r22iw` (`make top-eco-vt`), the whole sign-off of each
-level with `--record`, and `make own-checks`. Each layout stage runs again
-only when the content of its inputs (RTL, constraints, flow scripts and
-the stage before) has changed since it last passed (`scripts/flow/stage.sh`,
-stamps in `build/stamps`), so the command restarts at the first stage that
-changed or never passed, whatever the files' dates. It has not yet been run
-through as one command from a clean checkout: the layout stages take about
-eight hours (tile 1, block 3.5, ECO passes 1.5 each), more than one
-session. In a clean clone of commit 7148979 its tile stage passed (49
-minutes, synthesis to views) with run 17's figures to the tenth of a
-picosecond (setup 22.9 ps, hold 28.1 and 8.8 ps, 4,385 hold buffers, view
-latency 150.339 ps), and its block stage had reached detailed routing
-(synthesis to global route in about an hour) when the session ended; a
-stopped stage starts again from its beginning (runs/23_release_build.rst). The recorded build was made
-stage by stage with the same targets; its tile was rebuilt from run 12's
-placement and its block from run 21's, which `make signoff` makes afresh. The project's own checks (`make own-checks`) and their
+signs it off: the tile `t17` (`make tile-views`) and its whole sign-off
+with `--record`, the block `r22` (`make top-final`), the three ECO passes
+`r22i`, `r22ie` and `r22if` (`make top-eco` with the settings of
+runs/22ie_top_eco_passes.rst), the threshold swaps `r22iw` (`make
+top-eco-vt`), the block's whole sign-off with `--record`, and `make
+own-checks`. Each layout stage and sign-off run is done again only when
+the content of its inputs (RTL, benches, constraints, sign-off files, flow
+scripts and the stage before) has changed since it last passed
+(`scripts/flow/stage.sh`, stamps in `build/stamps`), so the command
+restarts at the first stage that changed or never passed, whatever the
+files' dates. A stopped stage starts again from its beginning. The stages
+take about 11 hours in all (tile 1, tile sign-off 1, block 3, ECO passes
+1.5 each, threshold swaps 0.5, block sign-off 1.3, own checks 1), so the
+command spans two or three sessions and has not yet run through from a
+clean checkout. In a clean clone its tile stage passed with run 17's
+figures to the tenth of a picosecond (setup 22.9 ps, hold 28.1 and 8.8 ps,
+4,385 hold buffers, view latency 150.339 ps, runs/23_release_build.rst);
+its block stage was started again on 2026-12-26 after a full disk and a
+lack of memory had stopped it (runs/24_scan_in_exception.rst). The
+recorded build was made stage by stage with the same targets; its tile was
+rebuilt from run 12's placement and its block from run 21's, which `make
+signoff` makes afresh. The project's own checks (`make own-checks`) and their
 bad inputs are described in [doc/checks.rst](doc/checks.rst).
