@@ -62,8 +62,11 @@ accepts.
 * With the full false path and the crossing entry, ``--only
   crossings,constrained,exceptions,sdc,clocks,slack`` passed all six
   checks (setup +11.3 ps, hold +1.9 ps, 6 exceptions covering 22
-  endpoints). The whole run with ``--record`` followed (see the excerpt
-  runs/excerpts/24_signoff_top.txt).
+  endpoints). The whole run with ``--record`` followed at commit 83dd480:
+  SIGNOFF PASS kf_refit, 29 checks, with every figure as before but the
+  exceptions (6 covering 22 endpoints, against 5 covering 6) and the timed
+  endpoints (66,289 against 66,305), since the 16 SI pins are no longer
+  timed in func mode (runs/excerpts/24_signoff_top.txt).
 
 The flat timing check counted the 16 SI pins as unconstrained endpoints and
 failed on them. It now accepts, in func mode only, the endpoints in the

@@ -10,3 +10,4 @@ run,stage,commit,setup_ps,hold_ps,signal_slew_pins,clock_pin_slew_ps,port_skew_p
 22ie,signoff,a21890e,-30.5,2.0,2,pass,pass,1.16,1.27,pass,pass,,,,,pass (0 judged markers in 532 windows; failed only on the pending row that r22i had made stale),167,second ECO pass on r22i from its own extraction; recorded; SIGNOFF FAIL with 26 checks passed; hold buffers are those the pass put in
 22if,signoff,f63a479,-25.8,1.9,0,pass,pass,1.16,1.27,pass,pass,734.8,102.3,-27.5,0.4,pass (0 judged markers in 532 windows),12,third ECO pass on r22ie with the extraction read again between repairs; recorded; SIGNOFF OPEN with 28 checks passed and slack open (one setup endpoint); hold buffers are those the pass put in
 22iw,signoff,60194e3,11.3,1.9,0,54.0,38.3,1.16,1.27,pass,pass,734.8,102.3,-20.0,0.4,pass (0 judged markers in 532 windows),0,r22if with six logic cells swapped to SLVT (no cell moved and no wire routed); recorded; SIGNOFF PASS with 29 checks; flat setup miss is scan_in[8] into tile 8 SI in func mode
+24,signoff,83dd480,11.3,1.9,0,54.0,38.3,1.16,1.27,pass,pass,734.8,102.3,9.55,0.42,pass (0 judged markers in 532 windows),0,r22iw (layout unchanged) with scan_in cut in func mode and proved by make check-scan-in-func; recorded; SIGNOFF PASS with 29 checks; flat timing met

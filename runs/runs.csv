@@ -62,3 +62,4 @@ run,date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,uti
 17,2026-12-26,kf_tile,final (rebuilt),6fa1647 flow,22.9,0,8.8,0,0,5885.5,57.8,t17 rebuilt from run 12's placement at 4 threads after its folders were emptied; every figure equal to run 17's record; --release SIGNOFF PASS 28 checks
 22iv,2026-12-26,kf_refit,final (threshold swaps),8473e07,11.3,0,1.7,,,,,r22if with 4 logic cells to SLVT (make top-eco-vt); no cell moved and no wire routed; extraction equal to r22if's but for the cell names; not signed off (r22iw replaces it)
 22iw,2026-12-26,kf_refit,signoff,60194e3,11.3,0,1.9,,0,9193.6,,r22if with 6 logic cells to SLVT (make top-eco-vt with 90 ps on the tiles' load_data pins); whole sign-off with --record SIGNOFF PASS 29 checks; flat setup -20.0 ps (scan_in[8] into tile 8 SI in func mode); insertion 734.8 ps; skew 102.3/108.9 ps
+24,2026-12-26,kf_refit,signoff,83dd480,11.3,0,1.9,,0,9193.6,,r22iw with the func-mode scan_in exception (constraints/kf_refit_func_scan.sdc, static crossing); whole sign-off with --record SIGNOFF PASS 29 checks; flat setup +9.55 ps and hold +0.42 ps at SS/FF in both modes; insertion 734.8 ps; skew 102.3/108.9 ps

@@ -6,8 +6,8 @@ kf_refit,bench_result_latency_cycles,145
 kf_refit,cell_area_um2,9193.59
 kf_refit,core_area_um2,260686
 kf_refit,die_area_um2,261872
-kf_refit,excepted_endpoints,6
-kf_refit,exceptions,5
+kf_refit,excepted_endpoints,22
+kf_refit,exceptions,6
 kf_refit,hold_slack_ns,0.001868
 kf_refit,interval_ratio,1.00048
 kf_refit,max_delays_ns,1
@@ -15,7 +15,7 @@ kf_refit,period_ns,1
 kf_refit,power_mw,349.238
 kf_refit,setup_slack_ns,0.011262
 kf_refit,synth_cells,36950
-kf_refit,timed_endpoints,66305
+kf_refit,timed_endpoints,66289
 kf_refit,wire_length_um,1.20284e+06
 kf_tile,bench_step_latency_cycles,15
 kf_tile,cell_area_um2,5885.54

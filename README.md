@@ -30,12 +30,13 @@ reasons from run reports (specification section 8.8).
   (runs/excerpts/23_signoff_tile_release.txt).
 * **Block, r22iw** (run 22's routed block after three ECO passes and
   threshold swaps, runs/23_release_build.rst): whole sign-off with
-  `--record` at commit 7148979: **SIGNOFF PASS kf_refit, 29 checks**
-  (runs/excerpts/22iw_signoff_top.txt), setup +11.3 ps at SS, hold met at
-  every corner, DRC 0 judged markers, LVS, IR 1.16% and 1.27%. Its
-  release run (`--release`, at commit 50f8e6a): **SIGNOFF PASS kf_refit, 30
-  checks**, every figure equal to the record
-  (runs/excerpts/22iw_signoff_top_release.txt).
+  `--record` at commit 83dd480, with the func-mode scan input exception of
+  run 24: **SIGNOFF PASS kf_refit, 29 checks**
+  (runs/excerpts/24_signoff_top.txt), setup +11.3 ps at SS, hold met at
+  every corner, DRC 0 judged markers, LVS, IR 1.16% and 1.27%. Before the
+  exception, at commit 7148979, the same layout had SIGNOFF PASS with 29
+  checks, and its release run (`--release`, at commit 50f8e6a) SIGNOFF PASS
+  with 30 checks (runs/excerpts/22iw_signoff_top_release.txt).
 * **Flat timing** (own check, r22iw with the func-mode scan input
   exception of runs/24_scan_in_exception.rst): met at SS and FF in both
   modes, setup +9.55 ps and hold +0.42 ps worst
@@ -55,8 +56,10 @@ block (run 21's placement, block flow of commit 3228817, tree, routes and
 GDS with the flow of commit d47c3d7), three ECO passes (flows of commits
 b7c7eab, a21890e and f63a479) and threshold swaps (flow of commit
 60194e3), on the tile of run 17. Sign-off figures are its whole run with
-`--record` (`runs/signoff.csv`); flat timing, insertion, skew and scan
-shift come from its own checks (runs/excerpts/22iw_own_checks.txt). Tile
+`--record` at commit 83dd480 (`runs/signoff.csv`); flat timing, insertion
+and skew come from its own checks at commit 5c354ad
+(runs/excerpts/24_own_checks.txt), scan shift and the other own checks
+from those of run 23 (runs/excerpts/22iw_own_checks.txt). Tile
 figures come from run 17 (tile flow of commit 6fa1647), rebuilt in the
 same way and signed off again with `--release`
 (runs/excerpts/23_signoff_tile_release.txt).
@@ -65,7 +68,7 @@ same way and signed off again with `--release`
 |---|---|---|---|---|
 | Tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded (run 17); `--release` on the rebuilt tile: SIGNOFF PASS, 28 checks, every figure equal to the record | met | run 17, t17 |
 | Tile setup SS, hold FF and SS | slack >= 0 | +22.9 ps; +6.3 ps (FF), +27.4 ps (SS) | met | run 17 |
-| Block whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded; `--release`: SIGNOFF PASS, 30 checks | met | r22iw |
+| Block whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded at commit 83dd480 (run 24); before the scan input exception, `--release`: SIGNOFF PASS, 30 checks | met | r22iw |
 | Block setup, SS, tiles by their Liberty | slack >= 0 | +11.3 ps (the crossbar's bank address from stub buffer 0's read pointer); r22if -25.8 ps before the threshold swaps | met | r22iw, signoff slack |
 | Block hold, SS, TT and FF | slack >= 0 | met in both modes: +7.9 ps at SS, +12.4 ps at TT, +1.9 ps at FF | met | r22iw, signoff slack |
 | Timing flat across the hierarchy | slack >= 0 | setup +9.55 ps at SS func (the crossbar's bank address); crossbar request +523.8, response +143.7, merge +260.0, load +18.9 ps; hold +4.85 ps at SS and +0.42 ps at FF; `scan_in`'s 16 paths cut in func mode by an exception that `make check-scan-in-func` proves (r22iw before it: -20.0 ps on `scan_in[8]`) | met | r22iw, `make check-flat-timing`, run 24 |
