@@ -726,6 +726,13 @@ func     1.0 ns       0          0              normal operation
 shift    10 ns        1          1              scan shift at 100 MHz
 =======  ===========  =========  =============  ==========================
 
+Each mode has one exception inside the clock, and each is proved by an own
+check (doc/checks.rst). In shift mode the reset synchronizer's flip-flops
+are not timed, because with ``test_mode`` at 1 its output equals ``rst_n``
+whatever they hold. In func mode the paths from ``scan_in`` are cut, because
+each bit reaches only the SI pin of one tile's first scan flip-flop, whose
+SE comes from ``scan_en`` at 0.
+
 The clock enters at the southwest corner, where the correlator's clock spine
 ends. The top's registers and SRAM clock pins are balanced to the arrival at
 the tiles' registers, not at the tile pin, and the insertion delay over all
