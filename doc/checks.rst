@@ -18,7 +18,7 @@ The table lists each check and what it reads.
    * - Target
      - What it checks
    * - ``make check-flat-timing``
-     - timing across the hierarchy in sta, every tile linked to the tile's routed netlist and parasitics, both corners and modes
+     - timing across the hierarchy in sta, every tile linked to the tile's routed netlist and parasitics, both corners and modes; an unconstrained endpoint fails it, except in func mode those in the fanout of ``scan_in``, whose paths the func SDC cuts (16 SI pins, counted in each session's log)
    * - ``make check-clock-insertion``
      - insertion delay and skew per tile and over all tiles from the flat clock arrivals
    * - ``make check-slvt-tile``, ``make check-slvt-all``
