@@ -12,6 +12,8 @@
 # whose inputs changed. Otherwise the folders in CLEAN are emptied (the
 # stage's flow variant, so that the flow starts at its first step), COMMAND
 # runs, and the stamp is written once it has passed and every output exists.
+# A pass that was stopped (STAMP_DIR/NAME.started holds the same digest)
+# keeps its folders, and COMMAND continues from the flow's last saved step.
 # A CLEAN folder with results but no stamp stops the stage instead, unless
 # STAGE_FORCE=1.
 
@@ -72,11 +74,17 @@ if [ ! -f "$stamp" ] && [ ! -f "$started" ] && [ "${STAGE_FORCE:-0}" != 1 ]; the
     done
 fi
 
+# A pass that was stopped with the same inputs leaves its folders as they
+# were, so that the flow continues from its last saved step
 rm -f "$stamp"
-echo "$digest" > "$started"
-for folder in $clean; do
-    rm -rf "$folder"
-done
+if [ -f "$started" ] && [ "$(cat "$started")" = "$digest" ]; then
+    echo "stage $name: continuing a stopped pass with the same inputs"
+else
+    echo "$digest" > "$started"
+    for folder in $clean; do
+        rm -rf "$folder"
+    done
+fi
 echo "stage $name: $command"
 bash -o pipefail -c "$command"
 for output in $outputs; do
