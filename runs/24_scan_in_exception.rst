@@ -106,8 +106,39 @@ excerpts are committed), which left 59 GB free.
 The clean clone's block stage was then started again, and 1:11 into its
 detailed route the kernel stopped it for lack of memory (16.6 GB peak),
 while a whole sign-off run (about 9 GB) and a flat timing session (14 GB)
-ran beside it. The stage was started a third time at 22:52. A flat
-session must not run beside the block's detailed route.
+ran beside it. The stage was started a third time at 22:52, and at
+00:22, 49 minutes into its detailed route, it was stopped the same way
+while two sign-off runs (the block's ``--release`` of r22iw in the main
+build, and the tile's recorded run in the clean clone) ran beside it. A
+flat session or a second sign-off run must not run beside the block's
+detailed route, which peaks at 16.6 GB. The block's ``--release`` run was
+stopped to free memory and has not been run again with the exception.
+
+``stage.sh`` now keeps the folders of a stage that was stopped with
+unchanged inputs, so that the flow continues from its last saved step: the
+fourth start of the block stage (00:27) found synthesis to global route up
+to date and began at detailed routing.
+
+make signoff in the clean clone
+-------------------------------
+
+The sign-off runs are stages of ``make signoff`` now, and the tile's comes
+right after the tile's layout. In the clean clone (``/var/cache/rockport/
+clean``, its build folder empty at the start of run 23) the tile's
+recorded sign-off passed as that stage:
+
+::
+
+    SIGNOFF PASS kf_tile: 26 passed; not applicable: lock, frozen, macros,
+    antenna, rebuilt, levels, faults, record
+    stage signoff-tile: passed, stamp build/stamps/signoff-tile.sha256
+
+Its 13 figures, written to the clone's ``runs/signoff.csv``, left that file
+unchanged against the committed record of run 17, so the tile built by
+``make signoff`` equals the recorded one in every figure. ``lock`` is not
+applicable there, since the clone has no locked limits beside it to compare
+with. The block's layout stage had not finished when this record was
+written.
 
 Hand-off views and what was not run
 -----------------------------------

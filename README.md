@@ -156,15 +156,18 @@ the content of its inputs (RTL, benches, constraints, sign-off files, flow
 scripts and the stage before) has changed since it last passed
 (`scripts/flow/stage.sh`, stamps in `build/stamps`), so the command
 restarts at the first stage that changed or never passed, whatever the
-files' dates. A stopped stage starts again from its beginning. The stages
+files' dates. A stage stopped with unchanged inputs continues from the
+flow's last saved step. The stages
 take about 11 hours in all (tile 1, tile sign-off 1, block 3, ECO passes
 1.5 each, threshold swaps 0.5, block sign-off 1.3, own checks 1), so the
 command spans two or three sessions and has not yet run through from a
 clean checkout. In a clean clone its tile stage passed with run 17's
 figures to the tenth of a picosecond (setup 22.9 ps, hold 28.1 and 8.8 ps,
 4,385 hold buffers, view latency 150.339 ps, runs/23_release_build.rst);
-its block stage was started again on 2026-12-26 after a full disk and a
-lack of memory had stopped it (runs/24_scan_in_exception.rst). The
+its tile sign-off stage then gave SIGNOFF PASS with every figure equal
+to the committed record, and its block stage, stopped by a full disk and
+twice by a lack of memory, was continuing at detailed routing when this
+README was written (runs/24_scan_in_exception.rst). The
 recorded build was made stage by stage with the same targets; its tile was
 rebuilt from run 12's placement and its block from run 21's, which `make
 signoff` makes afresh. The project's own checks (`make own-checks`) and their
