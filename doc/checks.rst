@@ -69,10 +69,13 @@ buffer's release order, which each release writes before two tracks can be
 late together. It covers the reset at power-up only, not a reset in mid-
 traffic, which ``kf_refit_tb +test=reset`` covers in two states.
 ``scan_out`` is not sampled, because the RTL ties it off. The scan-input
-proof has three bad inputs, each seen to fail: the block netlist with
-``scan_in[8]`` also driving a logic input (``_37115_/D``, an OR4 in r22iw),
-the tile netlist with every SE pin tied to 1, and the shift SDC, which
-holds ``scan_en`` at 1, in place of the functional one. The block parts of
+proof runs the functional SDC files in tclsh and has six bad inputs, each
+seen to fail: the block netlist with ``scan_in[8]`` also driving a logic
+input (``_37115_/D``, an OR4 in r22iw), the tile netlist with every SE pin
+tied to 1, the tile netlist with a buffer on ``scan_in[0]`` connected by
+position, the shift SDC in place of the functional one, the functional SDC
+with its case analysis in the flow's branch, and the exception widened to
+``stub_valid``. The block parts of
 these checks ran on the routed block of run 11 (``TOP_VARIANT=r11``); on the
 default variant ``base`` they fail until that variant is routed. The shift-
 mode flat sessions hold ``scan_en`` at the scan flip-flops' SE pins, not at

@@ -36,10 +36,36 @@ case analysis. On r22iw and t17:
     from scan_en without inversion, and constraints/kf_refit_func.sdc
     holds scan_en at 0
 
-It was seen to fail on three bad inputs (``make check-bad-inputs``): the
-block netlist with ``scan_in[8]`` also driving a logic input (``_37115_/D``,
-an OR4), the tile netlist with every SE pin tied to 1 (16 problems), and
-the shift SDC in place of the func one.
+It was first seen to fail on three bad inputs (``make check-bad-inputs``):
+the block netlist with ``scan_in[8]`` also driving a logic input
+(``_37115_/D``, an OR4), the tile netlist with every SE pin tied to 1 (16
+problems), and the shift SDC in place of the func one.
+
+A review of the exception and its proof, made for this run by a reader who
+had not written them, traced every ``scan_in`` bit on r22iw and t17 through
+any cell and found the exception sound: each bit ends at exactly one
+SDFHx1 SI pin, whose SE comes from ``scan_en`` through buffers, and no
+latch, clock pin, ICG test pin or output port is reached. It ran the script
+on 28 netlist and SDC edits. Three kinds passed wrongly and are mended:
+
+* The SDC was read by a line pattern, which a ``set_case_analysis`` in the
+  flow's branch, behind a comment ending in a backslash, inside ``if {0}``
+  or overridden later still satisfied. The script now runs the func SDC
+  files in tclsh as sign-off reads them, with ``FREE_SCAN_ENABLE`` unset and
+  the commands that matter recorded, requires ``scan_en`` at 0 at the end,
+  and fails on any full false path that is not from ``scan_in`` alone.
+* An instance connected by position was skipped without a word. Such a
+  connection list, and a cell that is in no Liberty file, now fail.
+* The flat check accepted any endpoint in ``scan_in``'s fanout. It now fails
+  unless each is the SI pin of an SDFH cell.
+
+Three further bad inputs were added, each seen to fail: the func SDC with
+its case analysis moved into the flow's branch, the exception widened to
+``stub_valid``, and a tile netlist with a buffer on ``scan_in[0]`` connected
+by position. The review's minor points (a misleading message for an SE from
+a tile bus bit, a traceback on an empty SE connection, ``power_down_function``
+read as a function) are mended too. The flat sessions have not been run
+again since the SI test was added to the flat check.
 
 Sign-off with the exception
 ---------------------------

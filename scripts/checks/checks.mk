@@ -328,8 +328,14 @@ check-bad-inputs:
 	@printf 'not a database\n' > $(BAD_DIR)/junk.odb
 	@sed -e "0,/\.D([^)]*)/s//.D(scan_in[8])/" $(BLOCK_NETLIST) > $(BAD_DIR)/kf_refit_scan_in_logic.v
 	@sed -e "s/\.SE([^)]*)/.SE(1'b1)/g" $(TILE_NETLIST) > $(BAD_DIR)/kf_tile_se_high.v
-	@! cmp -s $(BLOCK_NETLIST) $(BAD_DIR)/kf_refit_scan_in_logic.v && ! cmp -s $(TILE_NETLIST) $(BAD_DIR)/kf_tile_se_high.v || \
-	  { echo "Bad input: FAIL: the scan_in netlist edits changed nothing"; exit 1; }
+	@sed -e '0,/^endmodule/s//  BUFx2_ASAP7_75t_R extra_buffer (extra_net, scan_in[0]);\nendmodule/' $(TILE_NETLIST) > $(BAD_DIR)/kf_tile_positional.v
+	@sed -e 's/^if {!\[info exists ::env(FREE_SCAN_ENABLE)\]}/if {[info exists ::env(FREE_SCAN_ENABLE)]}/' \
+	  constraints/kf_refit_func.sdc > $(BAD_DIR)/kf_refit_func_flow_case.sdc
+	@printf 'set_false_path -from [get_ports {scan_in[*] stub_valid}]\n' > $(BAD_DIR)/kf_refit_func_wide.sdc
+	@! cmp -s $(BLOCK_NETLIST) $(BAD_DIR)/kf_refit_scan_in_logic.v && ! cmp -s $(TILE_NETLIST) $(BAD_DIR)/kf_tile_se_high.v && \
+	  ! cmp -s $(TILE_NETLIST) $(BAD_DIR)/kf_tile_positional.v && \
+	  ! cmp -s constraints/kf_refit_func.sdc $(BAD_DIR)/kf_refit_func_flow_case.sdc || \
+	  { echo "Bad input: FAIL: the scan_in netlist and SDC edits changed nothing"; exit 1; }
 	@failed=0; \
 	  $(call expect_failure,missing block netlist, \
 	    $(MAKE) --no-print-directory check-flat-timing BLOCK_NETLIST=$(BAD_DIR)/missing.v CHECKS_DIR=$(BAD_DIR)/run); \
@@ -346,7 +352,13 @@ check-bad-inputs:
 	  $(call expect_failure,tile flip-flops with SE tied to 1, \
 	    $(MAKE) --no-print-directory check-scan-in-func TILE_NETLIST=$(BAD_DIR)/kf_tile_se_high.v CHECKS_DIR=$(BAD_DIR)/run); \
 	  $(call expect_failure,shift SDC in place of the functional one, \
-	    $(MAKE) --no-print-directory check-scan-in-func SCAN_IN_SDC=constraints/kf_refit_shift.sdc CHECKS_DIR=$(BAD_DIR)/run); \
+	    $(MAKE) --no-print-directory check-scan-in-func SCAN_IN_SDC="constraints/kf_refit_shift.sdc constraints/kf_refit_func_scan.sdc" CHECKS_DIR=$(BAD_DIR)/run); \
+	  $(call expect_failure,functional SDC holding scan_en only in the flow's branch, \
+	    $(MAKE) --no-print-directory check-scan-in-func SCAN_IN_SDC="$(BAD_DIR)/kf_refit_func_flow_case.sdc constraints/kf_refit_func_scan.sdc" CHECKS_DIR=$(BAD_DIR)/run); \
+	  $(call expect_failure,scan input exception widened to stub_valid, \
+	    $(MAKE) --no-print-directory check-scan-in-func SCAN_IN_SDC="constraints/kf_refit_func.sdc $(BAD_DIR)/kf_refit_func_wide.sdc" CHECKS_DIR=$(BAD_DIR)/run); \
+	  $(call expect_failure,tile netlist with a buffer connected by position on scan_in, \
+	    $(MAKE) --no-print-directory check-scan-in-func TILE_NETLIST=$(BAD_DIR)/kf_tile_positional.v CHECKS_DIR=$(BAD_DIR)/run); \
 	  $(MAKE) --no-print-directory check-bad-inputs-rtl || failed=1; \
 	  exit $$failed
 
@@ -405,12 +417,13 @@ check-shift-sync:
 # The proof, on the routed netlists of both levels: each scan_in bit reaches,
 # through buffers and inverters only, nothing but SI pins of scan
 # flip-flops, each of which takes SE from scan_en through buffers alone,
-# and the functional SDC holds scan_en at 0.
-SCAN_IN_SDC     ?= constraints/kf_refit_func.sdc
+# and the functional SDC files, run in tclsh as sign-off reads them, hold
+# scan_en at 0 and cut no other path in full.
+SCAN_IN_SDC     ?= constraints/kf_refit_func.sdc constraints/kf_refit_func_scan.sdc
 SCAN_IN_LIBERTY  = $(call asap7_libs,SS) $(SRAM_LIBS)
 
 check-scan-in-func:
-	@$(call require,SCAN IN FUNC,python3,$(BLOCK_NETLIST) $(TILE_NETLIST) $(SCAN_IN_SDC) $(SCAN_IN_LIBERTY))
+	@$(call require,SCAN IN FUNC,python3 tclsh,$(BLOCK_NETLIST) $(TILE_NETLIST) $(SCAN_IN_SDC) $(SCAN_IN_LIBERTY))
 	@mkdir -p $(CHECKS_DIR)
 	@python3 scripts/checks/scan_in_func.py --block $(BLOCK_NETLIST) --tile $(TILE_NETLIST) \
 	  --tile-master $(TILE_MASTER) --sdc $(SCAN_IN_SDC) --liberty $(SCAN_IN_LIBERTY) \

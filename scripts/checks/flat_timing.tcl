@@ -211,6 +211,10 @@ if {$cut_from ne ""} {
         fail "FLAT_CUT_FROM $cut_from names no port"
     }
     foreach pin [get_fanout -from $cut_ports -endpoints_only -flat] {
+        if {[get_property $pin lib_pin_name] ne "SI" ||
+            ![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            fail "$cut_from reaches [get_full_name $pin], which is no scan flip-flop's SI pin"
+        }
         dict set cut_pins [get_full_name $pin] 1
     }
 }

@@ -6,14 +6,16 @@
 import argparse
 import gzip
 import re
+import subprocess
 import sys
+import tempfile
 from pathlib import Path
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--block", type=Path, required=True)
 parser.add_argument("--tile", type=Path, required=True)
 parser.add_argument("--tile-master", default="kf_tile")
-parser.add_argument("--sdc", type=Path, required=True)
+parser.add_argument("--sdc", type=Path, nargs="+", required=True)
 parser.add_argument("--liberty", type=Path, nargs="+", required=True)
 parser.add_argument("--ports", default="scan_in")
 parser.add_argument("--enable", default="scan_en")
@@ -53,7 +55,7 @@ def read_liberty(path):
             direction = re.search(r"direction\s*:\s*\"?(\w+)", pin_body)
             if direction:
                 pins[pin.group(1)] = direction.group(1)
-            function = re.match(r"[^{}]*?function\s*:\s*\"([^\"]*)\"", pin_body)
+            function = re.match(r"[^{}]*?(?<![\w])function\s*:\s*\"([^\"]*)\"", pin_body)
             if function:
                 functions[pin.group(1)] = function.group(1).replace(" ", "")
         cells[name] = {"pins": pins, "functions": functions, "ff": bool(re.search(r"\bff\s*\(", body))}
@@ -133,11 +135,15 @@ def terms(expression, module):
 
 
 def connections(text):
-    """(pin, expression) for each .PIN(expression) of an instance"""
+    """(pin, expression) for each .PIN(expression) of an instance, None if
+    the list holds anything else, such as connections by position"""
     result = []
     position = 0
     while True:
         match = re.compile(r"\.(\w+)\s*\(").search(text, position)
+        between = text[position:match.start() if match else len(text)]
+        if between.strip(" \t\n,"):
+            return None
         if not match:
             return result
         depth = 1
@@ -186,7 +192,7 @@ def read_netlist(path, wanted):
         cell, name, body = instance.groups()
         pins = connections(body)
         if pins is None:
-            fail(f"{path}: unbalanced connection list of {name}")
+            fail(f"{path}: connection list of {name} is not by pin name")
         module.instances.append((cell, name.lstrip("\\"), pins))
     return module
 
@@ -214,8 +220,14 @@ def pin_direction(cell, pin):
     return cells[cell]["pins"].get(pin)
 
 
+instance_bits = {}
+
+
 def index_nets(module):
     for cell, name, pins in module.instances:
+        if cell not in masters and cell not in cells:
+            fail(f"{module.name}: {name} is a {cell}, which is in no Liberty file given")
+        bit_map = instance_bits.setdefault((module.name, name), {})
         for pin, expression in pins:
             bits = terms(expression, module)
             if cell in masters:
@@ -233,6 +245,7 @@ def index_nets(module):
             if direction is None:
                 fail(f"{module.name}: {cell} has no pin {base}")
             for bit_pin, net in zip(names, bits):
+                bit_map[bit_pin] = net
                 if direction == "input":
                     module.loads.setdefault(net, []).append((cell, name, bit_pin))
                 elif direction == "output":
@@ -254,31 +267,26 @@ index_nets(block)
 index_nets(tile)
 
 
+def pin_of(cell, name, module, direction):
+    for pin, net in instance_bits[(module.name, name)].items():
+        if pin_direction(cell, pin.split("[")[0]) == direction:
+            return net
+    fail(f"{module.name}: {name} has no connected {direction}")
+
+
 def output_of(cell, name, module):
-    for pin, expression in next(pins for c, n, pins in module.instances if n == name):
-        if pin_direction(cell, pin) == "output":
-            return terms(expression, module)[0]
-    fail(f"{module.name}: {name} has no output")
+    return pin_of(cell, name, module, "output")
 
 
 def input_of(cell, name, module):
-    for pin, expression in next(pins for c, n, pins in module.instances if n == name):
-        if pin_direction(cell, pin) == "input":
-            return terms(expression, module)[0]
-    fail(f"{module.name}: {name} has no input")
-
-
-instance_pins = {}
-for module in (block, tile):
-    for cell, name, pins in module.instances:
-        instance_pins[(module.name, name)] = {pin: expression for pin, expression in pins}
+    return pin_of(cell, name, module, "input")
 
 
 def net_on(module, name, pin):
-    expression = instance_pins[(module.name, name)].get(pin)
-    if expression is None:
+    net = instance_bits[(module.name, name)].get(pin)
+    if net is None:
         fail(f"{module.name}: {name} has no {pin} connection")
-    return terms(expression, module)[0]
+    return net
 
 
 # ============================================================================
@@ -366,16 +374,83 @@ for port, copy, cell, name in endpoints:
 
 
 # ============================================================================
-# The functional mode holds the scan enable at 0
+# The functional mode's SDC
 # ============================================================================
 
-try:
-    sdc = arguments.sdc.read_text()
-except OSError as error:
-    fail(f"cannot read {arguments.sdc}: {error}")
-held = re.search(r"^\s*set_case_analysis\s+0\s+\[get_ports\s+\{?[^\]]*\b" + re.escape(arguments.enable) + r"\b", sdc, re.M)
-if not held:
-    problems.append(f"{arguments.sdc} does not hold {arguments.enable} at 0 by case analysis")
+# The SDC files are run in tclsh as sign-off reads them (FREE_SCAN_ENABLE
+# unset), with the commands that matter recorded and every other one
+# ignored, so that branches, comments and later overrides count.
+SDC_TCL = r"""
+array set case {}
+set full_false_paths {}
+proc get_ports {args} {
+    set names {}
+    foreach argument $args {
+        if {[string index $argument 0] ne "-"} {
+            foreach name $argument { lappend names "port:$name" }
+        }
+    }
+    return $names
+}
+proc set_case_analysis {value objects} { foreach object $objects { set ::case($object) $value } }
+proc unset_case_analysis {objects} { foreach object $objects { unset -nocomplain ::case($object) } }
+proc set_false_path {args} {
+    if {"-hold" ni $args && "-setup" ni $args} { lappend ::full_false_paths $args }
+}
+proc unknown {args} { return "" }
+rename source real_source
+set nested 0
+proc source {file} {
+    if {$::nested} { return }
+    set ::nested 1
+    uplevel #0 [list real_source $file]
+    set ::nested 0
+}
+unset -nocomplain ::env(FREE_SCAN_ENABLE)
+foreach file $argv { source $file }
+foreach {object value} [array get case] { puts "CASE $object $value" }
+foreach path $full_false_paths {
+    set words {}
+    foreach word $path { foreach item $word { lappend words $item } }
+    puts "FALSE [join $words { }]"
+}
+"""
+
+for path in arguments.sdc:
+    if not path.is_file():
+        fail(f"cannot read {path}")
+with tempfile.NamedTemporaryFile("w", suffix=".tcl") as script:
+    script.write(SDC_TCL)
+    script.flush()
+    try:
+        run = subprocess.run(["tclsh", script.name, *map(str, arguments.sdc)], capture_output=True, text=True)
+    except OSError as error:
+        fail(f"cannot run tclsh: {error}")
+if run.returncode != 0:
+    fail(f"the SDC did not run in tclsh: {run.stderr.strip()[:200]}")
+case = {}
+false_paths = []
+for line in run.stdout.splitlines():
+    if line.startswith("CASE "):
+        _, name, value = line.split(" ", 2)
+        case[name] = value
+    elif line.startswith("FALSE "):
+        false_paths.append(line[6:])
+    else:
+        fail(f"unread line from the SDC run: {line}")
+
+sdc_names = " ".join(str(path) for path in arguments.sdc)
+if case.get(f"port:{arguments.enable}") != "0":
+    problems.append(f"{sdc_names} leave {arguments.enable} at {case.get(f'port:{arguments.enable}', 'no case value')}, not 0")
+
+# Every full false path of the mode must be the one that this check proves
+cut = re.compile(rf"port:{re.escape(arguments.ports)}(\[(\d+|\*)\])?")
+for path in false_paths:
+    words = path.split()
+    if len(words) < 2 or words[0] != "-from" or not all(cut.fullmatch(word) for word in words[1:]):
+        problems.append(f"full false path '{path}' is not one from {arguments.ports} alone")
+if not false_paths:
+    problems.append(f"{sdc_names} cut no path from {arguments.ports}")
 
 # ============================================================================
 # Verdict
@@ -390,4 +465,5 @@ if problems:
 copies = sorted({copy for _, copy, _, _ in endpoints if copy})
 print(f"{LABEL}: PASS: {ports} {arguments.ports} bits reach {len(endpoints)} SI pins only "
       f"(in {len(copies)} tile copies, through {buffers} buffers and inverters), each flip-flop's SE "
-      f"comes from {arguments.enable} without inversion, and {arguments.sdc} holds {arguments.enable} at 0")
+      f"comes from {arguments.enable} without inversion, and {sdc_names} hold {arguments.enable} at 0 "
+      f"and cut only {arguments.ports}")
