@@ -46,8 +46,10 @@ reasons from run reports (specification section 8.8).
   three attempts listed there; `candidate_ready`'s clock-to-output in the
   hand-off Liberty is 9 to 11 ps short.
 * **Not yet done:** `make signoff` as one command from a clean checkout
-  (it is restartable by stage; see Commands), and release 1.0, which waits
-  for that run.
+  (its stages continue where they stopped; in a clean clone the tile's
+  layout and sign-off have passed and the block's layout is in progress,
+  see Commands), the block's `--release` run with the scan input exception,
+  and release 1.0, which waits for that run.
 
 ## Targets and measured results
 
