@@ -75,7 +75,9 @@ input (``_37115_/D``, an OR4 in r22iw), the tile netlist with every SE pin
 tied to 1, the tile netlist with a buffer on ``scan_in[0]`` connected by
 position, the shift SDC in place of the functional one, the functional SDC
 with its case analysis in the flow's branch, and the exception widened to
-``stub_valid``. The block parts of
+``stub_valid``. The flat check's test of the endpoints in ``scan_in``'s
+fanout was seen to fail by hand, on the block netlist with ``scan_in[8]``
+also driving a logic input (runs/24_scan_in_exception.rst). The block parts of
 these checks ran on the routed block of run 11 (``TOP_VARIANT=r11``); on the
 default variant ``base`` they fail until that variant is routed. The shift-
 mode flat sessions hold ``scan_en`` at the scan flip-flops' SE pins, not at

@@ -64,8 +64,14 @@ its case analysis moved into the flow's branch, the exception widened to
 ``stub_valid``, and a tile netlist with a buffer on ``scan_in[0]`` connected
 by position. The review's minor points (a misleading message for an SE from
 a tile bus bit, a traceback on an empty SE connection, ``power_down_function``
-read as a function) are mended too. The flat sessions have not been run
-again since the SI test was added to the flat check.
+read as a function) are mended too. All four flat sessions were run again with
+the SI test in the flat check and gave the same figures; one slow func
+session on the block netlist with ``scan_in[8]`` also driving an OR4 input
+(and ``FLAT_UNANNOTATED_MAX=100`` for the one net that the edit leaves
+partly annotated) failed as it must: ``scan_in[*] reaches
+g_stub_buffer[12].u_stub_buffer.full_q[1]$_SDFF_PN0_/D, which is no scan
+flip-flop's SI pin``. That case takes a flat session (8 minutes, 14 GB), so
+it is not among the quick cases of ``make check-bad-inputs``.
 
 Sign-off with the exception
 ---------------------------
