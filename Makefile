@@ -111,18 +111,21 @@ RELEASE_ECO = TILE_VARIANT=$(RELEASE_TILE) ECO_STEPS=design\\ setup\\ hold\\ por
 # next. A layout stage or sign-off run whose inputs are unchanged since it
 # last passed is not run again, so the command restarts at the first stage
 # that changed or never passed; the own checks always run. The tile's
-# sign-off comes before the block's layout, which does not need it.
+# sign-off runs beside the block's layout, which does not need it, and the
+# own checks beside the block's sign-off, which waits for the tile's (it
+# reads the tile's sign-off report); each pair fits the machine's memory.
 signoff:
 	scripts/ci/run_checks.sh $(SIGNOFF_LOGS) \
 	  tile-layout  "$(call stage,tile-layout,$(TILE_STAGE_INPUTS),$(addprefix $(call flow_results,kf_tile,$(RELEASE_TILE))/,6_final.odb 6_final.gds 6_final.v 6_final.spef) $(FLOW_BUILD)/kf_tile/views/$(RELEASE_TILE)/kf_tile_slow.lib,$(call flow_dirs,kf_tile,$(RELEASE_TILE)) $(FLOW_BUILD)/kf_tile/views/$(RELEASE_TILE),$(SUBMAKE) tile-views TILE_VARIANT=$(RELEASE_TILE))" \
-	  signoff-tile "$(call stage,signoff-tile,$(STAMPS)/tile-layout.sha256 $(SIGNOFF_STAGE_INPUTS),build/signoff-tile-$(RELEASE_TILE)/report.json,build/signoff-tile-$(RELEASE_TILE),signoff run signoff/kf_tile.toml -D variant=$(RELEASE_TILE) --record --out build/signoff-tile-$(RELEASE_TILE))" \
+	  'signoff-tile&' "$(call stage,signoff-tile,$(STAMPS)/tile-layout.sha256 $(SIGNOFF_STAGE_INPUTS),build/signoff-tile-$(RELEASE_TILE)/report.json,build/signoff-tile-$(RELEASE_TILE),signoff run signoff/kf_tile.toml -D variant=$(RELEASE_TILE) --record --out build/signoff-tile-$(RELEASE_TILE))" \
 	  top-layout   "$(call stage,top-layout,$(TOP_STAGE_INPUTS),$(call eco_outputs,$(RELEASE_ROUTE)),$(call flow_dirs,kf_refit,$(RELEASE_ROUTE)),$(SUBMAKE) top-final TOP_VARIANT=$(RELEASE_ROUTE) TILE_VARIANT=$(RELEASE_TILE))" \
 	  top-eco-1    "$(call stage,top-eco-1,$(STAMPS)/top-layout.sha256 $(ECO_STAGE_INPUTS),$(call eco_outputs,r22i),$(call flow_dirs,kf_refit,r22i),$(SUBMAKE) top-eco TOP_VARIANT=r22 ECO_VARIANT=r22i TILE_VARIANT=$(RELEASE_TILE) ECO_CORES=12)" \
 	  top-eco-2    "$(call stage,top-eco-2,$(STAMPS)/top-eco-1.sha256 $(ECO_STAGE_INPUTS),$(call eco_outputs,r22ie),$(call flow_dirs,kf_refit,r22ie),$(SUBMAKE) top-eco TOP_VARIANT=r22i ECO_VARIANT=r22ie $(RELEASE_ECO) ECO_CORES=12)" \
 	  top-eco-3    "$(call stage,top-eco-3,$(STAMPS)/top-eco-2.sha256 $(ECO_STAGE_INPUTS),$(call eco_outputs,r22if),$(call flow_dirs,kf_refit,r22if),$(SUBMAKE) top-eco TOP_VARIANT=r22ie ECO_VARIANT=r22if $(RELEASE_ECO) ECO_CORES=8 ECO_SETUP_ROUNDS=3)" \
 	  top-eco-vt   "$(call stage,top-eco-vt,$(STAMPS)/top-eco-3.sha256 flow/common.mk flow/top.mk flow/kf_refit scripts/flow/eco_vt.tcl,$(call eco_outputs,$(RELEASE_TOP)),$(call flow_dirs,kf_refit,$(RELEASE_TOP)),$(SUBMAKE) top-eco-vt TOP_VARIANT=r22if VT_VARIANT=$(RELEASE_TOP) TILE_VARIANT=$(RELEASE_TILE) ECO_CORES=4 ECO_VT_MARGIN=10 ECO_HOLD_MARGIN=20 ECO_VT_ENDPOINTS=u_tile_*/load_data*\\ 90)" \
-	  signoff-top  "$(call stage,signoff-top,$(STAMPS)/top-eco-vt.sha256 $(STAMPS)/signoff-tile.sha256 $(SIGNOFF_STAGE_INPUTS),build/signoff-top-$(RELEASE_TOP)/report.json,build/signoff-top-$(RELEASE_TOP),signoff run signoff/kf_refit.toml -D variant=$(RELEASE_TOP) -D tile_variant=$(RELEASE_TILE) --record --out build/signoff-top-$(RELEASE_TOP) -j 8)" \
-	  own-checks   '$(SUBMAKE) own-checks TOP_VARIANT=$(RELEASE_TOP) TILE_VARIANT=$(RELEASE_TILE) CHECKS_DIR=build/checks-$(RELEASE_TOP)'
+	  tile-signed  wait \
+	  'own-checks&' '$(SUBMAKE) own-checks TOP_VARIANT=$(RELEASE_TOP) TILE_VARIANT=$(RELEASE_TILE) CHECKS_DIR=build/checks-$(RELEASE_TOP)' \
+	  signoff-top  "$(call stage,signoff-top,$(STAMPS)/top-eco-vt.sha256 $(STAMPS)/signoff-tile.sha256 $(SIGNOFF_STAGE_INPUTS),build/signoff-top-$(RELEASE_TOP)/report.json,build/signoff-top-$(RELEASE_TOP),signoff run signoff/kf_refit.toml -D variant=$(RELEASE_TOP) -D tile_variant=$(RELEASE_TILE) --record --out build/signoff-top-$(RELEASE_TOP) -j 8)"
 
 # ============================================================================
 # Continuous integration
