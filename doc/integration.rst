@@ -22,10 +22,10 @@ and budgets in the specification.
 ==============
 
 The chip's top-level owner receives the views below, built from the
-signed-off database of the block. ``make handoff`` writes them into
+final database of the block that passes the ``signoff`` command. ``make handoff`` writes them into
 ``build/handoff`` from the final databases of the flow variants
 ``TOP_VARIANT`` and ``TILE_VARIANT`` (by default ``r22iw`` and ``t17``, the
-build that ``make signoff`` makes and signs off), together with ``MANIFEST.txt``, which gives each file's
+build that ``make signoff`` makes and runs sign-off on), together with ``MANIFEST.txt``, which gives each file's
 size, SHA-256, source database and the commit it was built from.
 
 =========================  ==============================================  =====================
@@ -61,16 +61,19 @@ with ``kf_tile.spef`` under its path.
 (outline, pin labels, layers and sides) and both netlists, each timing model
 against OpenSTA on the netlist and SPEF, and each SDC against the netlist.
 
-The views of r22iw (``make handoff``, manifest at commit 09b4896) were
-built and read back (``runs/excerpts/22iw_handoff_readback.txt``). The LEF
-and the GDS agree on the outline (750.114 x 349.110 um) and on all 491
-pins; both netlists have the LEF's ports; both SDCs read without a
-warning. The timing models agree with OpenSTA on the netlist and SPEF
-within 1 ps at every port that was read but one: ``candidate_ready``'s
-clock-to-output is 9 to 11 ps shorter in each Liberty view than in OpenSTA
-(1,061.2 against 1,072.2 ps at SS), so the readback reports 6 differences,
-as it did on run 21. An integrator who times the block by its Liberty
-should add 11 ps to that output's delay; the cause was not found. The SRAM
+The views of r22iw with the func-mode scan input exception (``make
+handoff`` at commit 5c354ad) were built and read back
+(``runs/excerpts/24_handoff_readback.txt``). The LEF and the GDS agree on
+the outline (750.114 x 349.110 um) and on all 491 pins; both netlists have
+the LEF's ports; both SDCs read without a warning. The timing models agree
+with OpenSTA on the netlist and SPEF within 1 ps at every port that was
+read but one: ``candidate_ready``'s clock-to-output is 9 to 11 ps shorter
+in each Liberty view than in OpenSTA (1,061.2 against 1,072.2 ps at SS), so
+the readback reports 6 differences, as it did on run 21. The cause is the
+port's own net: from its last buffer (a BUFx16f) to the pin it carries
+16.9 fF and 19.2 ps of wire delay at SS, of which the arc that
+``write_timing_model`` writes keeps 8.2 ps. An integrator who times the
+block by its Liberty should add 11 ps to that output's delay. The SRAM
 macros (``fakeram_256x64`` and ``fakeram7_64x256``) are abstract models,
 so their timing and power, and every figure of the block that rests on
 them, are estimates.
@@ -86,7 +89,7 @@ uncertainty of 10 ps and 5% on-chip variation.
 The insertion delay from the ``clk`` pin to the register clock pins is
 limited to 595 ps at the slow corner, and the neighbouring blocks are
 balanced to this figure. The skew over all registers is limited to 100 ps.
-Neither limit is met. The table gives the signed-off block r22iw (run 22's
+Neither limit is met. The table gives the block r22iw (run 22's
 routed block after three ECO passes and threshold swaps,
 ``runs/23_release_build.rst``; the tile of run 17), timed flat across the
 hierarchy with both netlists and their extracted parasitics (``make
@@ -311,12 +314,11 @@ limited to 3% per rail. The limit
 is shared between the two levels of the block, because their drops add. The
 tile takes 1.5% and the top 1.5%, which is 10.5 mV each at 0.7 V. The
 top's analysis counts 3 mW for each of the eight stub banks and 5 mW for the
-coefficient memory. The sign-off power analysis of run 21 gives 349.3 mW at TT on the bench's
+coefficient memory. The sign-off power analysis of r22iw gives 349.2 mW at TT on the bench's
 workload at 1.0 GHz, each tile counted at the 16.66 mW of its own run and
 the SRAMs at the figures above; it is an estimate, since the SRAM models are
-abstract, and the block is not yet signed off. On that power the static drop
-is 1.16% on VDD and 1.27% on VSS inside the top (run 21), and 0.99% inside
-a tile (run 17).
+abstract. On that power the static drop is 1.16% on VDD and 1.27% on VSS
+inside the top (r22iw), and 0.99% inside a tile (run 17).
 
 10 Pins and Routing Layers
 ==========================
@@ -359,16 +361,18 @@ the clock gates take their test enable from ``scan_en``.
 12 Status
 =========
 
-Both levels are signed off. The tile: run 17, SIGNOFF PASS (recorded), and
+Both levels pass the ``signoff`` command, but the block as a whole is not
+signed off: the project's own clock check misses the insertion delay and
+the skew, and ``make signoff`` has not yet run through from a clean
+checkout. The tile: run 17, SIGNOFF PASS (recorded), and
 SIGNOFF PASS in its release run on the same layout rebuilt. The block:
 r22iw (run 22's routed block after three ECO passes and threshold swaps,
 on the RTL of specification section 8.8), whole sign-off with ``--record``:
 SIGNOFF PASS, 29 checks, DRC (no judged marker), LVS, routing, IR drop
 (1.16% and 1.27%), port skew, power, bench, coverage, mutants and the
-gate-level runs among them, and SIGNOFF PASS (30 checks) in its release
-run. Flat timing across the hierarchy is met at SS and FF in both modes
+gate-level runs among them, and, before the func-mode scan input
+exception, SIGNOFF PASS (30 checks) in its release run. Flat timing across the hierarchy is met at SS and FF in both modes
 (section 3.1). Open (``signoff/pending``): the insertion delay (734.8 ps against 595 ps) and the skew
 (102.3 and 108.9 ps against 100 ps); ``candidate_ready``'s clock-to-output
-in the Liberty views (section 2). ``make signoff`` has not yet been run as
-one command from a clean checkout. Measured figures are recorded in
+in the Liberty views (section 2). Measured figures are recorded in
 ``runs/``.

@@ -963,8 +963,8 @@ cap.
 that flat timing finds later than the block's timing with the tile's
 Liberty. The tile's view reads an input that arrives with a slow transition
 and runs through the tile's hold buffers 66 to 76 ps early (r22if: the load
-bus into tile 15 at +64.1 ps in the view and -8.7 ps flat). The signed-off
-block r22iw is r22if with ``ECO_VT_MARGIN=10``, ``ECO_HOLD_MARGIN=20`` and
+bus into tile 15 at +64.1 ps in the view and -8.7 ps flat). The block
+that passes sign-off, r22iw, is r22if with ``ECO_VT_MARGIN=10``, ``ECO_HOLD_MARGIN=20`` and
 90 ps on the tiles' ``load_data`` pins: six swaps, setup +11.3 ps in the
 sign-off and the load bus +18.9 ps flat (``runs/23_release_build.rst``).
 

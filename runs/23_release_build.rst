@@ -170,7 +170,8 @@ netlists have the LEF's ports, both SDCs read without a warning, and the
 timing models agree with OpenSTA within 1 ps at every port read but
 ``candidate_ready``, whose clock-to-output is 9 to 11 ps shorter in each
 Liberty view (1,061.2 against 1,072.2 ps at SS), as in run 21. The cause was
-not found.
+not found in this run (run 24 found it: the port's last wire, of which the
+model's arc keeps 8.2 of 19.2 ps).
 
 make signoff from a clean checkout
 ----------------------------------
