@@ -77,9 +77,15 @@ position, the shift SDC in place of the functional one, the functional SDC
 with its case analysis in the flow's branch, and the exception widened to
 ``stub_valid``. The flat check's test of the endpoints in ``scan_in``'s
 fanout was seen to fail by hand, on the block netlist with ``scan_in[8]``
-also driving a logic input (runs/24_scan_in_exception.rst). The block parts of
-these checks ran on the routed block of run 11 (``TOP_VARIANT=r11``); on the
-default variant ``base`` they fail until that variant is routed. The shift-
-mode flat sessions hold ``scan_en`` at the scan flip-flops' SE pins, not at
-the port, because OpenSTA passes no clock through a clock gate whose SE is
-held constant.
+also driving a logic input (runs/24_scan_in_exception.rst). The shift-mode
+flat sessions hold ``scan_en`` at the scan flip-flops' SE pins, not at the
+port, because OpenSTA passes no clock through a clock gate whose SE is held
+constant.
+
+Without variants on its command line, ``make own-checks`` runs on the
+release build, the block r22iw with the tile t17 (``TOP_VARIANT=r22iw`` and
+``TILE_VARIANT=t17``). Its figures for that build are in
+runs/excerpts/22iw_own_checks.txt and runs/excerpts/24_own_checks.txt. A
+check target run alone still defaults to ``TOP_VARIANT=base`` and
+``TILE_VARIANT=m6``, so both variants must be given to run it on the
+release build.

@@ -5,17 +5,16 @@ Rockport-KF Design Review
 1 Method
 ========
 
-The plan of the block was reviewed before design work by readings that had
-no part in writing it. Each reading worked concrete cases through the plan
-step by step, among them area and pin counts against the floorplan, timing
-budgets across boundaries and corners, the clock and power plans, and the
-block's own hazards, and recomputed its budgets. Only faults that could be
-shown with a failing case were kept. The plan was then fixed.
+The plan of the block was reviewed before design work, apart from its
+writing. The review worked concrete cases through the plan step by step,
+among them area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the block's own
+hazards, and recomputed its budgets. Only faults that could be shown with a
+failing case were kept. The plan was then fixed.
 
-Findings R1 to R14 come from the first reading. A second reading of the
-plan, after the first fixes, found S1 to S6. Later changes to the
-architecture get the same kind of reading, and their findings are kept in
-section 3.
+Findings R1 to R14 come from the first review. A second review of the plan,
+after the first fixes, found S1 to S6. Later changes to the architecture get
+the same kind of review, and their findings are kept in sections 3 to 5.
 
 Tests are named by their testbench and run, for example
 ``kf_refit_tb +test=reset`` for the top-level testbench and
@@ -46,9 +45,12 @@ covering test.
      - high
      - The grid restarts for a lone track, L is budgeted at 15 and
        MULTIPLIERS is chosen among 6, 7 and 8 (narrowed by S6). A lone
-       candidate takes 137 to 144 of 160 cycles (136 to 143 before the
-       candidate port register of section 8.8 of the specification).
-     - kf_refit_tb +test=lone (result_latency_cycles)
+       candidate takes 138 to 145 of 160 cycles (specification section
+       4.4). It took 136 to 143 before the candidate port register and the
+       load bus in two stages of section 8.8 of the specification, each of
+       which added one cycle.
+     - kf_refit_tb +test=lone (result_latency_cycles 145 in the sign-off
+       of r22iw, runs/signoff.csv)
    * - R2
      - With a ready registered on both sides of the tile edge, the tile
        sees ready one cycle late, so a result taken in cycle c is still
@@ -156,8 +158,15 @@ covering test.
        clock trees of this size.
      - low
      - The tile gets 260 ps, 540 of 595 ps in all, with the block's own
-       trunk and H-tree on M6 and M7.
-     - clock tree run (insertion and skew per tile)
+       trunk and H-tree on M6 and M7. Not achieved. The tile keeps to its
+       part (150.3 ps in the view of tile run 17), but the routed block
+       r22iw reaches its latest register 734.8 ps after the pin at SS
+       against 595 ps, with a skew of 102.3 ps at SS and 108.9 ps at FF
+       over all registers against 100 ps. The miss stands as the
+       ``clock_insertion`` row of the open sign-off items
+       (``signoff/pending``).
+     - ``make check-clock-insertion`` on r22iw: MISS
+       (runs/excerpts/22iw_own_checks.txt)
    * - R13
      - An allowance of 10% for clock tree and repair cells is exceeded
        by the growth of 8 to 24% that these steps add to blocks of this
@@ -567,10 +576,10 @@ RTL and the flow scripts only, and no layout was built.
 The cases found sound include the following:
 
 - No request was dropped, and every response met the release rule, in
-  40,313 responses over the 12 runs (1,683 of them late, 1,641 in the stress
-  run). An arrived stub waited at most 5 cycles (II - 1), so no step took
-  more than 20 cycles. The lone latency is 145 cycles and the interval 42.02
-  cycles, as stated.
+  40,313 responses over the 12 runs as the review's monitor counted them
+  (1,683 of them late, 1,641 in the stress run). An arrived stub waited at
+  most 5 cycles (II - 1), so no step took more than 20 cycles. The lone
+  latency is 145 cycles and the interval 42.02 cycles, as stated.
 - Without contention a stub is held 6 cycles after its request (7 with a
   beat on its bank pair). Under the workload it is held up to 15 cycles
   after, and 1 stub of 6,132 was late, because the next slot of a loaded
@@ -593,8 +602,12 @@ The cases found sound include the following:
 - The synchronizer's two flip-flops stay outside the chains. The tile views
   are written with ``FREE_SCAN_ENABLE``, so the path from ``scan_in[i]`` to
   the tile's ``scan_in[0]`` has a hold check at the top in mode shift. The
-  new order keeps one port-to-first-flip-flop path per chain, and the hold
-  miss of run 11 on those paths stays in ``signoff/pending``.
+  new order keeps one port-to-first-flip-flop path per chain. The hold miss
+  of run 11 on those paths (-70.2 ps at FF from ``scan_in[11]``) is gone in
+  r22iw. Its sign-off passes every slack item in both modes
+  (runs/excerpts/22iw_signoff_top.txt), flat timing gives +0.42 ps of hold
+  at FF in mode shift (runs/excerpts/24_own_checks.txt), and in mode func
+  the paths from ``scan_in`` are cut (runs/24_scan_in_exception.rst).
 
 The findings are listed below with their failing case, severity, fix and
 covering test.
@@ -635,7 +648,10 @@ covering test.
        the response of a held stub exactly 3 cycles after its release, a
        late response after that and at least 4 cycles after its credit,
        and late responses in release order. The RTL as it is meets every
-       rule in all 12 runs (40,541 responses, 1,683 of them late).
+       rule in all 12 runs (40,541 responses, 1,683 of them late). These
+       are the same 12 runs of the same RTL as the review's count of
+       40,313 above, taken by a different monitor. The late responses
+       agree, and the difference of 228 in the totals was not traced.
      - All 12 block bench runs. On a copy of the RTL with the mutant 11 of
        the 12 runs fail (all but ``+test=config``), for example
        ``+test=lone``: ``u_tile_00.u_port_check ... request_credit 6

@@ -24,9 +24,11 @@ and 3, and the two must agree.
 -------------
 
 The hierarchy has two levels. Their module and instance names are fixed
-because the sign-off limits use them. The planned size of the tile is its
-cell count at first synthesis, which replaced the first estimate of 25,000
-cells (section 10).
+because the sign-off limits use them. The requirements plan the tile at
+about 25,000 cells. Its first synthesis gave 42,738 cells at six
+multipliers, and the planned size was corrected to that count (section 10).
+The tile of run 17 holds 41,448 cells after synthesis (that of run 07) and
+46,328 once placed and routed.
 
 =====================  ==========  ===========================  =============
 Level                  Module      Instances                    Planned cells
@@ -727,11 +729,11 @@ shift    10 ns        1          1              scan shift at 100 MHz
 =======  ===========  =========  =============  ==========================
 
 Each mode has one exception inside the clock, and each is proved by an own
-check (doc/checks.rst). In shift mode the reset synchronizer's flip-flops
-are not timed, because with ``test_mode`` at 1 its output equals ``rst_n``
-whatever they hold. In func mode the paths from ``scan_in`` are cut, because
-each bit reaches only the SI pin of one tile's first scan flip-flop, whose
-SE comes from ``scan_en`` at 0.
+check (*Project Checks*, section 1). In shift mode the reset synchronizer's
+flip-flops are not timed, because with ``test_mode`` at 1 its output equals
+``rst_n`` whatever they hold. In func mode the paths from ``scan_in`` are
+cut, because each bit reaches only the SI pin of one tile's first scan
+flip-flop, whose SE comes from ``scan_en`` at 0.
 
 The clock enters at the southwest corner, where the correlator's clock spine
 ends. The top's registers and SRAM clock pins are balanced to the arrival at
@@ -814,20 +816,20 @@ twice the width the resistance halves, and the same stage's wire falls to
 about 16 ps. The table gives the placement estimate of run 19, with every
 clock wire estimated as M4 at the default width.
 
-===============================================  =========  ==========
-Segment                                          Distance   ps (SS)
-===============================================  =========  ==========
-port to the entry buffer's output                4 um       35
-climb to the band                                133 um     67
-trunk, two stages                                248 um     127
-root buffer                                      124 um     60
-root to line buffer                              0 to 63 um 34 to 52
-line to half buffer                              185 um     105 to 109
-half to pair buffer                              93 um      53 to 67
-pair buffer to tile pin                          60 um      15 to 38
-tile pin to the latest register (tile view)      -          150
-total at the latest tile register (u_tile_04)               705
-===============================================  =========  ==========
+===============================================  ==========  ==========
+Segment                                          Distance    ps (SS)
+===============================================  ==========  ==========
+port to the entry buffer's output                4 um        35
+climb to the band                                133 um      67
+trunk, two stages                                248 um      127
+root buffer                                      124 um      60
+root to line buffer                              0 to 63 um  34 to 52
+line to half buffer                              185 um      105 to 109
+half to pair buffer                              93 um       53 to 67
+pair buffer to tile pin                          60 um       15 to 38
+tile pin to the latest register (tile view)      -           150
+total at the latest tile register (u_tile_04)                705
+===============================================  ==========  ==========
 
 The estimate overstates the routed delay: run 11's routed clock reached its
 registers 60 to 85 ps earlier than the same tree's estimate. The budget has
@@ -836,20 +838,30 @@ the run records decide the limit. The 16 tile pins see the clock within
 48 ps of each other in this estimate (506 to 554 ps), because the pair nets
 carry different loads (the SRAM feeds hang on two of them).
 
-The routed block of run 21, timed flat, reaches its latest register
-706.8 ps after the pin at SS and spreads its registers over 110.0 ps
-(``runs/21_top_route.rst``), against 738.9 ps and 102.7 ps in run 11. The
-trunk reaches the root at 223.0 ps on the global route, so 223 ps of the
-595 ps go to the 530 um from the southwest corner to the band's middle
-before the H-tree starts; with the tile's 150.3 ps below its pin, the
+The routed block r22iw, timed flat, reaches its latest register (in tile
+11) 734.8 ps after the pin at SS. The skew over all registers, from the
+earliest to the latest register clock pin, is 102.3 ps at SS and 108.9 ps at
+FF (``make check-clock-insertion``, runs/excerpts/22iw_own_checks.txt).
+Both miss their limits. Earlier routed blocks gave 706.8 ps and 110.0 ps at
+SS (run 21, runs/21_top_route.rst) and 738.9 ps and 102.7 ps (run 11). The
+trunk reaches the root at 223.0 ps on run 21's global route, so 223 ps of
+the 595 ps go to the 530 um from the southwest corner to the band's middle
+before the H-tree starts. With the tile's 150.3 ps below its pin, the
 H-tree would have to reach every tile pin within about 220 ps of the root
 for the limit to hold, against 262 to 301 ps on run 21's global route.
 
 The skew limit of 100 ps over all registers covers the spread between tile
-pins, the spread inside a tile (98.5 to 157.9 ps at SS, run 17) and the
-balance tolerance of the top's branches. The first two alone reach 107 ps
-in this estimate, so the tile pins must come within about 30 ps of each
-other for the limit to hold.
+pins, the skew among the registers of one tile and the balance tolerance of
+the top's branches. The skew inside a tile is 37.0 ps at SS in the tile's
+own sign-off (run 17), and 37.0 to 37.2 ps at SS in each tile of r22iw timed
+flat. The latency from the tile's clock pin to its registers, 98.5 to
+157.9 ps at SS in run 17, is a different measure (``report_clock_latency``
+on the routed tile) and spans 59.4 ps. The estimate above took that span as
+the spread inside a tile and asked for the tile pins within about 30 ps of
+each other. With 37 ps inside a tile, the tile pins and the top's branches
+have about 63 ps between them. In r22iw the earliest register of each tile
+arrives 632.5 to 697.7 ps after the pin at SS, so the tiles alone spread
+over 102.3 ps, and the top's own registers over 96.4 ps.
 
 7.4 Repair on the route
 -----------------------
@@ -905,10 +917,12 @@ holds their old wires. The slew repair leaves buffers of two or three drives
 on long band nets over the limit (24 pins of 320 to 333 ps at SS on r22e's
 extraction), and it leaves clock nets alone (``clock_gate_feed_22/A``,
 352.8 ps at the end of a 219 um wire), which the added actions of the
-design and clockfix steps cover. The port registers (452, the registers
-that the interface ports reach without another register between) must stay
-within 50 ps of their mean arrival. r22e's clock step took delay out above
-some of them and left one 59.9 ps early, so their branches keep their delay.
+design and clockfix steps cover. The port registers, the registers that
+the interface ports reach without another register between, must stay
+within 50 ps of their mean arrival. Sign-off counts 442 of them
+(runs/excerpts/22e_signoff_top.txt). r22e's clock step took delay out above
+some of them and left one 59.9 ps early, so their branches keep their delay
+(452 registers in the clock step's own selection by port name, run 22e).
 
 Before the route, the trunk's rule takes the widths of 7.1 and the trunk's
 nets lose their wires, to be routed again in the same run. r22e's route,
@@ -1232,10 +1246,12 @@ pins and ends on the side of its band that faces the ``scan_out[i]`` pin.
 Inside a tile, chain j runs from ``scan_in[j]`` to ``scan_out[j]`` through
 the j-th quarter of the tile's flip-flops from west to east.
 
-The chain lengths below were measured on the routed netlists of block run
-11 (tile of run 07) by the scan shift simulation, and the tile's split into
-chains is taken from the flow log of tile run 12. Both runs build the tile
-from the same RTL, and both count 5,039 flip-flops.
+The chain lengths below were measured on the routed netlists of r22iw with
+the tile t17 by the scan shift simulation (``make check-scan-shift``,
+runs/excerpts/22iw_own_checks.txt), which shifts 16 chains of 94,334
+flip-flops and the tile's 4 chains of 5,039. The tile's split into chains
+is taken from the flow log of tile run 12, whose synthesis and placement
+t17 keeps, and the top's from the scan order log of runs 19 and 21.
 
 =====================  ======  ================================  ==========
 Level                  Chains  Flip-flops per chain              In all
@@ -1247,11 +1263,11 @@ block                  16      5,895 or 5,896                    94,334
 
 A block chain takes about 59.0 us to load at 100 MHz. The top's count is
 that of the stitch on the RTL of section 8.8, with the request and load
-registers (runs 19 and 21, scan order log: 13,710 flip-flops, chain 0 with
-856). The routed netlists of block run 21 (tile of run 17) pass the scan
-shift simulation with 16 chains and 94,334 flip-flops. Run 11's routed
-netlist, on the frozen RTL, held 93,288. Run 16's placement, without the
-request and load registers, had 13,022 of the top's own.
+registers (13,710 flip-flops, chain 0 with 856). The routed netlists of
+block run 21 (tile of run 17) gave the same 16 chains and 94,334
+flip-flops. Run 11's routed netlist, on the frozen RTL, held 93,288. Run
+16's placement, without the request and load registers, had 13,022 of the
+top's own.
 
 The sign-off's mutant check draws 30 mutants over all modules and 20 more in
 control logic. On the RTL of section 8.8 the block testbench catches 28 and

@@ -41,8 +41,8 @@ the block netlist with ``scan_in[8]`` also driving a logic input
 (``_37115_/D``, an OR4), the tile netlist with every SE pin tied to 1 (16
 problems), and the shift SDC in place of the func one.
 
-A review of the exception and its proof, made for this run by a reader who
-had not written them, traced every ``scan_in`` bit on r22iw and t17 through
+A review of the exception and its proof, made for this run apart from
+their writing, traced every ``scan_in`` bit on r22iw and t17 through
 any cell and found the exception sound: each bit ends at exactly one
 SDFHx1 SI pin, whose SE comes from ``scan_en`` through buffers, and no
 latch, clock pin, ICG test pin or output port is reached. It ran the script
