@@ -8,7 +8,7 @@ candidate dispatcher, a 2,048-stub ring in eight `fakeram_256x64` banks, a
 result merge. Each lane runs six stub updates and one cluster update per track
 on six modulo-scheduled 18x18 multiply-add units, with four interleaved tracks.
 
-![Block after detailed routing and threshold swaps, r22iw](runs/kf_refit_routed.png)
+![Block after detailed routing, r22if; r22iw differs from it only in six cells' threshold voltage](runs/kf_refit_routed.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and words are in
 [doc/interface.rst](doc/interface.rst), the review findings in
@@ -20,8 +20,10 @@ burn-down by class in [runs/burndown.csv](runs/burndown.csv).
 
 ## Status
 
-Both levels are signed off and flat timing is met; the insertion delay
-and the skew are open. The RTL was frozen at commit 8f6a435 and changed since only for
+Both levels pass the `signoff` command and flat timing is met, but the
+design is not signed off as a whole: the insertion delay and the skew
+miss their limits, and `make signoff` has not yet run through from a clean
+checkout. The RTL was frozen at commit 8f6a435 and changed since only for
 reasons from run reports (specification section 8.8).
 
 * **Tile, run 17 (t17):** **SIGNOFF PASS**, 27 checks, recorded; rebuilt
@@ -33,7 +35,9 @@ reasons from run reports (specification section 8.8).
   `--record` at commit 83dd480, with the func-mode scan input exception of
   run 24: **SIGNOFF PASS kf_refit, 29 checks**
   (runs/excerpts/24_signoff_top.txt), setup +11.3 ps at SS, hold met at
-  every corner, DRC 0 judged markers, LVS, IR 1.16% and 1.27%. Before the
+  every corner, DRC 0 judged markers, sign-off's LVS check (every pin and
+  port on its net in the GDS), IR 1.16% and 1.27% (an estimate: the SRAM
+  models are abstract). Before the
   exception, at commit 7148979, the same layout had SIGNOFF PASS with 29
   checks, and its release run (`--release`, at commit 50f8e6a) SIGNOFF PASS
   with 30 checks (runs/excerpts/22iw_signoff_top_release.txt).
@@ -69,12 +73,12 @@ same way and signed off again with `--release`
 | Target | Limit | Measured | Status | Source |
 |---|---|---|---|---|
 | Tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded (run 17); `--release` on the rebuilt tile: SIGNOFF PASS, 28 checks, every figure equal to the record | met | run 17, t17 |
-| Tile setup SS, hold FF and SS | slack >= 0 | +22.9 ps; +6.3 ps (FF), +27.4 ps (SS) | met | run 17 |
+| Tile setup SS, hold FF and SS | slack >= 0 | sign-off: +22.9 ps; +6.3 ps (FF), +27.4 ps (SS); the flow's own final report: hold +8.8 ps (FF), +28.1 ps (SS) | met | run 17 |
 | Block whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded at commit 83dd480 (run 24); before the scan input exception, `--release`: SIGNOFF PASS, 30 checks | met | r22iw |
 | Block setup, SS, tiles by their Liberty | slack >= 0 | +11.3 ps (the crossbar's bank address from stub buffer 0's read pointer); r22if -25.8 ps before the threshold swaps | met | r22iw, signoff slack |
 | Block hold, SS, TT and FF | slack >= 0 | met in both modes: +7.9 ps at SS, +12.4 ps at TT, +1.9 ps at FF | met | r22iw, signoff slack |
 | Timing flat across the hierarchy | slack >= 0 | setup +9.55 ps at SS func (the crossbar's bank address); crossbar request +523.8, response +143.7, merge +260.0, load +18.9 ps; hold +4.85 ps at SS and +0.42 ps at FF; `scan_in`'s 16 paths cut in func mode by an exception that `make check-scan-in-func` proves (r22iw before it: -20.0 ps on `scan_in[8]`) | met | r22iw, `make check-flat-timing`, run 24 |
-| Block detailed route | no violation | 0 after the ECO's route (r22if, 1:18 at 8 threads); the threshold swaps route nothing; LVS and sign-off routing pass | met | r22iw |
+| Block detailed route | no violation | 0 after the ECO's route (r22if, 1:18 at 8 threads); the threshold swaps route nothing; sign-off's routing and LVS checks pass | met | r22iw |
 | Block DRC (KLayout deck) | no violation | 0 judged markers in 532 of the die's 2,660 windows (the 19 rule classes that stock blocks break are not judged) | met | r22iw, signoff drc |
 | Block outline | about twice as wide as tall | 750.114 x 349.110 um (2.15), at the frozen tile outline | met | run 21 |
 | Insertion delay, SS | <= 595 ps | 734.8 ps at the latest register (a tile 11 register), 555.0 ps for the top's latest at FF | missed | r22iw, `make check-clock-insertion` |
@@ -82,14 +86,14 @@ same way and signed off again with `--release`
 | Port registers near their mean arrival | sign-off clocks | the worst of 442 port registers 38.3 ps from their mean at SS (limit 50) | met | r22iw, signoff clocks |
 | Clock-pin slew, TT | <= 60 ps | 54.0 ps worst at TT | met | r22iw, signoff clocks |
 | Signal slew | <= 320 ps | none over at any corner (worst 315 ps at SS) | met | r22iw, signoff electrical |
-| Static IR drop per rail | <= 1.5% | block 1.16% (VDD), 1.27% (VSS), each tile with the 16.66 mW of its own run; tile 0.99% | met | r22iw, run 17 |
+| Static IR drop per rail | <= 1.5% | block 1.16% (VDD), 1.27% (VSS), each tile with the 16.66 mW of its own run, the SRAMs at assumed figures (an estimate: their models are abstract); tile 0.99% | met | r22iw, run 17 |
 | Equivalence and RTL match of the block netlist | pass | pass | met | r22iw |
 | Gate-level runs of the block | pass | 24 of 24 (synthesized and final netlists) | met | r22iw, signoff gatesim |
 | Scan chains shift | every chain | tile 4 chains, 5,039 flip-flops; block 16 chains, 94,334 flip-flops, routed netlists | met | r22iw, `make check-scan-shift` |
 | Step latency, stub at tile port to write-back | <= 20 cycles | 15 on time, 20 worst | met | tile bench |
 | Result latency, lone candidate | <= 160 cycles | 145 | met | block bench |
 | Rate: interval / (7 x II) | <= 1.02 | 42.02 / 42 = 1.0005 at 6 multipliers | met | block bench |
-| Tile cells (planned 25,000, ceiling 50,000) | 50,000 | 41,448 synthesized, 46,328 routed | over plan, under ceiling | run 17 |
+| Tile cells (planned 25,000 in the requirements, 42,738 after first synthesis; ceiling 50,000) | 50,000 | 41,448 synthesized, 46,328 routed | over plan, under ceiling | run 17 |
 | Top own cells (planned 17,000) | sign-off size check | 36,950 in the flow's synthesis (sign-off figure `synth_cells`); the size check passes | met | run 21, signoff size |
 | Tile utilization | 58% | 57.8% routed | met | run 17 |
 | Channels between tiles | <= 12 um | 9.984 to 10.032 um | met | `make check-channels` |
@@ -164,7 +168,7 @@ take about 11 hours in all (tile 1, tile sign-off 1, block 3, ECO passes
 1.5 each, threshold swaps 0.5, block sign-off 1.3, own checks 1), so the
 command spans two or three sessions and has not yet run through from a
 clean checkout. In a clean clone its tile stage passed with run 17's
-figures to the tenth of a picosecond (setup 22.9 ps, hold 28.1 and 8.8 ps,
+figures to the tenth of a picosecond (flow report: setup 22.9 ps, hold 28.1 and 8.8 ps,
 4,385 hold buffers, view latency 150.339 ps, runs/23_release_build.rst);
 its tile sign-off stage then gave SIGNOFF PASS with every figure equal
 to the committed record, and its block stage, stopped by a full disk and
