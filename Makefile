@@ -141,7 +141,7 @@ CI_LOGS ?= build/ci
 ci:
 	scripts/ci/run_checks.sh $(CI_LOGS) \
 	  model        '$(SUBMAKE) check-model check-vectors check-shift-sync check-proofs' \
-	  rtl-checks   '$(SUBMAKE) check-four-state check-bad-inputs-rtl' \
+	  rtl-checks   '$(SUBMAKE) check-four-state check-random-start check-bad-inputs-rtl' \
 	  function     '$(SUBMAKE) signoff-function' \
 	  tile-place   '$(SUBMAKE) tile-place tile-check' \
 	  early-tile   '$(SUBMAKE) early-tile' \

@@ -35,6 +35,8 @@ The table lists each check and what it reads.
      - on the routed netlists of both levels, that each ``scan_in`` bit reaches through buffers and inverters only the SI pins of scan flip-flops whose SE comes from ``scan_en`` through buffers, and that the functional SDC holds ``scan_en`` at 0 (the functional SDC's one exception inside the clock, constraints/kf_refit_func_scan.sdc)
    * - ``make check-proofs``
      - bounded proof (SymbiYosys, 12 cycles after reset) that every crossbar read granted with a realignment or a stale reference is flagged overwritten at its fill (review finding P2)
+   * - ``make check-random-start``
+     - both testbenches built again with ``-fno-inline`` and run from random register values, every reset run at seeds 1 to 8 and every other run at seed 1 (Verilator, about 3 min), see section 3; part of ``make own-checks`` and of the landing checks (``make ci``)
    * - ``make own-checks``
      - all of the above, one verdict line each
 
@@ -89,3 +91,83 @@ runs/excerpts/22iw_own_checks.txt and runs/excerpts/24_own_checks.txt. A
 check target run alone still defaults to ``TOP_VARIANT=base`` and
 ``TILE_VARIANT=m6``, so both variants must be given to run it on the
 release build.
+
+3 Random Start
+==============
+
+The reset runs of both testbenches (``+test=reset`` in designs/kf_tile.json
+and designs/kf_refit.json) must pass from any start state. ``make
+check-random-start`` builds both benches through tb/bench.mk, from the same
+sources and with the same flags plus ``-fno-inline``, and runs them with
+``+verilator+rand+reset+2 +verilator+seed+S`` and ``+period_ns=1.0``. Each
+reset run is repeated at seeds 1 to ``RANDOM_START_SEEDS`` (8), and every
+other run is made once at seed 1. A run passes as in bench.mk, when its last
+line is BENCH PASS. ``RANDOM_START_RTL`` can name a modified copy of rtl/,
+and ``RANDOM_START_LEVELS`` and ``RANDOM_START_TESTS`` narrow the runs.
+
+The extra flag works around Verilator 5.046, which starts a register at zero,
+whatever ``+verilator+rand+reset`` asks, when it folds the register into a
+variable of its own while inlining a module. The benches of bench.mk
+therefore start the tile contexts, the multiply-add results and the stub
+SRAM read ports at zero. With ``-fno-inline`` every module keeps its own
+variables, and each of them is set from the seed.
+
+The check also shows that the start is random, without a change to the
+benches. scripts/checks/random_start_probe.sv is bound (``bind``) into the
+tile control, the tile contexts and the multiply-add units, and in the block
+also into the candidate skid buffer and the stub SRAMs. It prints their
+registers 0.1 ns into the run, before the first clock edge. Each register
+must take more than one value over its copies and seeds, and the eight seeds
+of a reset run must give eight different starts. The probe only reads.
+Built without ``-fno-inline`` and with the probe bound in the same way, the
+block still prints every copy of eight of its eleven registers at zero
+(``state``, ``tag``, ``status``, ``cluster_phi``, ``held_stub``, ``result``,
+``clipped`` and the SRAM ``rd_out``), and only ``active``, ``older`` and the
+skid buffer's valid flags vary.
+
+The table gives the figures of the run on commit d2218c8, with four build
+threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 30 16 16
+
+   * - Level
+     - Runs
+     - Registers sampled (copies)
+     - Build
+     - Run time
+   * - tile
+     - 22 (16 reset)
+     - 9 (34)
+     - 18 s
+     - 2 s
+   * - block
+     - 26 (16 reset)
+     - 11 (553)
+     - 108 s
+     - 26 s
+
+The target took 2 min 38 s and ended with ``RANDOM START: PASS: 48 runs pass
+(tile 22, top 26), 587 sampled registers start random, build 126 s, runs
+28 s, reset runs at seeds 1 to 8 and the rest at seed 1``.
+
+``make check-bad-inputs-rtl`` holds two bad inputs of this check, each run on
+the tile's two reset runs at seeds 1 and 2. The first removes the reset of
+the tile control's ``pending`` flags (kf_tile_control.sv), which mark a
+track that still owes a stub request. From a zero start the flags are clear
+anyway, and all 20 runs of ``make bench-tile`` and ``make bench-top`` pass
+on that copy. From a random start a flag set at power-up sends a request for
+an empty context at cycle 34 (``request for context 2, which holds no
+track``), and the full check fails 18 of the 22 tile runs and 18 of the 26
+block runs, the latter stopped by the port assertion of
+tb/kf_tile_port_check.sv. The second builds the tile bench without
+``-fno-inline``. Its runs pass, and the probe finds seven of the nine tile
+registers at one value in every copy and seed. Each case takes about 25 s,
+and the whole target took 68 s.
+
+The probe samples five kinds of module, and the other registers are taken
+to start random because ``-fno-inline`` keeps every module whole. The check
+is part of ``make own-checks`` and of the landing checks (``make ci``, step
+rtl-checks), which also run its two bad inputs through ``make
+check-bad-inputs-rtl``.

@@ -52,7 +52,8 @@ SRAM_MODELS    = rtl/sim/fakeram_256x64.sv rtl/sim/fakeram7_64x256.sv
 
 .PHONY: own-checks check-slvt-tile check-slvt-all check-four-state check-flat-timing \
 	check-clock-insertion check-utilization check-channels check-scan-shift \
-	check-scan-shift-tile check-scan-shift-block check-bad-inputs check-bad-inputs-rtl check-shift-sync check-scan-in-func check-proofs
+	check-scan-shift-tile check-scan-shift-block check-bad-inputs check-bad-inputs-rtl check-shift-sync check-scan-in-func check-proofs \
+	check-random-start
 
 # ============================================================================
 # SLVT share
@@ -129,6 +130,117 @@ check-four-state:
 	  grep '^FOUR-STATE: FAIL' $(FOUR_STATE_DIR)/run.log | grep -vxF "$$last" | head -n 5; \
 	  echo "$$last"; \
 	  [ $$status -eq 0 ] && [ "$${last#FOUR-STATE: PASS}" != "$$last" ]
+
+# ============================================================================
+# Random start
+# ============================================================================
+
+# The benches of bench.mk, built from the same sources and flags with
+# -fno-inline added, and run from random register values: each reset run at
+# seeds 1 to RANDOM_START_SEEDS, every other run at seed 1. Without
+# -fno-inline, Verilator 5.046 starts at zero every register that it folds
+# into a variable of its own while inlining a module (the tile contexts, the
+# multiply-add results and the SRAM read ports among them), whatever
+# +verilator+rand+reset asks. random_start_probe.sv is bound into such
+# modules and prints their registers before the first clock edge. Each of
+# them must take more than one value over its copies and seeds, and no two
+# seeds of a reset run may give the same start. RANDOM_START_RTL can name a
+# modified copy of rtl/, RANDOM_START_TESTS a subset of the bench tests.
+RANDOM_START_RTL    ?= rtl
+RANDOM_START_SEEDS  ?= 8
+RANDOM_START_LEVELS ?= tile top
+RANDOM_START_TESTS  ?=
+RANDOM_START_FLAGS  ?= -fno-inline
+RANDOM_START_DIR     = $(CHECKS_DIR)/random-start
+RANDOM_START_PROBE   = scripts/checks/random_start_probe.sv
+
+# bench.mk's names for each level
+RANDOM_START_NAME_tile    = TILE
+RANDOM_START_NAME_top     = TOP
+RANDOM_START_BENCH_tile   = kf_tile_tb
+RANDOM_START_BENCH_top    = kf_refit_tb
+RANDOM_START_DEFINES_top  = -DRANDOM_START_BLOCK
+RANDOM_START_SOURCES_tile = $(patsubst rtl/%,$(RANDOM_START_RTL)/%,$(TILE_SOURCES)) $(RANDOM_START_PROBE)
+RANDOM_START_SOURCES_top  = $(patsubst rtl/%,$(RANDOM_START_RTL)/%,$(TOP_SOURCES)) $(RANDOM_START_PROBE)
+
+# bench.mk builds and runs each level, with its file and run lists replaced
+# $(call random_start_make,LEVEL,RUNS,TARGET)
+random_start_make = $(MAKE) --no-print-directory -f tb/bench.mk BENCH_DIR=$(RANDOM_START_DIR) \
+	BENCH_FLAGS="$(BENCH_FLAGS) $(RANDOM_START_FLAGS) $(RANDOM_START_DEFINES_$(1))" \
+	$(RANDOM_START_NAME_$(1))_SOURCES="$(RANDOM_START_SOURCES_$(1))" \
+	$(RANDOM_START_NAME_$(1))_RUNS="$(2)" $(3)
+
+# One level: build, runs and the probe's registers, summed up in LEVEL.summary
+random-start-%:
+	@mkdir -p $(RANDOM_START_DIR)
+	@rm -f $(RANDOM_START_DIR)/$*.summary
+	@runs=; \
+	  for run in $($(RANDOM_START_NAME_$*)_RUNS); do \
+	    test=$${run#+test=}; test=$${test%%,*}; \
+	    [ -z "$(RANDOM_START_TESTS)" ] || echo " $(RANDOM_START_TESTS) " | grep -qF " $$test " || continue; \
+	    seeds=1; [ "$$test" != reset ] || seeds=$$(seq 1 $(RANDOM_START_SEEDS)); \
+	    for seed in $$seeds; do runs="$$runs $$run,+verilator+rand+reset+2,+verilator+seed+$$seed"; done; \
+	  done; \
+	  [ -n "$$runs" ] || { echo "RANDOM START: FAIL: no $* run matches '$(RANDOM_START_TESTS)'"; exit 1; }; \
+	  binary=$(RANDOM_START_DIR)/$*/V$(RANDOM_START_BENCH_$*); \
+	  settings='$(BENCH_FLAGS) $(RANDOM_START_FLAGS) $(RANDOM_START_DEFINES_$*) $(RANDOM_START_SOURCES_$*)'; \
+	  [ "$$settings" = "$$(cat $(RANDOM_START_DIR)/$*.settings 2> /dev/null)" ] || rm -f $$binary; \
+	  echo "$$settings" > $(RANDOM_START_DIR)/$*.settings; \
+	  start=$$(date +%s); \
+	  $(call random_start_make,$*,,$$binary) > $(RANDOM_START_DIR)/$*.make.log 2>&1 && test -x $$binary || \
+	    { grep -m 5 '%Error' $(RANDOM_START_DIR)/$*.build.log; echo "RANDOM START: FAIL: $* build, see $(RANDOM_START_DIR)/$*.build.log"; exit 1; }; \
+	  built=$$(date +%s); \
+	  $(call random_start_make,$*,$$runs,bench-$*) > $(RANDOM_START_DIR)/$*.runs.log 2>&1; \
+	  finished=$$(date +%s); \
+	  count=0; passed=0; silent=0; \
+	  for run in $$runs; do \
+	    count=$$((count + 1)); \
+	    if awk -v run="$$run" '$$1 == run && $$2 == "PASS" { found = 1 } END { exit !found }' \
+	      $(RANDOM_START_DIR)/$*.runs.log; then passed=$$((passed + 1)); \
+	    else echo "$* $$run: $$(grep -m 1 -E 'BENCH FAIL|%Error' $(RANDOM_START_DIR)/$*/$$run.log 2> /dev/null || echo no verdict)"; fi; \
+	    grep -q '^RANDOM START PROBE ' $(RANDOM_START_DIR)/$*/$$run.log 2> /dev/null || silent=$$((silent + 1)); \
+	  done; \
+	  logs=$$(for run in $$runs; do echo $(RANDOM_START_DIR)/$*/$$run.log; done); \
+	  registers=$$(cat $$logs 2> /dev/null | awk '/^RANDOM START PROBE / { \
+	      count = split($$4, parts, "."); name = parts[count]; sub(/^probe_/, "", name); \
+	      if (!($$4 in paths)) { paths[$$4] = 1; copies[name]++ } \
+	      if (!((name, $$5) in seen)) { seen[name, $$5] = 1; values[name]++ } } \
+	    END { for (name in copies) { total++; sampled += copies[name]; if (values[name] < 2) fixed = fixed " " name } \
+	      printf "%d %d%s", total, sampled, fixed }'); \
+	  sampled=$$(echo $$registers | cut -d ' ' -f 1-2); \
+	  resets=0; starts=0; \
+	  for run in $$runs; do \
+	    case $$run in \
+	      +test=reset,*) resets=$$((resets + 1)); \
+	        echo "$${run%%,+verilator*} $$(grep '^RANDOM START PROBE ' $(RANDOM_START_DIR)/$*/$$run.log 2> /dev/null | md5sum)";; \
+	    esac; \
+	  done > $(RANDOM_START_DIR)/$*.starts; \
+	  starts=$$(sort -u $(RANDOM_START_DIR)/$*.starts | wc -l); \
+	  echo "$*: $$passed of $$count runs pass, build $$((built - start)) s, runs $$((finished - built)) s," \
+	    "$${sampled% *} registers in $${sampled#* } copies sampled, $$starts different starts in $$resets reset runs"; \
+	  status=0; \
+	  [ $$passed -eq $$count ] || { echo "RANDOM START: FAIL: $$((count - passed)) of $$count $* runs fail, logs in $(RANDOM_START_DIR)/$*"; status=1; }; \
+	  [ $$silent -eq 0 ] || { echo "RANDOM START: FAIL: $$silent $* runs print no probe values"; status=1; }; \
+	  [ "$$sampled" = "$$registers" ] || { echo "RANDOM START: FAIL: $* registers at one value in every copy and seed:$${registers#$$sampled}"; status=1; }; \
+	  [ $$starts -eq $$resets ] || { echo "RANDOM START: FAIL: $* reset runs start alike at different seeds"; status=1; }; \
+	  [ $$status -eq 0 ] && echo "$$count $$((built - start)) $$((finished - built)) $$sampled" > $(RANDOM_START_DIR)/$*.summary; \
+	  exit $$status
+
+check-random-start:
+	@$(call require,RANDOM START,$(VERILATOR) python3 awk md5sum seq,$(sort $(foreach level,$(RANDOM_START_LEVELS),$(RANDOM_START_SOURCES_$(level)))))
+	@$(VERILATOR) --version | sed 's/^/Using /'
+	@failed=; \
+	  for level in $(RANDOM_START_LEVELS); do \
+	    $(MAKE) --no-print-directory random-start-$$level || failed="$$failed $$level"; \
+	  done; \
+	  [ -z "$$failed" ] || { echo "RANDOM START: FAIL:$$failed, logs in $(RANDOM_START_DIR)"; exit 1; }; \
+	  cat $(foreach level,$(RANDOM_START_LEVELS),$(RANDOM_START_DIR)/$(level).summary) > /dev/null || \
+	    { echo "RANDOM START: FAIL: no summary in $(RANDOM_START_DIR)"; exit 1; }; \
+	  figures=$$(for level in $(RANDOM_START_LEVELS); do echo $$level $$(cat $(RANDOM_START_DIR)/$$level.summary); done | \
+	    awk '{ runs += $$2; build += $$3; time += $$4; copies += $$6; split_runs = split_runs sep $$1 " " $$2; sep = ", " } \
+	      END { printf "%d runs pass (%s), %d sampled registers start random, build %d s, runs %d s", \
+	        runs, split_runs, copies, build, time }'); \
+	  echo "RANDOM START: PASS: $$figures, reset runs at seeds 1 to $(RANDOM_START_SEEDS) and the rest at seed 1"
 
 # ============================================================================
 # Flat timing
@@ -307,11 +419,14 @@ check-scan-shift:
 # database, and a database without the tiles. The RTL cases need no build,
 # so CI runs them: the synchronizer proof with test_mode at 0, a crossbar
 # without its realignment term, a candidate skid buffer whose second entry
-# has no reset, and a load stage whose load flags have no reset. The skid
+# has no reset, a load stage whose load flags have no reset, tile pending
+# flags without reset, and the tile bench built without -fno-inline. The skid
 # buffer runs with the port checks alone. Its X stays hidden while the
 # ring is not ready, because candidate_ready is then held low. The load
 # flags never show an X at a port in Icarus, and only the bench's list of
-# control registers finds them.
+# control registers finds them. The tile bench passes the pending flags
+# from a zero start, so only a random start finds them. Both random-start
+# cases run the tile's reset runs alone at two seeds.
 BAD_DIR = $(CHECKS_DIR)/bad
 
 # $(call expect_failure,DESCRIPTION,COMMAND)
@@ -374,6 +489,10 @@ check-bad-inputs-rtl:
 	@sed -i "/^      load_valid_q <= '0;$$/d" $(BAD_DIR)/rtl_no_load_reset/kf_load_stage.sv
 	@! cmp -s rtl/kf_load_stage.sv $(BAD_DIR)/rtl_no_load_reset/kf_load_stage.sv || \
 	  { echo "Bad input: FAIL: the reset of load_valid_q was not found in rtl/kf_load_stage.sv"; exit 1; }
+	@rm -rf $(BAD_DIR)/rtl_no_pending_reset && cp -r rtl $(BAD_DIR)/rtl_no_pending_reset
+	@sed -i "/^      pending  <= '0;$$/d" $(BAD_DIR)/rtl_no_pending_reset/kf_tile_control.sv
+	@! cmp -s rtl/kf_tile_control.sv $(BAD_DIR)/rtl_no_pending_reset/kf_tile_control.sv || \
+	  { echo "Bad input: FAIL: the reset of pending was not found in rtl/kf_tile_control.sv"; exit 1; }
 	@failed=0; \
 	  $(call expect_failure,synchronizer proof with test_mode at 0, \
 	    $(MAKE) --no-print-directory check-shift-sync PROOF_TEST_MODE=0 CHECKS_DIR=$(BAD_DIR)/run); \
@@ -384,6 +503,12 @@ check-bad-inputs-rtl:
 	      FOUR_STATE_PLUSARGS=+ports_only CHECKS_DIR=$(BAD_DIR)/run); \
 	  $(call expect_failure,load stages with load_valid_q not reset, \
 	    $(MAKE) --no-print-directory check-four-state FOUR_STATE_RTL=$(BAD_DIR)/rtl_no_load_reset CHECKS_DIR=$(BAD_DIR)/run); \
+	  $(call expect_failure,tile control with pending not reset (random start), \
+	    $(MAKE) --no-print-directory check-random-start RANDOM_START_RTL=$(BAD_DIR)/rtl_no_pending_reset \
+	      RANDOM_START_LEVELS=tile RANDOM_START_TESTS=reset RANDOM_START_SEEDS=2 CHECKS_DIR=$(BAD_DIR)/run); \
+	  $(call expect_failure,tile bench built without -fno-inline (random start), \
+	    $(MAKE) --no-print-directory check-random-start RANDOM_START_FLAGS= \
+	      RANDOM_START_LEVELS=tile RANDOM_START_TESTS=reset RANDOM_START_SEEDS=2 CHECKS_DIR=$(BAD_DIR)/run); \
 	  exit $$failed
 
 # ============================================================================
@@ -473,7 +598,7 @@ check-proofs:
 # All checks
 # ============================================================================
 
-OWN_CHECKS ?= check-slvt-tile check-slvt-all check-four-state check-shift-sync check-scan-in-func check-proofs check-utilization \
+OWN_CHECKS ?= check-slvt-tile check-slvt-all check-four-state check-random-start check-shift-sync check-scan-in-func check-proofs check-utilization \
 	      check-channels check-scan-shift check-flat-timing check-clock-insertion
 
 # Each check runs to its end even when an earlier one fails

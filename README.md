@@ -127,7 +127,8 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs the model's self-test and vector check, the synchronizer proof, the
-crossbar's bounded proof, the four-state reset simulation, the bad inputs of
+crossbar's bounded proof, the four-state reset simulation, the benches from random register values
+(`make check-random-start`), the bad inputs of
 these RTL checks (`make check-bad-inputs-rtl`), `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the tile flow through
 global placement with the floorplan and scan check, and `signoff run --early`
