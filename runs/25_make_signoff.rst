@@ -60,6 +60,27 @@ commit 21d5259 gave **SIGNOFF PASS kf_tile, 28 checks**, its record check
 15 of 15 within 2% of the record (18 minutes;
 runs/excerpts/25_signoff_tile.txt).
 
+The block's layout
+------------------
+
+The block stage (``make top-final TOP_VARIANT=r22``) gave run 21's and
+run 22's figures exactly up to global route: 3,206 hold buffers after the
+tree with setup -54.85 ps and hold +9.91 ps there, and at global route
+1,610 hold buffers, setup -24.17 ps and hold +5.67 ps (run 22: 1,610,
+-24.2 ps and +5.7 ps). Its detailed route then differs from run 22's:
+31,041 violations after the first iteration against 31,051. The flow
+routes the block at eight threads (``TOP_LAYOUT_ORFS`` in flow/top.mk, as
+since the block flow began), while run 22's route ran at ten, and the
+detailed router's result depends on its thread count. So from the
+detailed route on, ``make signoff`` builds a block that is not the
+recorded r22, and its ECO passes differ too: they run the ECO script as it
+stands now, which has grown since r22i, r22ie and r22if were made (the
+slew step's sizing ladder gained BUFx4 and BUFx12 after commit b7c7eab,
+for one). The recorded r22iw is therefore not rebuilt bit for bit by
+``make signoff``; the build that ``make signoff`` makes is judged by its
+own sign-off run and own checks, whose figures will replace the recorded
+ones once it has run through.
+
 Landing checks on the new machine
 ---------------------------------
 

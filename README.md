@@ -26,10 +26,12 @@ miss their limits, and `make signoff` has not yet run through from a clean
 checkout. The RTL was frozen at commit 8f6a435 and changed since only for
 reasons from run reports (specification section 8.8).
 
-* **Tile, run 17 (t17):** **SIGNOFF PASS**, 27 checks, recorded; rebuilt
-  from its placement in the same way on 2026-12-26 and run with
-  `--release`: **SIGNOFF PASS**, 28 checks, every figure equal to the record
-  (runs/excerpts/23_signoff_tile_release.txt).
+* **Tile, t17:** **SIGNOFF PASS**, 27 checks, recorded (run 17). On
+  2026-12-27 `make signoff` built it again from an empty build folder with
+  the same figures; its recorded sign-off stage gave SIGNOFF PASS (27
+  checks) and left runs/signoff.csv unchanged, and `--release` on that
+  build gave **SIGNOFF PASS, 28 checks** (runs/25_make_signoff.rst,
+  runs/excerpts/25_signoff_tile.txt).
 * **Block, r22iw** (run 22's routed block after three ECO passes and
   threshold swaps, runs/23_release_build.rst): whole sign-off with
   `--record` at commit 83dd480, with the func-mode scan input exception of
@@ -49,11 +51,20 @@ reasons from run reports (specification section 8.8).
   against 595 ps and the skew 102.3 and 108.9 ps against 100 ps, after the
   three attempts listed there; `candidate_ready`'s clock-to-output in the
   hand-off Liberty is 9 to 11 ps short.
-* **Not yet done:** `make signoff` as one command from a clean checkout
-  (its stages continue where they stopped; in a clean clone the tile's
-  layout and sign-off have passed and the block's layout is in progress,
-  see Commands), the block's `--release` run with the scan input exception,
-  and release 1.0, which waits for that run.
+* **Weaknesses** (signoff/pending): hold is closed only by the ECO passes
+  on the routed block (`hold_after_tree`), and the ECO's repair judges the
+  nets it changes by placement estimates (`eco_route`).
+* **Not yet done:** `make signoff` has not run through. Started on
+  2026-12-27 from an empty build folder (runs/25_make_signoff.rst), its
+  tile stages passed; its block is routed at eight threads where run 22
+  was routed at ten, and its ECO passes run the ECO script as it stands
+  now, so it builds a block that differs from the recorded r22iw and will
+  be judged by its own sign-off. Its remaining stages (three ECO passes,
+  threshold swaps, the block's sign-off and the own checks) continue
+  where they stopped when the command is run again on the same build
+  folder. The databases of the recorded r22iw were lost with the machine
+  they were built on; its figures stand in the records. The block's `--release`
+  run with the scan input exception and release 1.0 wait for that build.
 
 ## Targets and measured results
 
@@ -152,30 +163,22 @@ on the placed tile and on the synthesized block. Other targets:
 | `make handoff` | the block's views for chip integration in `build/handoff/` from the final databases of `TOP_VARIANT` and `TILE_VARIANT` (by default r22iw and t17, the build that `make signoff` signs off): GDS, LEF, Liberty at SS, TT and FF, netlists with and without fill, decap and tap cells, SPEF, func and shift SDCs, the tile's netlist and SPEF for flat timing, and `MANIFEST.txt` |
 | `make handoff-readback` | the views read back: LEF against the GDS and both netlists, each Liberty against OpenSTA on the netlist and SPEF, each SDC against the netlist |
 
-`make signoff` builds the signed-off build from the committed files and
-signs it off: the tile `t17` (`make tile-views`) and its whole sign-off
-with `--record`, the block `r22` (`make top-final`), the three ECO passes
-`r22i`, `r22ie` and `r22if` (`make top-eco` with the settings of
-runs/22ie_top_eco_passes.rst), the threshold swaps `r22iw` (`make
-top-eco-vt`), the block's whole sign-off with `--record`, and `make
-own-checks`. Each layout stage and sign-off run is done again only when
-the content of its inputs (RTL, benches, constraints, sign-off files, flow
-scripts and the stage before) has changed since it last passed
-(`scripts/flow/stage.sh`, stamps in `build/stamps`), so the command
-restarts at the first stage that changed or never passed, whatever the
-files' dates. A stage stopped with unchanged inputs continues from the
-flow's last saved step. The stages
-take about 11 hours in all (tile 1, tile sign-off 1, block 3, ECO passes
-1.5 each, threshold swaps 0.5, block sign-off 1.3, own checks 1), so the
-command spans two or three sessions and has not yet run through from a
-clean checkout. In a clean clone its tile stage passed with run 17's
-figures to the tenth of a picosecond (flow report: setup 22.9 ps, hold 28.1 and 8.8 ps,
-4,385 hold buffers, view latency 150.339 ps, runs/23_release_build.rst);
-its tile sign-off stage then gave SIGNOFF PASS with every figure equal
-to the committed record, and its block stage, stopped by a full disk and
-twice by a lack of memory, was continuing at detailed routing when this
-README was written (runs/24_scan_in_exception.rst). The
-recorded build was made stage by stage with the same targets; its tile was
-rebuilt from run 12's placement and its block from run 21's, which `make
-signoff` makes afresh. The project's own checks (`make own-checks`) and their
+`make signoff` builds the build that is signed off from the committed
+files and runs sign-off on it: the tile `t17` (`make tile-views`), then its
+whole sign-off with `--record` in the background beside the block `r22`
+(`make top-final`), the three ECO passes `r22i`, `r22ie` and `r22if`
+(`make top-eco` with the settings of runs/22ie_top_eco_passes.rst), the
+threshold swaps `r22iw` (`make top-eco-vt`), then the block's whole
+sign-off with `--record` and, beside it, `make own-checks`. Each layout
+stage and sign-off run is done again only when the content of its inputs
+(RTL, benches, constraints, sign-off files, flow scripts and the stage
+before) has changed since it last passed (`scripts/flow/stage.sh`, stamps
+in `build/stamps`), so the command restarts at the first stage that
+changed or never passed, whatever the files' dates. A flow stage stopped
+with unchanged inputs continues from the flow's last saved step; an ECO
+pass starts again from its source database. Measured on 2026-12-27
+(runs/25_make_signoff.rst): tile 1.4 hours (with other work beside it),
+tile sign-off 8 minutes, block about 3.3 hours; from earlier runs, each
+ECO pass about 1.5 hours, the threshold swaps 0.5 and the own checks 1, so
+the command spans two sessions. The project's own checks (`make own-checks`) and their
 bad inputs are described in [doc/checks.rst](doc/checks.rst).
