@@ -35,7 +35,8 @@ Stage           Started    Time        Result
 ==============  =========  ==========  =========================================
 tile-layout     03:10      1:23:22     PASS; the figures compared equal run 17
 signoff-tile    04:34      0:07:31     PASS, 27 checks (background)
-top-layout      04:34      (running)
+top-layout      04:34      4:03:32     PASS (r22 routed, final report, GDS)
+top-eco-1       08:41      stopped     stopped by the end of the session
 ==============  =========  ==========  =========================================
 
 The tile stage took 83 minutes, against 49 in the clean clone of run 23,
@@ -80,6 +81,31 @@ for one). The recorded r22iw is therefore not rebuilt bit for bit by
 ``make signoff``; the build that ``make signoff`` makes is judged by its
 own sign-off run and own checks, whose figures will replace the recorded
 ones once it has run through.
+
+The detailed route ended with no violation after its eighth optimization
+iteration (31,041, 5,752, 3,545, 142, 36, 22, 15, 15, 0), in 2:54:14 at
+eight threads with a peak of 21.5 GB; run 22's needed 49 iterations in
+1:52:07 at ten threads. The flow's final report is close to run 22's:
+
+==============================  ===================  ===================
+Figure, routed                  run 22               this run
+==============================  ===================  ===================
+setup, SS                       -63.0 ps             -63.5 ps
+setup TNS, SS                   -745.4 ps            -753.2 ps
+hold, SS                        -36.1 ps             -36.1 ps
+hold, FF                        -42.6 ps             -41.4 ps
+==============================  ===================  ===================
+
+The first ECO pass (``r22i``) had just started when the work of the day
+ended, which stops every run. An ECO stage that is stopped starts again
+from its source database (``make top-eco`` copies ``6_final.odb`` anew),
+so it loses nothing but its own time. Three ECO passes, the threshold
+swaps, the block's sign-off and the own checks remain: about six hours
+by the earlier runs, if the build folder is kept.
+
+Memory: the tile's sign-off (7.5 minutes) ran beside the block's
+synthesis and placement with at most 15.7 GB in use on the machine; the
+block's detailed route alone peaked at 21.5 GB.
 
 Landing checks on the new machine
 ---------------------------------

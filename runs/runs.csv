@@ -63,3 +63,5 @@ run,date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,uti
 22iv,2026-12-26,kf_refit,final (threshold swaps),8473e07,11.3,0,1.7,,,,,r22if with 4 logic cells to SLVT (make top-eco-vt); no cell moved and no wire routed; extraction equal to r22if's but for the cell names; not signed off (r22iw replaces it)
 22iw,2026-12-26,kf_refit,signoff,60194e3,11.3,0,1.9,,0,9193.6,,r22if with 6 logic cells to SLVT (make top-eco-vt with 90 ps on the tiles' load_data pins); whole sign-off with --record SIGNOFF PASS 29 checks; flat setup -20.0 ps (scan_in[8] into tile 8 SI in func mode); insertion 734.8 ps; skew 102.3/108.9 ps
 24,2026-12-26,kf_refit,signoff,83dd480,11.3,0,1.9,,0,9193.6,,r22iw with the func-mode scan_in exception (constraints/kf_refit_func_scan.sdc, static crossing); whole sign-off with --record SIGNOFF PASS 29 checks; flat setup +9.55 ps and hold +0.42 ps at SS/FF in both modes; insertion 734.8 ps; skew 102.3/108.9 ps
+25,2026-12-27,kf_tile,signoff,a939bac,22.9,0,6.3,0,0,5885.5,57.8,make signoff from an empty build folder on a new machine: t17 built afresh (4385 and 174 hold buffers and view latency 150.339 ps as run 17); recorded sign-off SIGNOFF PASS 27 checks with runs/signoff.csv unchanged; --release SIGNOFF PASS 28 checks (commit 21d5259)
+25,2026-12-27,kf_refit,route,a939bac,-63.5,-753.2,-41.4,0,0,,,make signoff's block r22 from synthesis: equal to runs 21 and 22 through global route (3206 and 1610 hold buffers); detailed route at 8 threads (run 22: 10) 8 iterations in 2:54:14 with peak 21.5 GB; hold -36.1 ps at SS; not the recorded r22 from here on
