@@ -56,7 +56,8 @@ reasons from run reports (specification section 8.8).
   nets it changes by placement estimates (`eco_route`).
 * **Not yet done:** `make signoff` has not run through. Started on
   2026-12-27 from an empty build folder (runs/25_make_signoff.rst), its
-  tile stages passed; its block is routed at eight threads where run 22
+  tile stages and its block stage passed; its block is routed at eight
+  threads where run 22
   was routed at ten, and its ECO passes run the ECO script as it stands
   now, so it builds a block that differs from the recorded r22iw and will
   be judged by its own sign-off. Its remaining stages (three ECO passes,
@@ -178,7 +179,7 @@ changed or never passed, whatever the files' dates. A flow stage stopped
 with unchanged inputs continues from the flow's last saved step; an ECO
 pass starts again from its source database. Measured on 2026-12-27
 (runs/25_make_signoff.rst): tile 1.4 hours (with other work beside it),
-tile sign-off 8 minutes, block about 3.3 hours; from earlier runs, each
+tile sign-off 8 minutes, block 4.1 hours; from earlier runs, each
 ECO pass about 1.5 hours, the threshold swaps 0.5 and the own checks 1, so
 the command spans two sessions. The project's own checks (`make own-checks`) and their
 bad inputs are described in [doc/checks.rst](doc/checks.rst).
