@@ -121,7 +121,7 @@ signoff:
 	  top-layout   "$(call stage,top-layout,$(TOP_STAGE_INPUTS),$(call eco_outputs,$(RELEASE_ROUTE)),$(call flow_dirs,kf_refit,$(RELEASE_ROUTE)),$(SUBMAKE) top-final TOP_VARIANT=$(RELEASE_ROUTE) TILE_VARIANT=$(RELEASE_TILE))" \
 	  top-eco-1    "$(call stage,top-eco-1,$(STAMPS)/top-layout.sha256 $(ECO_STAGE_INPUTS),$(call eco_outputs,r22i),$(call flow_dirs,kf_refit,r22i),$(SUBMAKE) top-eco TOP_VARIANT=r22 ECO_VARIANT=r22i TILE_VARIANT=$(RELEASE_TILE) ECO_CORES=12)" \
 	  top-eco-2    "$(call stage,top-eco-2,$(STAMPS)/top-eco-1.sha256 $(ECO_STAGE_INPUTS),$(call eco_outputs,r22ie),$(call flow_dirs,kf_refit,r22ie),$(SUBMAKE) top-eco TOP_VARIANT=r22i ECO_VARIANT=r22ie $(RELEASE_ECO) ECO_CORES=12)" \
-	  top-eco-3    "$(call stage,top-eco-3,$(STAMPS)/top-eco-2.sha256 $(ECO_STAGE_INPUTS),$(call eco_outputs,r22if),$(call flow_dirs,kf_refit,r22if),$(SUBMAKE) top-eco TOP_VARIANT=r22ie ECO_VARIANT=r22if $(RELEASE_ECO) ECO_CORES=8 ECO_SETUP_ROUNDS=3)" \
+	  top-eco-3    "$(call stage,top-eco-3,$(STAMPS)/top-eco-2.sha256 $(ECO_STAGE_INPUTS),$(call eco_outputs,r22if),$(call flow_dirs,kf_refit,r22if),$(SUBMAKE) top-eco TOP_VARIANT=r22ie ECO_VARIANT=r22if $(RELEASE_ECO) ECO_CORES=14 ECO_SETUP_ROUNDS=3)" \
 	  top-eco-vt   "$(call stage,top-eco-vt,$(STAMPS)/top-eco-3.sha256 flow/common.mk flow/top.mk flow/kf_refit scripts/flow/eco_vt.tcl,$(call eco_outputs,$(RELEASE_TOP)),$(call flow_dirs,kf_refit,$(RELEASE_TOP)),$(SUBMAKE) top-eco-vt TOP_VARIANT=r22if VT_VARIANT=$(RELEASE_TOP) TILE_VARIANT=$(RELEASE_TILE) ECO_CORES=4 ECO_VT_MARGIN=10 ECO_HOLD_MARGIN=20 ECO_VT_ENDPOINTS=u_tile_*/load_data*\\ 90)" \
 	  tile-signed  wait \
 	  'own-checks&' '$(SUBMAKE) own-checks TOP_VARIANT=$(RELEASE_TOP) TILE_VARIANT=$(RELEASE_TILE) CHECKS_DIR=build/checks-$(RELEASE_TOP)' \
