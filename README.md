@@ -157,7 +157,7 @@ on the placed tile and on the synthesized block. Other targets:
 | `make top-final` | block clock tree, routing and GDS on the tile's views |
 | `make top-eco TOP_VARIANT=V` | timing repair on V's routed block into the variant Ve (or `ECO_VARIANT`), then its final report and GDS |
 | `make top-eco-route TOP_VARIANT=V ECO_VARIANT=E` | routes E's saved repair again (its `6_0_eco_placed.odb`), then its final report and GDS |
-| `make top-eco-vt TOP_VARIANT=V VT_VARIANT=E` | setup repair of V's routed block by threshold swaps alone into E, then its final report and GDS |
+| `make top-eco-vt TOP_VARIANT=V VT_VARIANT=E` | setup and hold repair of V's routed block by threshold swaps alone (to SLVT for setup, to the next slower twin for hold) into E, then its final report and GDS |
 | `make top-repair-trial` | setup repair of the placed block in the sign-off view, as a trial |
 | `make signoff-function` | sign-off lock, design, bench, coverage and mutants at both levels |
 | `make early-top` | early sign-off of the block on a black-box netlist |
