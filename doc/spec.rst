@@ -982,6 +982,17 @@ that passes sign-off, r22iw, is r22if with ``ECO_VT_MARGIN=10``, ``ECO_HOLD_MARG
 90 ps on the tiles' ``load_data`` pins: six swaps, setup +11.3 ps in the
 sign-off and the load bus +18.9 ps flat (``runs/23_release_build.rst``).
 
+The same stage then repairs hold the other way round. Every hold path
+under ``ECO_VT_HOLD_TARGET`` (4 ps) at any corner has the logic cells of
+its data part swapped to their next slower twin (SLVT to LVT, LVT to RVT),
+one step a round, and a swap is undone where the setup slack at the cell
+falls under the largest setup margin of the stage. Both steps take only
+a path's data part, from its startpoint to its endpoint, and leave the
+launch clock's buffers alone. The step was added when make signoff's
+third ECO pass left ``scan_in[9]`` into tile 9 at -5.6 ps at FF, a path
+whose only cell is an input buffer, while the pass's own hold repair read
+it as met (``runs/25_make_signoff.rst``).
+
 8 Floorplan
 ===========
 

@@ -36,8 +36,16 @@ Stage           Started    Time        Result
 tile-layout     03:10      1:23:22     PASS; the figures compared equal run 17
 signoff-tile    04:34      0:07:31     PASS, 27 checks (background)
 top-layout      04:34      4:03:32     PASS (r22 routed, final report, GDS)
-top-eco-1       08:41      stopped     stopped by the end of the session
+top-eco-1       08:41      stopped     stopped by the end of the first day
+top-eco-1       09:19      2:06:19     PASS (r22i; second day, from its source)
+top-eco-2       11:24      1:54:58     PASS (r22ie)
+top-eco-3       13:19      1:28:21     PASS (r22if; 14 threads)
+top-eco-vt      14:48      ..          running at the end of the day
 ==============  =========  ==========  =========================================
+
+The second day's command was started at 09:19 on 2026-12-27 at commit
+9bbfbde on the same build folder; the tile stages and the block's layout
+stage were up to date by their stamps and did not run again.
 
 The tile stage took 83 minutes, against 49 in the clean clone of run 23,
 because the landing checks and two bench runs shared the cores with it. It
@@ -96,12 +104,65 @@ hold, SS                        -36.1 ps             -36.1 ps
 hold, FF                        -42.6 ps             -41.4 ps
 ==============================  ===================  ===================
 
-The first ECO pass (``r22i``) had just started when the work of the day
-ended, which stops every run. An ECO stage that is stopped starts again
-from its source database (``make top-eco`` copies ``6_final.odb`` anew),
-so it loses nothing but its own time. Three ECO passes, the threshold
-swaps, the block's sign-off and the own checks remain: about six hours
-by the earlier runs, if the build folder is kept.
+The first ECO pass (``r22i``) had just started when the work of the
+first day ended, which stops every run; it started again from its source
+database on the second day.
+
+The ECO passes
+--------------
+
+The passes run today's ECO script on this build's own route, so their
+figures are compared with the recorded passes of runs 22i to 22if only
+as a guide (flow final report, worst corner for hold):
+
+==================  ===========  ===========  ===========  ===========
+Figure              r22i rec.    r22i here    r22ie rec.   r22ie here
+==================  ===========  ===========  ===========  ===========
+cells / nets        ..           689 / 1,383  229 / 463    290 / 584
+setup, SS           -47.3 ps     -46.59 ps    -30.5 ps     -31.27 ps
+setup TNS, SS       -68.7 ps     -70.87 ps    -35.8 ps     -40.22 ps
+hold, worst corner  -10.6 ps     -10.37 ps    +1.7 ps      -7.21 ps FF
+route time          1:21:04      1:43:31      1:10:09      1:36:03
+==================  ===========  ===========  ===========  ===========
+
+(rec.: the recorded pass; threads 12 in all four; "..": not in the
+record.) The first pass ended close to the recorded one. The second left a
+hold miss that the recorded one did not: ``scan_in[9]`` into tile 9's
+``scan_in[0]``, -7.21 ps at FF, a path of one input buffer (``input237``,
+BUFx2 in SLVT) and 21.5 ps of wire into the tile's pin. The third pass
+started on it with -5.6 ps at FF in the routed extraction; its hold repair
+(``repair_timing -hold``, 19 buffers) read the path as met in its own view
+(+3.8 ps), but the extraction read again after the repair still gave
+-5.6 ps, and ``6_0_eco_placed.odb`` shows no buffer on that path (read in
+OpenSTA on a copy). The third pass therefore cannot close it.
+
+The threshold-swap stage has not run yet, so it was given a hold step
+(commit 62f589c): after the setup swaps, the data-path cells of every hold
+path under 4 ps go to their next slower twin of the same outline (SLVT to
+LVT, LVT to RVT), one step a round, and a swap is undone where the setup
+slack at the cell falls under the largest setup margin (90 ps with the
+settings of make signoff). Both steps now take only the data part of a
+path: the path's pins run from its endpoint back to the clock's source,
+and the launch clock's buffers behind the startpoint were candidates
+before, kept out only by their slack. Tried on a copy of the third pass's
+placed repair with its extraction (2 threads, the settings of make
+signoff): the setup swaps were the same four cells as without the change,
+and the hold step took ``input237`` to LVT and then RVT and a stub-write
+buffer to RVT, hold at FF from -5.6 to +4.7 ps, with setup at the swapped
+cells 95.6 ps and more and no slew or capacitance violator. A first
+version that took the pins after the startpoint (the clock's part) swapped
+seven clock delay buffers in that trial; the order was then read from
+OpenSTA's path (endpoint first) and the version committed takes the data
+part.
+
+The third pass (``r22if``; 24 cells and 49 nets against the record's 28
+and 53) routed with no violation after 8 iterations in 1:05:07 at 14
+threads (commit 0d09e30 raised it from 8, since it runs alone on the 15
+cores; the record's took 1:17:43 at 8). Its final report: setup -25.58 ps
+and TNS -25.58 ps at SS (the record: -25.8 and -25.8 ps), and hold -7.17
+ps at FF on the same ``scan_in[9]`` path (the record: +1.7 ps), which the
+threshold-swap stage is now to close. The flow's final report reads that
+path 1.6 ps worse than the ECO's view (-5.6 ps).
 
 Memory: the tile's sign-off (7.5 minutes) ran beside the block's
 synthesis and placement with at most 15.7 GB in use on the machine; the

@@ -65,3 +65,6 @@ run,date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,uti
 24,2026-12-26,kf_refit,signoff,83dd480,11.3,0,1.9,,0,9193.6,,r22iw with the func-mode scan_in exception (constraints/kf_refit_func_scan.sdc, static crossing); whole sign-off with --record SIGNOFF PASS 29 checks; flat setup +9.55 ps and hold +0.42 ps at SS/FF in both modes; insertion 734.8 ps; skew 102.3/108.9 ps
 25,2026-12-27,kf_tile,signoff,a939bac,22.9,0,6.3,0,0,5885.5,57.8,make signoff from an empty build folder on a new machine: t17 built afresh (4385 and 174 hold buffers and view latency 150.339 ps as run 17); recorded sign-off SIGNOFF PASS 27 checks with runs/signoff.csv unchanged; --release SIGNOFF PASS 28 checks (commit 21d5259)
 25,2026-12-27,kf_refit,route,a939bac,-63.5,-753.2,-41.4,0,0,,,make signoff's block r22 from synthesis: equal to runs 21 and 22 through global route (3206 and 1610 hold buffers); detailed route at 8 threads (run 22: 10) 8 iterations in 2:54:14 with peak 21.5 GB; hold -36.1 ps at SS; not the recorded r22 from here on
+25,2026-12-27,kf_refit,route (ECO r22i),9bbfbde,-46.6,-70.9,-10.4,,0,,,make signoff's first ECO pass on its own r22 at 12 threads: 689 new or resized cells and 1383 nets; 0 violations after 9 iterations in 1:43:31; hold worst at FF; flow final report
+25,2026-12-27,kf_refit,route (ECO r22ie),9bbfbde,-31.3,-40.2,-7.2,,0,,,second ECO pass at 12 threads: 290 cells and 584 nets; 0 violations in 1:36:03; hold -7.21 ps at FF on scan_in[9] into tile 9 (record +1.7 ps); flow final report
+25,2026-12-27,kf_refit,route (ECO r22if),0d09e30,-25.6,-25.6,-7.2,,0,,,third ECO pass at 14 threads: 24 cells and 49 nets; 0 violations after 8 iterations in 1:05:07; its hold repair left scan_in[9] at -5.6 ps in its view (-7.17 ps in the final report); flow final report

@@ -54,18 +54,22 @@ reasons from run reports (specification section 8.8).
 * **Weaknesses** (signoff/pending): hold is closed only by the ECO passes
   on the routed block (`hold_after_tree`), and the ECO's repair judges the
   nets it changes by placement estimates (`eco_route`).
-* **Not yet done:** `make signoff` has not run through. Started on
-  2026-12-27 from an empty build folder (runs/25_make_signoff.rst), its
-  tile stages and its block stage passed; its block is routed at eight
-  threads where run 22
-  was routed at ten, and its ECO passes run the ECO script as it stands
-  now, so it builds a block that differs from the recorded r22iw and will
-  be judged by its own sign-off. Its remaining stages (three ECO passes,
-  threshold swaps, the block's sign-off and the own checks) continue
-  where they stopped when the command is run again on the same build
-  folder. The databases of the recorded r22iw were lost with the machine
-  they were built on; its figures stand in the records. The block's `--release`
-  run with the scan input exception and release 1.0 wait for that build.
+* **Not yet done:** `make signoff` has not run through
+  (runs/25_make_signoff.rst). From an empty build folder it has built the
+  tile (figures equal to run 17's; SIGNOFF PASS recorded and with
+  `--release`), the block r22 and its three ECO passes r22i, r22ie and
+  r22if, each routed with no violation. This block differs from the
+  recorded r22iw (its route ran at eight threads, and the ECO script has
+  grown since), and its third pass ends with setup -25.6 ps and a hold
+  miss of -7.2 ps at FF on `scan_in[9]` into tile 9, which the record did
+  not have. The threshold-swap stage now also repairs hold by swapping
+  data-path cells to a slower twin (commit 62f589c; on a copy of the
+  repair it took that path to +4.7 ps); that stage, the block's sign-off
+  and the own checks remain, and continue from the saved stages when the
+  command is run again on the same build folder. The databases of the
+  recorded r22iw were lost with the machine they were built on; its
+  figures stand in the records. The block's `--release` run with the scan
+  input exception and release 1.0 wait for the make signoff build.
 
 ## Targets and measured results
 
@@ -179,7 +183,8 @@ changed or never passed, whatever the files' dates. A flow stage stopped
 with unchanged inputs continues from the flow's last saved step; an ECO
 pass starts again from its source database. Measured on 2026-12-27
 (runs/25_make_signoff.rst): tile 1.4 hours (with other work beside it),
-tile sign-off 8 minutes, block 4.1 hours; from earlier runs, each
-ECO pass about 1.5 hours, the threshold swaps 0.5 and the own checks 1, so
-the command spans two sessions. The project's own checks (`make own-checks`) and their
+tile sign-off 8 minutes, block 4.1 hours, the ECO passes 2.1, 1.9 and 1.5
+hours; from earlier runs, the threshold swaps 0.5 and the block's sign-off
+with the own checks beside it about 1: about 13 hours in all, more than
+one day's work. The project's own checks (`make own-checks`) and their
 bad inputs are described in [doc/checks.rst](doc/checks.rst).
