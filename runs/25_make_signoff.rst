@@ -40,7 +40,8 @@ top-eco-1       08:41      stopped     stopped by the end of the first day
 top-eco-1       09:19      2:06:19     PASS (r22i; second day, from its source)
 top-eco-2       11:24      1:54:58     PASS (r22ie)
 top-eco-3       13:19      1:28:21     PASS (r22if; 14 threads)
-top-eco-vt      14:48      ..          running at the end of the day
+top-eco-vt      14:48      0:10:31     PASS (r22iw)
+signoff-top     14:59      stopped     stopped by the end of the second day
 ==============  =========  ==========  =========================================
 
 The second day's command was started at 09:19 on 2026-12-27 at commit
@@ -163,6 +164,17 @@ and TNS -25.58 ps at SS (the record: -25.8 and -25.8 ps), and hold -7.17
 ps at FF on the same ``scan_in[9]`` path (the record: +1.7 ps), which the
 threshold-swap stage is now to close. The flow's final report reads that
 path 1.6 ps worse than the ECO's view (-5.6 ps).
+
+The threshold-swap stage (``r22iw``, the stage's own settings) swapped
+seven cells to SLVT for setup (-25.6 to +10.6 ps at SS in its view; the
+tiles' ``load_data`` pins to +90.6 ps against their 90 ps margin) and then,
+for hold, ``input237`` from SLVT to LVT and to RVT and a stub-write buffer
+(``place23314``) from LVT to RVT: hold at FF from -5.7 to +4.6 ps in its
+view, with setup at the three swapped cells 95.4 ps and more and no slew or
+capacitance violator. Its final report: setup +10.63 ps and TNS 0 at SS,
+hold +3.14 ps at FF on ``scan_in[9]``. No cell moved and no wire was
+routed. The block's sign-off and the own checks had just started when the
+second day's work ended; they start again when the command is run again.
 
 Memory: the tile's sign-off (7.5 minutes) ran beside the block's
 synthesis and placement with at most 15.7 GB in use on the machine; the

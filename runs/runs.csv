@@ -68,3 +68,4 @@ run,date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,uti
 25,2026-12-27,kf_refit,route (ECO r22i),9bbfbde,-46.6,-70.9,-10.4,,0,,,make signoff's first ECO pass on its own r22 at 12 threads: 689 new or resized cells and 1383 nets; 0 violations after 9 iterations in 1:43:31; hold worst at FF; flow final report
 25,2026-12-27,kf_refit,route (ECO r22ie),9bbfbde,-31.3,-40.2,-7.2,,0,,,second ECO pass at 12 threads: 290 cells and 584 nets; 0 violations in 1:36:03; hold -7.21 ps at FF on scan_in[9] into tile 9 (record +1.7 ps); flow final report
 25,2026-12-27,kf_refit,route (ECO r22if),0d09e30,-25.6,-25.6,-7.2,,0,,,third ECO pass at 14 threads: 24 cells and 49 nets; 0 violations after 8 iterations in 1:05:07; its hold repair left scan_in[9] at -5.6 ps in its view (-7.17 ps in the final report); flow final report
+25,2026-12-27,kf_refit,final (threshold swaps r22iw),62f589c,10.6,0,3.1,,,,,make signoff's r22if with 7 cells to SLVT for setup and 2 to RVT for hold (input237 on scan_in[9] in two steps; place23314); no cell moved and no wire routed; flow final report; not yet signed off

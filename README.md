@@ -63,10 +63,10 @@ reasons from run reports (specification section 8.8).
   grown since), and its third pass ends with setup -25.6 ps and a hold
   miss of -7.2 ps at FF on `scan_in[9]` into tile 9, which the record did
   not have. The threshold-swap stage now also repairs hold by swapping
-  data-path cells to a slower twin (commit 62f589c; on a copy of the
-  repair it took that path to +4.7 ps); that stage, the block's sign-off
-  and the own checks remain, and continue from the saved stages when the
-  command is run again on the same build folder. The databases of the
+  data-path cells to a slower twin (commit 62f589c): its r22iw reads setup
+  +10.6 ps and hold +3.1 ps at FF in the flow's final report. The block's
+  sign-off and the own checks remain; the command continues from the saved
+  stages when it is run again on the same build folder. The databases of the
   recorded r22iw were lost with the machine they were built on; its
   figures stand in the records. The block's `--release` run with the scan
   input exception and release 1.0 wait for the make signoff build.
