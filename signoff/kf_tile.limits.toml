@@ -28,6 +28,11 @@ uncertainty_ns = [0.010, 0.030]
 figure = "bench_step_latency_cycles"
 max = 20
 
+# the same bound over every run of the tile bench, late stubs included
+[[goal]]
+figure = "bench_max_step_latency_cycles"
+max = 20
+
 # outline fixed at RTL freeze: 82.512 x 128.520 um, from 58% utilization
 [[goal]]
 figure = "die_area_um2"
