@@ -92,10 +92,16 @@ A word transfers in each cycle in which ``candidate_valid`` and
   beats, the sustained rate is at most one candidate packet every two
   cycles.
 
-``candidate_ready`` is low while no tile has a free track context, while the
-decode pipeline is full, during reset, until every tile has left reset, and
-until the first flagged stub beat after reset has been written (section
-3.4).
+The decode pipeline holds two words behind the port register, and the
+dispatcher acts on the word at its head. ``candidate_ready`` is low while
+the decode pipeline is full, counting the word in the port register, and
+while no tile has a free track context. Because the free contexts reach it
+late, it is low only from the cycle in which the header beat that takes the
+last free context reaches the tile pins (section 5.3), and it rises again no
+earlier than four cycles after a result that frees a context enters the
+top's receive buffer (section 5.5). It is also low during reset, until every
+tile has left reset, and until the first flagged stub beat after reset has
+been written (section 3.4).
 
 2.2 Word types
 --------------
@@ -181,12 +187,11 @@ against this window.
 An accepted candidate reaches its tile as the header beat of a load 5
 cycles after its transfer, and the second beat follows in the next cycle,
 when no other candidate competes. The port register and the load stages of
-the specification's section 8.8 add one cycle each to this figure. The port takes configuration
-packets, which the dispatcher consumes at once, at 2 words per 3 cycles
-(a full coefficient load of 128 packets in 192 cycles), because
-``candidate_ready`` counts the word in the port register; candidates
-still transfer once every two cycles. The coefficient memory is read exactly
-once per candidate.
+the specification's section 8.8 add one cycle each to this figure. The port
+takes configuration packets at 2 words per 3 cycles (a full coefficient
+load of 128 packets in 192 cycles). A configuration packet takes effect
+once the words ahead of it have left the decode pipeline. The coefficient
+memory is read exactly once per candidate.
 
 
 3 Stub Stream
