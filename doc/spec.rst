@@ -414,7 +414,7 @@ MULTIPLIERS  II    Cycles per       Block rate          Products used per slot
 ===========  ====  ===============  ==================  ========================
 6            6     42               0.381               36 of 36
 7            6     42               0.381               36 of 42
-8            5     35               0.457               36 of 40
+8            5     not promised     not promised        36 of 40
 ===========  ====  ===============  ==================  ========================
 
 At the chosen six multipliers the sustained workload of the block testbench
@@ -433,8 +433,8 @@ At II = 5 a track issues every third slot (15 cycles) only if L <= 14.
 The schedule generator finds no schedule shorter than L = 16 at 8
 multipliers, so a track issues every fourth slot (20 cycles) and all four
 contexts must be busy all the time. The rate is then (140 + idle time) / 4
-cycles per candidate, which exceeds 35, so the rate at 8 multipliers is not
-promised. The results are the same at every multiplier count.
+cycles per candidate, which exceeds 7 x II = 35. The results are the same at
+every multiplier count.
 
 4.2 Issue grid and slot reservation
 -----------------------------------
@@ -517,10 +517,9 @@ latency is 146 to 153 cycles.
 
 The stub banks see 2 writes per cycle (one beat) and, at 42 cycles per 16
 candidates, 16 x 6 / 42 = 2.3 reads per cycle. Of the 8 bank slots per
-cycle this uses 54% (59% at 35 cycles). Consecutive beats write bank pairs
-0-1, 2-3, 4-5 and 6-7 in turn, so each bank is written every fourth cycle.
-The load bus carries one candidate per two cycles against 0.38 (0.46) per
-cycle needed.
+cycle this uses 54%. Consecutive beats write bank pairs 0-1, 2-3, 4-5 and
+6-7 in turn, so each bank is written every fourth cycle. The load bus
+carries one candidate per two cycles against 0.38 per cycle needed.
 
 
 5 Stub Ring, Start Flag and Overwrite Check
