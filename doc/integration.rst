@@ -277,10 +277,11 @@ window when it is presented can return with status bit 98.
 Once ``candidate_valid`` is high it must stay high, with the data unchanged,
 until the block takes the word. Every coefficient row that a candidate uses
 must be written, lower half then upper half, after power-up and before the
-candidate. The block takes at most one candidate every two cycles at its
-port and refits 16 candidates per 42 cycles in steady state, at the six
-multipliers per tile of the design. Configuration packets go in at 2 words
-per 3 cycles, so a full coefficient load of 128 packets takes 192 cycles.
+candidate. The block takes at most one candidate every two cycles,
+sustained, at its port and refits 16 candidates per 42 cycles in steady
+state, at the six multipliers per tile of the design. Configuration packets
+go in at 2 words per 3 cycles, so a full coefficient load of 128 packets
+takes 192 cycles.
 
 Soft electrons reach the limit of the curvature variance. ``c_kk`` holds
 at most 131,071 LSB, a sigma of about 1.08 x 10^-5 rad/mm on the curvature,
