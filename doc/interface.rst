@@ -617,8 +617,11 @@ behaviour of each port is listed below.
 Port        Closed from cycle   A transfer before the port closes
 ==========  ==================  ================================================
 candidate   2, with             is accepted. A candidate packet is then lost
-            candidate_ready     and produces no result, and a coefficient
-            low                 packet may or may not take effect
+            candidate_ready     and produces no result. A coefficient packet
+            low                 takes effect unless it still waits in the
+                                decode pipeline behind a candidate that has
+                                no context. Such a packet may or may not
+                                take effect
 stub        1, with the beat    is written if it was in cycle 0 or earlier, but
             dropped             is not used, because the ring restarts at the
                                 next flag

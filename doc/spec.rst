@@ -669,8 +669,7 @@ Port              Behaviour in and after reset
 candidate         ``candidate_ready`` falls in the cycle after the first clocked
                   reset cycle. Candidate packets accepted before it falls, and
                   every candidate held in the skid buffer, the decode pipeline and
-                  the tiles, are lost and produce no result. A coefficient packet
-                  accepted before it falls may or may not take effect.
+                  the tiles, are lost and produce no result.
                   ``candidate_ready`` stays low until all tiles have left reset
                   and the first flagged beat after reset has been written.
 stub              Beats are dropped from the first clocked reset cycle. After
