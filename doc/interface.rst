@@ -390,11 +390,11 @@ response_data         in   64                     The stub as stored in the ring
 response_overwritten  in   1                      Result of the overwrite check for this stub
                                                   read
 refit_valid           out  1      0               One-cycle pulse, a result to the merge
-refit_track           out  2      not reset       Context of the result, freed by the top when
-                                                  the merge takes it
+refit_track           out  2      not reset       Context of the result, freed by the top as in
+                                                  section 5.5
 refit_data            out  128    not reset       Result word (section 4.2)
 refit_credit          in   1      ignored         One-cycle pulse, one per freed entry of the
-                                                  top's result buffer
+                                                  top's receive buffer
 scan_en               in   1                      Scan shift enable and test enable of the
                                                   clock gates, 0 in mode func
 scan_in               in   4                      Scan inputs of the tile's four chains
@@ -497,8 +497,8 @@ When step 7 of a track writes back, the tile sends the result word on
 ``refit_data`` with the context on ``refit_track``, against a refit credit.
 A finished context waits in the tile under back-pressure and is reused only
 after the top loads it again. The top frees the context named by
-``refit_track`` when the merge takes the result, so a duplicated result
-cannot create a fifth context.
+``refit_track`` when the result enters the top's receive buffer, so a
+result held in the merge holds no context.
 
 5.6 Timing
 ----------

@@ -89,7 +89,7 @@ the tile releases it into its step. The tile runs seven steps per track, one
 for each stub (steps 1 to 6, in the order of the stub addresses in the
 packet) and one for the cluster (step 7). After step 7 the tile sends the
 result word to the merge, which passes results from all 16 tiles to the
-result port. The context is freed when the merge takes its result.
+result port.
 
 2.2 Candidate stream
 --------------------
