@@ -490,9 +490,10 @@ the same cycle; and the lone latency of 144 cycles.
        rest
    * - P6
      - ``candidate_ready`` counts the word in the port register even when
-       the dispatcher consumes it at once, as it does configuration
-       packets, so these go in at 2 words per 3 cycles instead of 1 per
-       cycle: a full coefficient load of 128 packets takes 192 cycles.
+       the dispatcher takes it from the head of the decode pipeline at
+       once, as it does configuration packets, so these go in at 2 words
+       per 3 cycles instead of 1 per cycle: a full coefficient load of 128
+       packets takes 192 cycles.
        No requirement is broken, and candidates still go in once every
        two cycles.
      - Low
