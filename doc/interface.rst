@@ -429,6 +429,11 @@ The top loads a candidate into a free context in two consecutive cycles.
 ``load_valid`` is high in both, with the header beat in the first and the
 rest of the coefficient row in the second. The top loads only a context
 that is free, and it sends at most one load at a time over the whole block.
+It loads each candidate into the next tile after the one it loaded last, in
+the order u_tile_00 to u_tile_15, that has a free context (u_tile_00 first
+after reset), into that tile's lowest free context. A context counts as
+free for a load once its result entered the top's receive buffer six cycles
+or more before the load's header beat reaches the tile pins.
 The header beat has the fields below.
 
 ==========  ====================  ==============================================
