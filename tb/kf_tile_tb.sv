@@ -18,6 +18,11 @@ module kf_tile_tb;
   localparam int STEP_LATENCY   = kf_pkg::STEP_LATENCY;
   localparam int II             = kf_pkg::II;
   localparam int RELEASE_DELAY  = kf_pkg::RELEASE_TO_RESPONSE;
+
+  // The specification's step latency cap (section 4.3), taken as a number
+  // so that a schedule with a longer L or II fails rather than moving it
+  localparam int STEP_LIMIT     = 20;
+
   localparam int RESET_CYCLES   = 32;
   localparam int NEVER          = 32'h3fff_ffff;
 
@@ -212,6 +217,8 @@ module kf_tile_tb;
   task automatic finish_run();
     if (steps_measured > 0) begin
       $display("FIGURE step_latency_cycles %0d", worst_latency);
+    end else begin
+      fail("no step latency measured");
     end
     $display("tile bench %s: %0d tracks loaded, %0d results, %0d steps measured, %0d order checks, %0d errors",
              test_name, tracks_loaded, results_taken, steps_measured, order_checked, errors);
@@ -333,6 +340,7 @@ module kf_tile_tb;
                               input int wait_cycles, input bit clean);
     int index;
     int gap;
+    int latency;
 
     index = step - 1;
     if (wait_cycles < 0) begin
@@ -346,8 +354,13 @@ module kf_tile_tb;
     end
 
     steps_measured++;
-    if (wait_cycles + STEP_LATENCY > worst_latency) begin
-      worst_latency = wait_cycles + STEP_LATENCY;
+    latency = wait_cycles + STEP_LATENCY;
+    if (latency > worst_latency) begin
+      worst_latency = latency;
+    end
+    if (latency > STEP_LIMIT) begin
+      fail($sformatf("context %0d step %0d: %0d cycles from stub to write-back, over %0d",
+                     context_number, step, latency, STEP_LIMIT));
     end
     if (context_on_time[context_number][index]) begin
       on_time_checked++;
