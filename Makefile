@@ -30,7 +30,7 @@ check-vectors:
 	rm -rf build/cases
 	mkdir -p build/cases
 	python3 model/gen_cases.py --out build/cases
-	diff -r -x '*.txt' tests/cases build/cases
+	diff -r -x '*.txt' -x '*.patch' tests/cases build/cases
 
 # ============================================================================
 # Sign-off runs

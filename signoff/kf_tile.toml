@@ -75,3 +75,18 @@ names  = ["response_data[48]", "response_data[49]", "response_data[50]",
           "response_data[60]", "response_data[61]", "response_data[62]",
           "response_data[63]"]
 reason = "stub bits 62 to 48 are reserved, and the start flag in bit 63 is read by the top's stub write path only"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# A held stub issued one cycle late: 22-cycle steps in both late-stub runs
+[[fault]]
+name  = "issue_late_delayed"
+patch = "tests/cases/tile_issue_late.patch"
+fails = "bench:run/test=delayed,seed=3"
+
+[[fault]]
+name  = "issue_late_late"
+patch = "tests/cases/tile_issue_late.patch"
+fails = "bench:run/test=late,seed=4"
