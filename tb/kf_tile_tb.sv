@@ -132,6 +132,7 @@ module kf_tile_tb;
   int           errors;
   int           worst_latency;
   int           steps_measured;
+  int           stubs_sent;
   int           results_taken;
   int           tracks_loaded;
   int           last_event_cycle;
@@ -220,8 +221,8 @@ module kf_tile_tb;
     end else begin
       fail("no step latency measured");
     end
-    $display("tile bench %s: %0d tracks loaded, %0d results, %0d steps measured, %0d order checks, %0d errors",
-             test_name, tracks_loaded, results_taken, steps_measured, order_checked, errors);
+    $display("tile bench %s: %0d tracks loaded, %0d results, %0d steps measured of %0d stubs sent, %0d order checks, %0d errors",
+             test_name, tracks_loaded, results_taken, steps_measured, stubs_sent, order_checked, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -536,6 +537,7 @@ module kf_tile_tb;
     context_on_time[chosen][index]  = (next_cycle == context_release[chosen] + RELEASE_DELAY);
     context_overwritten[chosen]     = context_overwritten[chosen] | overwritten;
     context_responses[chosen]++;
+    stubs_sent++;
     context_pending[chosen] = 1'b0;
   endtask
 
@@ -948,6 +950,7 @@ module kf_tile_tb;
     errors            = 0;
     worst_latency     = 0;
     steps_measured    = 0;
+    stubs_sent        = 0;
     results_taken     = 0;
     tracks_loaded     = 0;
     last_event_cycle  = 0;
