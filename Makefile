@@ -41,7 +41,7 @@ check-vectors:
 signoff-function: signoff-function-tile signoff-function-top
 
 signoff-function-tile:
-	signoff run signoff/kf_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff-function-tile
+	signoff run signoff/kf_tile.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff-function-tile
 
 signoff-function-top:
 	signoff run signoff/kf_refit.toml --only lock,design,bench,coverage,mutants --out build/signoff-function-top
