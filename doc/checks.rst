@@ -46,7 +46,8 @@ The table lists each check and what it reads.
 Each was seen to fail on a bad input (``make check-bad-inputs`` keeps the
 quick cases), as were the model's self-test and vector check, the floorplan
 check, the schedule generator's ``--check`` and the CI tally script. The
-four-state check has two bad inputs. One removes the reset of the candidate
+tile testbench's step latency check fails on a fault that the tile's
+sign-off plants (section 4). The four-state check has two bad inputs. One removes the reset of the candidate
 skid buffer's second entry and runs with the port checks alone
 (``+ports_only``). A bench that leaves the block idle passes it, because the
 ring never becomes ready and ``candidate_ready`` stays low. The other
@@ -171,3 +172,91 @@ to start random because ``-fno-inline`` keeps every module whole. The check
 is part of ``make own-checks`` and of the landing checks (``make ci``, step
 rtl-checks), which also run its two bad inputs through ``make
 check-bad-inputs-rtl``.
+
+4 Step Latency
+==============
+
+The tile testbench holds every step that it times to the specification's
+cap of 20 cycles (section 4.3). The cap is a constant of the bench
+(``STEP_LIMIT``) and is not taken as L + II - 1 from the RTL's package, so
+that a schedule with a longer L or II fails instead of moving the bound.
+
+Steps are timed at the pins. The request for stub k + 1 leaves the tile one
+cycle after step k issues, so the latency of step k is the wait from its
+stub in the tile's port register to that issue, plus L. A step is timed
+only when nothing can have delayed its request, which means that the
+request credits did not run out after its stub arrived, that no request
+left in the cycle before and that no header beat came near the issue.
+Step 6 has no request after it and is timed only in ``+test=lone``, where
+step 7 follows it by exactly L + 1 cycles and the result gives its issue.
+A step over the cap is a BENCH FAIL that names the context, the step and
+its cycles. A run that times no step fails as well.
+
+Each run prints its worst step as ``FIGURE step_latency_cycles``. Sign-off
+reads the workload run's figure as ``bench_step_latency_cycles`` and the
+worst over all runs as ``bench_max_step_latency_cycles``, and the tile's
+limits hold both to 20. Only the runs with late stubs reach 20.
+
+The table gives the steps timed in each run on commit 5b8e174, against the
+stubs sent, with the worst step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Run
+     - Stubs sent
+     - Steps timed
+     - Worst step (cycles)
+   * - ``+test=workload``
+     - 1,002
+     - 672
+     - 15
+   * - ``+test=lone``
+     - 72
+     - 72
+     - 15
+   * - ``+test=delayed +seed=3``
+     - 1,002
+     - 680
+     - 20
+   * - ``+test=late +seed=4``
+     - 384
+     - 281
+     - 20
+   * - ``+test=credits +seed=5``
+     - 288
+     - 4
+     - 17
+   * - ``+test=reset +seed=6``
+     - 274
+     - 212
+     - 15
+   * - ``+test=reset +seed=7``
+     - 276
+     - 212
+     - 15
+   * - ``+test=order +seed=8``
+     - 192
+     - 70
+     - 15
+
+The check therefore sees a sample of the steps. A step whose request waits
+for a credit is not timed, and step 6 is timed in the lone run alone. A
+fault that delays only those steps is not caught here.
+
+The tile's sign-off configuration plants one fault for this check,
+tests/cases/tile_issue_late.patch. In it the tile control issues a held
+stub only once ``held`` has been set for two cycles, as a register in front
+of the issue decision would. A stub that reaches the port register one
+cycle before its moved slot then misses that slot and waits one more grid
+step, and its step takes 22 cycles. The faults check runs it once against
+``+test=delayed +seed=3`` and once against ``+test=late +seed=4``, and both
+fail (``BENCH FAIL cycle 404: context 1 step 3: 22 cycles from stub to
+write-back, over 20``, and step 1 of context 2 in cycle 1082). The other
+runs pass on that copy, with a worst step of 20 in ``+test=credits`` and 15
+in the rest. ``make signoff-function-tile``, and with it the landing checks,
+runs the faults check beside the bench, which added 21 s to the tile's 289 s
+with two threads. The test that a run times a step was seen to fail by hand,
+on a copy of the bench that times no step from a request, where every run
+but ``+test=lone`` failed with ``no step latency measured``.
