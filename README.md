@@ -106,7 +106,7 @@ same way and signed off again with `--release`
 | Equivalence and RTL match of the block netlist | pass | pass | met | r22iw |
 | Gate-level runs of the block | pass | 24 of 24 (synthesized and final netlists) | met | r22iw, signoff gatesim |
 | Scan chains shift | every chain | tile 4 chains, 5,039 flip-flops; block 16 chains, 94,334 flip-flops, routed netlists | met | r22iw, `make check-scan-shift` |
-| Step latency, stub at tile port to write-back | <= 20 cycles | 15 on time, 20 worst | met | tile bench |
+| Step latency, stub at tile port to write-back | <= 20 cycles | 15 on time, 20 worst over every run (`bench_max_step_latency_cycles`); the tile bench fails a timed step over 20, but times only a sample of the steps (signoff/pending `step_latency_sample`) | met | tile bench |
 | Result latency, lone candidate | <= 160 cycles | 145 | met | block bench |
 | Rate: interval / (7 x II) | <= 1.02 | 42.02 / 42 = 1.0005 at 6 multipliers | met | block bench |
 | Tile cells (planned 25,000 in the requirements, 42,738 after first synthesis; ceiling 50,000) | 50,000 | 41,448 synthesized, 46,328 routed | over plan, under ceiling | run 17 |
@@ -146,7 +146,8 @@ It runs the model's self-test and vector check, the synchronizer proof, the
 crossbar's bounded proof, the four-state reset simulation, the benches from random register values
 (`make check-random-start`), the bad inputs of
 these RTL checks (`make check-bad-inputs-rtl`), `signoff run --only
-lock,design,bench,coverage,mutants` at both levels, the tile flow through
+lock,design,bench,coverage,mutants` at both levels (with the tile's planted
+faults), the tile flow through
 global placement with the floorplan and scan check, and `signoff run --early`
 on the placed tile and on the synthesized block. Other targets:
 
@@ -163,7 +164,7 @@ on the placed tile and on the synthesized block. Other targets:
 | `make top-eco-route TOP_VARIANT=V ECO_VARIANT=E` | routes E's saved repair again (its `6_0_eco_placed.odb`), then its final report and GDS |
 | `make top-eco-vt TOP_VARIANT=V VT_VARIANT=E` | setup and hold repair of V's routed block by threshold swaps alone (to SLVT for setup, to the next slower twin for hold) into E, then its final report and GDS |
 | `make top-repair-trial` | setup repair of the placed block in the sign-off view, as a trial |
-| `make signoff-function` | sign-off lock, design, bench, coverage and mutants at both levels |
+| `make signoff-function` | sign-off lock, design, bench, coverage and mutants at both levels, and the tile's planted faults |
 | `make early-top` | early sign-off of the block on a black-box netlist |
 | `make handoff` | the block's views for chip integration in `build/handoff/` from the final databases of `TOP_VARIANT` and `TILE_VARIANT` (by default r22iw and t17, the build that `make signoff` signs off): GDS, LEF, Liberty at SS, TT and FF, netlists with and without fill, decap and tap cells, SPEF, func and shift SDCs, the tile's netlist and SPEF for flat timing, and `MANIFEST.txt` |
 | `make handoff-readback` | the views read back: LEF against the GDS and both netlists, each Liberty against OpenSTA on the netlist and SPEF, each SDC against the netlist |
