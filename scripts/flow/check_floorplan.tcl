@@ -3,9 +3,21 @@
 # ============================================================================
 
 # Run through ORFS ('make run RUN_SCRIPT=...'), so that the flow settings of
-# the design are in the environment. CHECK_ODB names another database.
+# the design are in the environment. CHECK_ODB names another database. A
+# design already loaded, as in scripts/checks/floorplan_early.tcl, is judged
+# as it stands. CHECK_STAGE=floorplan judges a block built by the floorplan
+# scripts alone, which has no scan cells, chains or placed cells yet, so the
+# rules on those are reported as not judged.
 
 set failures 0
+
+set stage placed
+if {[info exists ::env(CHECK_STAGE)]} {
+    set stage $::env(CHECK_STAGE)
+}
+if {$stage ni {placed floorplan}} {
+    error "check_floorplan.tcl: CHECK_STAGE is $stage, not placed or floorplan"
+}
 
 proc check {name passed detail} {
     if {$passed} {
@@ -14,6 +26,18 @@ proc check {name passed detail} {
         puts "FAIL  $name: $detail"
         incr ::failures
     }
+}
+
+proc not_judged {name reason} {
+    puts "NOT JUDGED  $name: $reason"
+}
+
+proc pin_boxes {bterm} {
+    set boxes {}
+    foreach bpin [$bterm getBPins] {
+        lappend boxes {*}[$bpin getBoxes]
+    }
+    return $boxes
 }
 
 proc microns {value} {
@@ -29,7 +53,9 @@ set database "$::env(RESULTS_DIR)/3_place.odb"
 if {[info exists ::env(CHECK_ODB)]} {
     set database $::env(CHECK_ODB)
 }
-read_db $database
+if {[ord::get_db_block] eq "NULL"} {
+    read_db $database
+}
 
 set block  [ord::get_db_block]
 set tech   [[ord::get_db] getTech]
@@ -64,162 +90,174 @@ check routing_layer_database [expr {[$block getMaxRoutingLayer] == $top_level}] 
     "the database routes up to level [$block getMaxRoutingLayer], limit $top_layer (level $top_level)"
 
 set high_pins {}
+set unplaced  {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
         continue
     }
-    foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-            if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
-                lappend high_pins [$bterm getName]
-            }
+    set boxes [pin_boxes $bterm]
+    if {![llength $boxes]} {
+        lappend unplaced [$bterm getName]
+    }
+    foreach box $boxes {
+        if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+            lappend high_pins [$bterm getName]
         }
     }
 }
-check pin_layers [expr {![llength $high_pins]}] \
-    "[llength $high_pins] signal pins above $top_layer [lrange $high_pins 0 4]"
+check pin_layers [expr {![llength $high_pins] && ![llength $unplaced]}] \
+    "[llength $high_pins] signal pins above $top_layer [lrange $high_pins 0 4], [llength $unplaced] without a shape [lrange $unplaced 0 4]"
 
 # ============================================================================
 # Scan chains
 # ============================================================================
 
-# Repair may put buffers or inverter pairs into a chain or the enable tree
-proc is_repeater {inst} {
-    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
-}
+# The flow swaps in scan flip-flops after the floorplan and stitches the
+# chains after global placement
+if {$stage eq "floorplan"} {
+    foreach name {scan_cells scan_chains scan_coverage scan_enable} {
+        not_judged $name "no scan flip-flops or chains before the scan swap and placement"
+    }
+} else {
 
-# The scan terminals that a net reaches through repeaters: SI pins, scan
-# output ports, and scan inputs of hardened blocks
-proc scan_loads {net} {
-    set found {}
-    foreach bterm [$net getBTerms] {
-        if {[string match scan_out* [$bterm getName]]} {
-            lappend found [list port $bterm]
+    # Repair may put buffers or inverter pairs into a chain or the enable tree
+    proc is_repeater {inst} {
+        return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+    }
+
+    # The scan terminals that a net reaches through repeaters: SI pins, scan
+    # output ports, and scan inputs of hardened blocks
+    proc scan_loads {net} {
+        set found {}
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend found [list port $bterm]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set pin  [[$iterm getMTerm] getName]
+            if {[is_repeater $inst]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend found {*}[scan_loads [$output getNet]]
+                    }
+                }
+            } elseif {$pin eq "SI"} {
+                lappend found [list flop $inst]
+            } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
+                lappend found [list block $iterm]
+            }
+        }
+        return $found
+    }
+
+    # The input port that drives a net through repeaters, or NULL
+    proc driving_port {net} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return $bterm
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [is_repeater [$iterm getInst]]} {
+                foreach input [[$iterm getInst] getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                        return [driving_port [$input getNet]]
+                    }
+                }
+            }
+        }
+        return NULL
+    }
+
+    set scan_flops 0
+    set plain_flops {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            incr scan_flops
+        } elseif {[regexp {^(DFF|SDFL|DHL|DLL)} $master]} {
+            lappend plain_flops [$inst getName]
         }
     }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
+
+    # Plain flip-flops are allowed only where the flow excludes them from scan
+    set exclude {}
+    if {[info exists ::env(SCAN_EXCLUDE)]} {
+        set exclude $::env(SCAN_EXCLUDE)
+    }
+    set unexpected {}
+    foreach name $plain_flops {
+        set listed 0
+        foreach pattern $exclude {
+            if {[string match $pattern $name]} {
+                set listed 1
+            }
+        }
+        if {!$listed} {
+            lappend unexpected $name
+        }
+    }
+    check scan_cells [expr {$scan_flops > 0 && ![llength $unexpected]}] \
+        "$scan_flops scan flip-flops, [llength $unexpected] plain ones outside SCAN_EXCLUDE [lrange $unexpected 0 4]"
+
+    # Each chain from scan_in[i] to scan_out[i], through the flip-flops and the
+    # chains of any hardened block
+    set chained 0
+    for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+        set head [$block findBTerm "scan_in\[$chain\]"]
+        set length 0
+        set ending "no port scan_in\[$chain\]"
+        set net [expr {$head eq "NULL" ? "NULL" : [$head getNet]}]
+        while {$net ne "NULL"} {
+            set loads [scan_loads $net]
+            if {[llength $loads] != 1} {
+                set ending "[$net getName] reaches [llength $loads] scan inputs"
+                break
+            }
+            lassign [lindex $loads 0] kind object
+            if {$kind eq "port"} {
+                set ending "ends at [$object getName]"
+                if {[$object getName] ne "scan_out\[$chain\]"} {
+                    set ending "$ending, not at scan_out\[$chain\]"
+                }
+                break
+            } elseif {$kind eq "flop"} {
+                incr length
+                set net [[$object findITerm QN] getNet]
+            } else {
+                # Leave a hardened block by the scan output of the same chain
+                set inst [$object getInst]
+                set pin  [regsub {scan_in} [[$object getMTerm] getName] scan_out]
+                set net  [[$inst findITerm $pin] getNet]
+                set ending "[$inst getName]/$pin is open"
+            }
+        }
+        set complete [expr {$ending eq "ends at scan_out\[$chain\]"}]
+        check scan_chain_$chain [expr {$complete && $length > 0}] "$length flip-flops, $ending"
+        incr chained $length
+    }
+    check scan_coverage [expr {$chained == $scan_flops}] \
+        "$chained of $scan_flops scan flip-flops lie on a chain"
+
+    set enable_open {}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} {
             continue
         }
-        set inst [$iterm getInst]
-        set pin  [[$iterm getMTerm] getName]
-        if {[is_repeater $inst]} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend found {*}[scan_loads [$output getNet]]
-                }
-            }
-        } elseif {$pin eq "SI"} {
-            lappend found [list flop $inst]
-        } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
-            lappend found [list block $iterm]
+        set net  [[$inst findITerm SE] getNet]
+        set port [expr {$net eq "NULL" ? "NULL" : [driving_port $net]}]
+        if {$port eq "NULL" || [$port getName] ne "scan_en"} {
+            lappend enable_open [$inst getName]
         }
     }
-    return $found
+    check scan_enable [expr {![llength $enable_open]}] \
+        "[llength $enable_open] scan flip-flops without scan_en [lrange $enable_open 0 2]"
 }
-
-# The input port that drives a net through repeaters, or NULL
-proc driving_port {net} {
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} {
-            return $bterm
-        }
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [is_repeater [$iterm getInst]]} {
-            foreach input [[$iterm getInst] getITerms] {
-                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-                    return [driving_port [$input getNet]]
-                }
-            }
-        }
-    }
-    return NULL
-}
-
-set scan_flops 0
-set plain_flops {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} {
-        incr scan_flops
-    } elseif {[regexp {^(DFF|SDFL|DHL|DLL)} $master]} {
-        lappend plain_flops [$inst getName]
-    }
-}
-
-# Plain flip-flops are allowed only where the flow excludes them from scan
-set exclude {}
-if {[info exists ::env(SCAN_EXCLUDE)]} {
-    set exclude $::env(SCAN_EXCLUDE)
-}
-set unexpected {}
-foreach name $plain_flops {
-    set listed 0
-    foreach pattern $exclude {
-        if {[string match $pattern $name]} {
-            set listed 1
-        }
-    }
-    if {!$listed} {
-        lappend unexpected $name
-    }
-}
-check scan_cells [expr {$scan_flops > 0 && ![llength $unexpected]}] \
-    "$scan_flops scan flip-flops, [llength $unexpected] plain ones outside SCAN_EXCLUDE [lrange $unexpected 0 4]"
-
-# Each chain from scan_in[i] to scan_out[i], through the flip-flops and the
-# chains of any hardened block
-set chained 0
-for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
-    set head [$block findBTerm "scan_in\[$chain\]"]
-    set length 0
-    set ending "no port scan_in\[$chain\]"
-    set net [expr {$head eq "NULL" ? "NULL" : [$head getNet]}]
-    while {$net ne "NULL"} {
-        set loads [scan_loads $net]
-        if {[llength $loads] != 1} {
-            set ending "[$net getName] reaches [llength $loads] scan inputs"
-            break
-        }
-        lassign [lindex $loads 0] kind object
-        if {$kind eq "port"} {
-            set ending "ends at [$object getName]"
-            if {[$object getName] ne "scan_out\[$chain\]"} {
-                set ending "$ending, not at scan_out\[$chain\]"
-            }
-            break
-        } elseif {$kind eq "flop"} {
-            incr length
-            set net [[$object findITerm QN] getNet]
-        } else {
-            # Leave a hardened block by the scan output of the same chain
-            set inst [$object getInst]
-            set pin  [regsub {scan_in} [[$object getMTerm] getName] scan_out]
-            set net  [[$inst findITerm $pin] getNet]
-            set ending "[$inst getName]/$pin is open"
-        }
-    }
-    set complete [expr {$ending eq "ends at scan_out\[$chain\]"}]
-    check scan_chain_$chain [expr {$complete && $length > 0}] "$length flip-flops, $ending"
-    incr chained $length
-}
-check scan_coverage [expr {$chained == $scan_flops}] \
-    "$chained of $scan_flops scan flip-flops lie on a chain"
-
-set enable_open {}
-foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set net  [[$inst findITerm SE] getNet]
-    set port [expr {$net eq "NULL" ? "NULL" : [driving_port $net]}]
-    if {$port eq "NULL" || [$port getName] ne "scan_en"} {
-        lappend enable_open [$inst getName]
-    }
-}
-check scan_enable [expr {![llength $enable_open]}] \
-    "[llength $enable_open] scan flip-flops without scan_en [lrange $enable_open 0 2]"
 
 # ============================================================================
 # Tile: utilization, keep-outs and pins
@@ -357,10 +395,71 @@ if {$design eq "kf_tile"} {
 }
 
 # ============================================================================
-# Top: macro orientation
+# Top: pin sides and macro orientation
 # ============================================================================
 
+# Ports of the groups whose shapes do not all lie on one die edge, where
+# bound names the edge's box bound (xMin or xMax)
+proc off_edge {patterns bound} {
+    set block [ord::get_db_block]
+    set edge  [[$block getDieArea] $bound]
+    set count 0
+    set wrong {}
+    foreach bterm [$block getBTerms] {
+        set member 0
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} {
+                set member 1
+            }
+        }
+        if {!$member} {
+            continue
+        }
+        incr count
+        set boxes [pin_boxes $bterm]
+        set on_edge [llength $boxes]
+        foreach box $boxes {
+            if {[$box $bound] != $edge} {
+                set on_edge 0
+            }
+        }
+        if {!$on_edge} {
+            lappend wrong [$bterm getName]
+        }
+    }
+    return [list $count $wrong]
+}
+
 if {$design eq "kf_refit"} {
+
+    # Candidates and stubs enter on the west edge, results leave on the east
+    lassign [off_edge {candidate_* stub_*} xMin] count wrong
+    check pin_west [expr {$count > 0 && ![llength $wrong]}] \
+        "$count candidate and stub pins, [llength $wrong] off the west edge [lrange $wrong 0 4]"
+    lassign [off_edge {result_*} xMax] count wrong
+    check pin_east [expr {$count > 0 && ![llength $wrong]}] \
+        "$count result pins, [llength $wrong] off the east edge [lrange $wrong 0 4]"
+
+    # The clock enters at the southwest corner, on the south or the west edge
+    # no farther from the corner than the width of the west edge strip
+    # (top_plan(edge_x), 10 um), which carries the trunk up to the band.
+    source [file join [file dirname [info script]] top_geometry.tcl]
+    set reach  $::top_plan(edge_x)
+    set clock  [$block findBTerm clk]
+    set boxes  [expr {$clock eq "NULL" ? {} : [pin_boxes $clock]}]
+    set corner 0
+    set place  "clk has [llength $boxes] shapes"
+    if {[llength $boxes] == 1} {
+        set box [lindex $boxes 0]
+        set x [microns [expr {([$box xMin] + [$box xMax]) / 2 - [$die xMin]}]]
+        set y [microns [expr {([$box yMin] + [$box yMax]) / 2 - [$die yMin]}]]
+        set south [expr {[$box yMin] == [$die yMin] && $x <= $reach}]
+        set west  [expr {[$box xMin] == [$die xMin] && $y <= $reach}]
+        set corner [expr {$south || $west}]
+        set place [format "clk on %s at %.3f um east and %.3f um north of the southwest corner" \
+            [[$box getTechLayer] getName] $x $y]
+    }
+    check pin_clock_corner $corner "$place, on the south or west edge within $reach um allowed"
 
     # Tiles face the band with their pin edge: the north row (u_tile_00 to
     # u_tile_07) stands upright and the south row (u_tile_08 to u_tile_15) is
@@ -431,33 +530,37 @@ if {$design eq "kf_refit"} {
         "[llength $banks] banks, [llength $wrong] pairs not facing [lrange $wrong 0 1]"
 
     # Macros keep their halo free of standard cells
-    lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
-    set halo_x [expr {round($halo_x * [$block getDbUnitsPerMicron])}]
-    set halo_y [expr {round($halo_y * [$block getDbUnitsPerMicron])}]
-    set crowded {}
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} {
-            continue
-        }
-        set box [$inst getBBox]
-        set x0 [expr {[$box xMin] - $halo_x}]
-        set y0 [expr {[$box yMin] - $halo_y}]
-        set x1 [expr {[$box xMax] + $halo_x}]
-        set y1 [expr {[$box yMax] + $halo_y}]
-        foreach cell [$block getInsts] {
-            if {![is_standard_cell $cell]} {
+    if {$stage eq "floorplan"} {
+        not_judged keepout_macros "no standard cell is placed before global placement"
+    } else {
+        lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+        set halo_x [expr {round($halo_x * [$block getDbUnitsPerMicron])}]
+        set halo_y [expr {round($halo_y * [$block getDbUnitsPerMicron])}]
+        set crowded {}
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} {
                 continue
             }
-            set cell_box [$cell getBBox]
-            if {[$cell_box xMin] < $x1 && [$cell_box xMax] > $x0 &&
-                [$cell_box yMin] < $y1 && [$cell_box yMax] > $y0} {
-                lappend crowded "[$cell getName] at [$inst getName]"
-                break
+            set box [$inst getBBox]
+            set x0 [expr {[$box xMin] - $halo_x}]
+            set y0 [expr {[$box yMin] - $halo_y}]
+            set x1 [expr {[$box xMax] + $halo_x}]
+            set y1 [expr {[$box yMax] + $halo_y}]
+            foreach cell [$block getInsts] {
+                if {![is_standard_cell $cell]} {
+                    continue
+                }
+                set cell_box [$cell getBBox]
+                if {[$cell_box xMin] < $x1 && [$cell_box xMax] > $x0 &&
+                    [$cell_box yMin] < $y1 && [$cell_box yMax] > $y0} {
+                    lappend crowded "[$cell getName] at [$inst getName]"
+                    break
+                }
             }
         }
+        check keepout_macros [expr {![llength $crowded]}] \
+            "[llength $crowded] macros with cells in their halo [lrange $crowded 0 2]"
     }
-    check keepout_macros [expr {![llength $crowded]}] \
-        "[llength $crowded] macros with cells in their halo [lrange $crowded 0 2]"
 }
 
 # ============================================================================
