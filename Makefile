@@ -137,7 +137,8 @@ CI_LOGS ?= build/ci
 
 # The landing checks: model, the RTL's own checks and their bad inputs,
 # benches under sign-off, the tile flow through global placement with its
-# floorplan check, and the early runs of both levels
+# floorplan check, the early runs of both levels, and the block's floorplan
+# rules on the early netlist
 ci:
 	scripts/ci/run_checks.sh $(CI_LOGS) \
 	  model        '$(SUBMAKE) check-model check-vectors check-shift-sync check-proofs' \
@@ -145,7 +146,8 @@ ci:
 	  function     '$(SUBMAKE) signoff-function' \
 	  tile-place   '$(SUBMAKE) tile-place tile-check' \
 	  early-tile   '$(SUBMAKE) early-tile' \
-	  early-top    '$(SUBMAKE) early-top'
+	  early-top    '$(SUBMAKE) early-top' \
+	  top-plan     '$(SUBMAKE) check-floorplan-early-top'
 
 # ============================================================================
 # Help

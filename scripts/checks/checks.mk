@@ -53,7 +53,7 @@ SRAM_MODELS    = rtl/sim/fakeram_256x64.sv rtl/sim/fakeram7_64x256.sv
 .PHONY: own-checks check-slvt-tile check-slvt-all check-four-state check-flat-timing \
 	check-clock-insertion check-utilization check-channels check-scan-shift \
 	check-scan-shift-tile check-scan-shift-block check-bad-inputs check-bad-inputs-rtl check-shift-sync check-scan-in-func check-proofs \
-	check-random-start
+	check-random-start check-floorplan-early-top
 
 # ============================================================================
 # SLVT share
@@ -335,6 +335,69 @@ check-channels:
 	  status=$$?; grep '^CHANNELS\|^  ' $(CHECKS_DIR)/channels.log || \
 	    echo "CHANNELS: FAIL: no result in $(CHECKS_DIR)/channels.log"; \
 	  exit $$status
+
+# ============================================================================
+# Block floorplan rules
+# ============================================================================
+
+# check_floorplan.tcl's block rules, on the block's flow settings. Before
+# there is a placed block, floorplan_early.tcl builds the outline, tracks,
+# pins and macros on the early netlist with the flow scripts in
+# FLOORPLAN_SCRIPTS, and the rules on scan cells, chains and placed cells
+# are not judged.
+FLOORPLAN_DIR          = $(CHECKS_DIR)/floorplan
+FLOORPLAN_SCRIPTS     ?= scripts/flow
+FLOORPLAN_VIEWS       ?= $(FLOORPLAN_DIR)/views
+EARLY_NETLIST         ?= build/early/kf_refit_synth.v
+EARLY_TILE_ODB        ?= $(TILE_RESULTS)/3_place.odb
+EARLY_ODB              = $(FLOORPLAN_DIR)/kf_refit_early.odb
+FLOORPLAN_RULES        = design routing_layer_setting routing_layer_database pin_layers pin_west pin_east \
+			 pin_clock_corner tile_count tile_orientation tile_rows bank_orientation
+
+# $(call floorplan_orfs,VARIANT,VIEWS) runs ORFS on the block's config, with
+# its folders under FLOORPLAN_DIR. The config finds TOP_RTL by a Python call
+# at each of its many uses, about 10 s per session, and these sessions read
+# no RTL, so the early netlist takes its place.
+floorplan_orfs = $(call orfs,kf_refit,$(1)) WORK_HOME=$(abspath $(FLOORPLAN_DIR)/orfs) \
+	TILE_VIEWS=$(abspath $(2)) TOP_RTL=$(abspath $(EARLY_NETLIST)) NUM_CORES=1
+
+# $(call floorplan_verdict,LABEL,LOG,STATUS,RULES): every rule in RULES
+# passed, none failed, and the script reached its own verdict
+floorplan_verdict = grep -E '^(PASS|FAIL|NOT JUDGED) ' $(2); \
+	failures=$$(grep -c '^FAIL ' $(2)); missing=; \
+	for rule in $(4); do grep -q "^PASS  $$rule:" $(2) || missing="$$missing $$rule"; done; \
+	if [ $(3) -eq 0 ] && [ $$failures -eq 0 ] && [ -z "$$missing" ] && \
+	   grep -q '^check_floorplan: every check passed' $(2); then \
+	  echo "$(1): PASS: $$(grep -c '^PASS ' $(2)) rules pass, $$(grep -c '^NOT JUDGED ' $(2)) not judged"; \
+	elif [ $$failures -gt 0 ]; then \
+	  echo "$(1): FAIL: $$failures rules fail, log $(2)"; exit 1; \
+	else \
+	  grep -m 5 -E 'ERROR|Error' $(2); \
+	  echo "$(1): FAIL: no verdict (status $(3), no PASS line for:$$missing), log $(2)"; exit 1; \
+	fi
+
+# No routed tile exists in CI, so the placed tile's abstract stands in for
+# its views (scripts/checks/tile_abstract.tcl)
+$(FLOORPLAN_VIEWS)/kf_tile.lef: $(EARLY_TILE_ODB) scripts/checks/tile_abstract.tcl
+	@mkdir -p $(dir $@)
+	@ABSTRACT_ODB=$< ABSTRACT_LEF=$(dir $@)kf_tile_part.lef $(OPENROAD) -no_init -exit scripts/checks/tile_abstract.tcl \
+	  > $(dir $@)tile_abstract.log 2>&1 && test -s $(dir $@)kf_tile_part.lef && mv $(dir $@)kf_tile_part.lef $@ || \
+	  { tail -n 5 $(dir $@)tile_abstract.log; echo "FLOORPLAN EARLY: FAIL: no tile abstract from $<"; exit 1; }
+
+check-floorplan-early-top:
+	@$(call require,FLOORPLAN EARLY,$(OPENROAD),$(EARLY_NETLIST) $(EARLY_TILE_ODB) scripts/checks/floorplan_early.tcl \
+	  $(addprefix $(FLOORPLAN_SCRIPTS)/,top_floorplan.tcl top_geometry.tcl top_pins.tcl top_macros.tcl))
+	@$(MAKE) -s --no-print-directory $(FLOORPLAN_VIEWS)/kf_tile.lef
+	@mkdir -p $(FLOORPLAN_DIR)
+	@rm -f $(EARLY_ODB)
+	@$(call floorplan_orfs,early,$(FLOORPLAN_VIEWS)) FLOW_SCRIPTS=$(abspath $(FLOORPLAN_SCRIPTS)) \
+	  EARLY_NETLIST=$(abspath $(EARLY_NETLIST)) CHECK_ODB=$(abspath $(EARLY_ODB)) CHECK_STAGE=floorplan \
+	  run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/checks/floorplan_early.tcl RUN_LOG_NAME_STEM=floorplan_early \
+	  > $(FLOORPLAN_DIR)/floorplan_early.log 2>&1; status=$$?; \
+	  test -f $(EARLY_ODB) || \
+	    { grep -m 5 -E 'ERROR|Error' $(FLOORPLAN_DIR)/floorplan_early.log; \
+	      echo "FLOORPLAN EARLY: FAIL: no floorplan from $(FLOORPLAN_SCRIPTS), log $(FLOORPLAN_DIR)/floorplan_early.log"; exit 1; }; \
+	  $(call floorplan_verdict,FLOORPLAN EARLY,$(FLOORPLAN_DIR)/floorplan_early.log,$$status,$(FLOORPLAN_RULES))
 
 # ============================================================================
 # Scan shift
