@@ -138,7 +138,7 @@ CI_LOGS ?= build/ci
 # The landing checks: model, the RTL's own checks and their bad inputs,
 # benches under sign-off, the tile flow through global placement with its
 # floorplan check, the early runs of both levels, and the block's floorplan
-# rules on the early netlist
+# rules on the early netlist with their bad inputs
 ci:
 	scripts/ci/run_checks.sh $(CI_LOGS) \
 	  model        '$(SUBMAKE) check-model check-vectors check-shift-sync check-proofs' \
@@ -147,7 +147,8 @@ ci:
 	  tile-place   '$(SUBMAKE) tile-place tile-check' \
 	  early-tile   '$(SUBMAKE) early-tile' \
 	  early-top    '$(SUBMAKE) early-top' \
-	  top-plan     '$(SUBMAKE) check-floorplan-early-top'
+	  top-plan     '$(SUBMAKE) check-floorplan-early-top' \
+	  top-plan-bad '$(SUBMAKE) check-bad-inputs-floorplan'
 
 # ============================================================================
 # Help

@@ -53,7 +53,7 @@ SRAM_MODELS    = rtl/sim/fakeram_256x64.sv rtl/sim/fakeram7_64x256.sv
 .PHONY: own-checks check-slvt-tile check-slvt-all check-four-state check-flat-timing \
 	check-clock-insertion check-utilization check-channels check-scan-shift \
 	check-scan-shift-tile check-scan-shift-block check-bad-inputs check-bad-inputs-rtl check-shift-sync check-scan-in-func check-proofs \
-	check-random-start check-floorplan-early-top
+	check-random-start check-floorplan-early-top check-bad-inputs-floorplan
 
 # ============================================================================
 # SLVT share
@@ -572,6 +572,67 @@ check-bad-inputs-rtl:
 	  $(call expect_failure,tile bench built without -fno-inline (random start), \
 	    $(MAKE) --no-print-directory check-random-start RANDOM_START_FLAGS= \
 	      RANDOM_START_LEVELS=tile RANDOM_START_TESTS=reset RANDOM_START_SEEDS=2 CHECKS_DIR=$(BAD_DIR)/run); \
+	  exit $$failed
+
+# The block's floorplan rules on copies of the flow scripts, each edited so
+# that one rule must fail: the results on the west edge, the west ports on
+# the east edge, the clock at the southeast corner, every second edge pin on
+# M8, the north tile row numbered east to west, the south row upright, and
+# each stub bank pair turned away from its channel. A missing netlist and a
+# pin script that stops on a Tcl error must fail as well.
+FLOORPLAN_BAD_DIR = $(BAD_DIR)/floorplan
+
+# $(call expect_rule,DESCRIPTION,RULE,COMMAND): COMMAND fails with RULE's FAIL line
+expect_rule = echo "Bad input: $(1)"; \
+	if $(3) > $(BAD_DIR)/last.log 2>&1; then \
+	  echo "  passed, which is wrong"; failed=1; \
+	elif grep -q '^FAIL  $(2):' $(BAD_DIR)/last.log; then \
+	  grep '^FAIL  $(2):' $(BAD_DIR)/last.log | sed 's/^/  /'; \
+	else \
+	  echo "  failed, but not on $(2):"; grep -E '^FAIL|: FAIL' $(BAD_DIR)/last.log | sed 's/^/    /'; failed=1; \
+	fi
+
+# $(call floorplan_bad,NAME) runs the early floorplan check on copy NAME
+floorplan_bad = $(MAKE) --no-print-directory check-floorplan-early-top FLOORPLAN_SCRIPTS=$(FLOORPLAN_BAD_DIR)/$(1) \
+	FLOORPLAN_VIEWS=$(FLOORPLAN_VIEWS) CHECKS_DIR=$(FLOORPLAN_BAD_DIR)/run
+
+check-bad-inputs-floorplan:
+	@mkdir -p $(FLOORPLAN_BAD_DIR)
+	@for copy in results_west inputs_east clock_southeast pins_m8 row_reversed row_upright banks_away pins_error; do \
+	  rm -rf $(FLOORPLAN_BAD_DIR)/$$copy && cp -r scripts/flow $(FLOORPLAN_BAD_DIR)/$$copy || exit 1; \
+	done
+	@sed -i 's/^top_place_edge $$east_ports $$die_x1 /top_place_edge $$east_ports $$die_x0 /' \
+	  $(FLOORPLAN_BAD_DIR)/results_west/top_pins.tcl
+	@sed -i 's/^top_place_edge $$west_ports $$die_x0 /top_place_edge $$west_ports $$die_x1 /' \
+	  $(FLOORPLAN_BAD_DIR)/inputs_east/top_pins.tcl
+	@sed -i 's/^set clock_x \[expr {$$die_x0 + /set clock_x [expr {$$die_x1 - /' \
+	  $(FLOORPLAN_BAD_DIR)/clock_southeast/top_pins.tcl
+	@sed -i 's/-layer M6 -location \[list $$x $$y\] -pin_size {0.240 0.032}/-layer M8 -location [list $$x $$y] -pin_size {0.240 0.040}/' \
+	  $(FLOORPLAN_BAD_DIR)/pins_m8/top_pins.tcl
+	@sed -i 's/set column \[expr {$$index % $$columns}\]/set column [expr {$$index < $$columns ? $$columns - 1 - $$index : $$index % $$columns}]/' \
+	  $(FLOORPLAN_BAD_DIR)/row_reversed/top_geometry.tcl
+	@sed -i 's/\[expr {$$band_y0 - $$tile_height}\] MX\]/[expr {$$band_y0 - $$tile_height}] R0]/' \
+	  $(FLOORPLAN_BAD_DIR)/row_upright/top_geometry.tcl
+	@sed -i 's/lappend bank_sites \[list $$x0 $$bank_y MY\]/lappend bank_sites [list $$x0 $$bank_y R0]/' \
+	  $(FLOORPLAN_BAD_DIR)/banks_away/top_geometry.tcl
+	@sed -i 's/^set pin_inset 2.0$$/set pin_inset [no_such_command]/' $(FLOORPLAN_BAD_DIR)/pins_error/top_pins.tcl
+	@for edit in results_west/top_pins.tcl inputs_east/top_pins.tcl clock_southeast/top_pins.tcl pins_m8/top_pins.tcl \
+	    row_reversed/top_geometry.tcl row_upright/top_geometry.tcl banks_away/top_geometry.tcl pins_error/top_pins.tcl; do \
+	  ! cmp -s scripts/flow/$${edit#*/} $(FLOORPLAN_BAD_DIR)/$$edit || \
+	    { echo "Bad input: FAIL: the edit of $(FLOORPLAN_BAD_DIR)/$$edit changed nothing"; exit 1; }; \
+	done
+	@failed=0; \
+	  $(call expect_failure,missing early netlist, \
+	    $(MAKE) --no-print-directory check-floorplan-early-top EARLY_NETLIST=$(FLOORPLAN_BAD_DIR)/missing.v \
+	      CHECKS_DIR=$(FLOORPLAN_BAD_DIR)/run); \
+	  $(call expect_failure,pin script stopping on a Tcl error,$(call floorplan_bad,pins_error)); \
+	  $(call expect_rule,results on the west edge,pin_east,$(call floorplan_bad,results_west)); \
+	  $(call expect_rule,every west port on the east edge,pin_west,$(call floorplan_bad,inputs_east)); \
+	  $(call expect_rule,clock at the southeast corner,pin_clock_corner,$(call floorplan_bad,clock_southeast)); \
+	  $(call expect_rule,every second edge pin on M8 instead of M6,pin_layers,$(call floorplan_bad,pins_m8)); \
+	  $(call expect_rule,north tile row numbered east to west,tile_rows,$(call floorplan_bad,row_reversed)); \
+	  $(call expect_rule,south tile row upright instead of mirrored,tile_orientation,$(call floorplan_bad,row_upright)); \
+	  $(call expect_rule,each bank pair with its west bank upright,bank_orientation,$(call floorplan_bad,banks_away)); \
 	  exit $$failed
 
 # ============================================================================
