@@ -53,7 +53,7 @@ SRAM_MODELS    = rtl/sim/fakeram_256x64.sv rtl/sim/fakeram7_64x256.sv
 .PHONY: own-checks check-slvt-tile check-slvt-all check-four-state check-flat-timing \
 	check-clock-insertion check-utilization check-channels check-scan-shift \
 	check-scan-shift-tile check-scan-shift-block check-bad-inputs check-bad-inputs-rtl check-shift-sync check-scan-in-func check-proofs \
-	check-random-start check-floorplan-early-top check-bad-inputs-floorplan
+	check-random-start check-floorplan-early-top check-floorplan-top check-bad-inputs-floorplan
 
 # ============================================================================
 # SLVT share
@@ -344,7 +344,7 @@ check-channels:
 # there is a placed block, floorplan_early.tcl builds the outline, tracks,
 # pins and macros on the early netlist with the flow scripts in
 # FLOORPLAN_SCRIPTS, and the rules on scan cells, chains and placed cells
-# are not judged.
+# are not judged. The block's final database gets every rule.
 FLOORPLAN_DIR          = $(CHECKS_DIR)/floorplan
 FLOORPLAN_SCRIPTS     ?= scripts/flow
 FLOORPLAN_VIEWS       ?= $(FLOORPLAN_DIR)/views
@@ -353,6 +353,7 @@ EARLY_TILE_ODB        ?= $(TILE_RESULTS)/3_place.odb
 EARLY_ODB              = $(FLOORPLAN_DIR)/kf_refit_early.odb
 FLOORPLAN_RULES        = design routing_layer_setting routing_layer_database pin_layers pin_west pin_east \
 			 pin_clock_corner tile_count tile_orientation tile_rows bank_orientation
+FLOORPLAN_PLACED_RULES = $(FLOORPLAN_RULES) scan_cells scan_coverage scan_enable keepout_macros
 
 # $(call floorplan_orfs,VARIANT,VIEWS) runs ORFS on the block's config, with
 # its folders under FLOORPLAN_DIR. The config finds TOP_RTL by a Python call
@@ -398,6 +399,15 @@ check-floorplan-early-top:
 	    { grep -m 5 -E 'ERROR|Error' $(FLOORPLAN_DIR)/floorplan_early.log; \
 	      echo "FLOORPLAN EARLY: FAIL: no floorplan from $(FLOORPLAN_SCRIPTS), log $(FLOORPLAN_DIR)/floorplan_early.log"; exit 1; }; \
 	  $(call floorplan_verdict,FLOORPLAN EARLY,$(FLOORPLAN_DIR)/floorplan_early.log,$$status,$(FLOORPLAN_RULES))
+
+# The views are not read, but the block's config needs TILE_VIEWS
+check-floorplan-top:
+	@$(call require,FLOORPLAN TOP,$(OPENROAD),$(BLOCK_ODB))
+	@mkdir -p $(FLOORPLAN_DIR)
+	@$(call floorplan_orfs,$(TOP_VARIANT),$(TILE_VIEWS)) CHECK_ODB=$(abspath $(BLOCK_ODB)) \
+	  run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_top \
+	  > $(FLOORPLAN_DIR)/check_top.log 2>&1; status=$$?; \
+	  $(call floorplan_verdict,FLOORPLAN TOP,$(FLOORPLAN_DIR)/check_top.log,$$status,$(FLOORPLAN_PLACED_RULES))
 
 # ============================================================================
 # Scan shift
@@ -525,6 +535,8 @@ check-bad-inputs:
 	    $(MAKE) --no-print-directory check-channels BLOCK_ODB=$(TILE_ODB) CHECKS_DIR=$(BAD_DIR)/run); \
 	  $(call expect_failure,tile database in place of the block's, \
 	    $(MAKE) --no-print-directory check-slvt-all BLOCK_ODB=$(TILE_ODB) CHECKS_DIR=$(BAD_DIR)/run); \
+	  $(call expect_failure,tile database in place of the block's, \
+	    $(MAKE) --no-print-directory check-floorplan-top BLOCK_ODB=$(TILE_ODB) CHECKS_DIR=$(BAD_DIR)/run); \
 	  $(call expect_failure,scan_in[8] driving a logic input of the block, \
 	    $(MAKE) --no-print-directory check-scan-in-func BLOCK_NETLIST=$(BAD_DIR)/kf_refit_scan_in_logic.v CHECKS_DIR=$(BAD_DIR)/run); \
 	  $(call expect_failure,tile flip-flops with SE tied to 1, \
@@ -723,7 +735,7 @@ check-proofs:
 # ============================================================================
 
 OWN_CHECKS ?= check-slvt-tile check-slvt-all check-four-state check-random-start check-shift-sync check-scan-in-func check-proofs check-utilization \
-	      check-channels check-scan-shift check-flat-timing check-clock-insertion
+	      check-channels check-floorplan-top check-scan-shift check-flat-timing check-clock-insertion
 
 # Each check runs to its end even when an earlier one fails
 own-checks:
