@@ -37,6 +37,10 @@ The table lists each check and what it reads.
      - bounded proof (SymbiYosys, 12 cycles after reset) that every crossbar read granted with a realignment or a stale reference is flagged overwritten at its fill (review finding P2)
    * - ``make check-random-start``
      - both testbenches built again with ``-fno-inline`` and run from random register values, every reset run at seeds 1 to 8 and every other run at seed 1 (Verilator, about 3 min), see section 3; part of ``make own-checks`` and of the landing checks (``make ci``)
+   * - ``make check-floorplan-top``
+     - the block's floorplan rules of scripts/flow/check_floorplan.tcl on its final database, every rule, see section 5
+   * - ``make check-floorplan-early-top``
+     - the same rules on a floorplan that the flow's own scripts build from the early netlist, those on scan and placed cells not judged, see section 5; part of the landing checks, not of ``make own-checks``
    * - ``make own-checks``
      - all of the above, one verdict line each
 
@@ -47,7 +51,9 @@ Each was seen to fail on a bad input (``make check-bad-inputs`` keeps the
 quick cases), as were the model's self-test and vector check, the floorplan
 check, the schedule generator's ``--check`` and the CI tally script. The
 tile testbench's step latency check fails on a fault that the tile's
-sign-off plants (section 4). The four-state check has two bad inputs. One removes the reset of the candidate
+sign-off plants (section 4), and the block's floorplan rules have bad inputs
+of their own, which the landing checks run (section 5). The four-state
+check has two bad inputs. One removes the reset of the candidate
 skid buffer's second entry and runs with the port checks alone
 (``+ports_only``). A bench that leaves the block idle passes it, because the
 ring never becomes ready and ``candidate_ready`` stays low. The other
@@ -176,8 +182,8 @@ check-bad-inputs-rtl``.
 4 Step Latency
 ==============
 
-The tile testbench holds every step that it times to the specification's
-cap of 20 cycles (section 4.3). The cap is a constant of the bench
+The tile testbench holds every step that it times to the cap of 20 cycles of
+specification section 4.3. The cap is a constant of the bench
 (``STEP_LIMIT``) and is not taken as L + II - 1 from the RTL's package, so
 that a schedule with a longer L or II fails instead of moving the bound.
 
@@ -260,3 +266,151 @@ runs the faults check beside the bench, which added 21 s to the tile's 289 s
 with two threads. The test that a run times a step was seen to fail by hand,
 on a copy of the bench that times no step from a request, where every run
 but ``+test=lone`` failed with ``no step latency measured``.
+
+5 Block Floorplan
+=================
+
+scripts/flow/check_floorplan.tcl holds both levels to the floorplan of the
+specification. The tile's rules run in ``make tile-check`` on the placed
+tile. The block's rules run at two stages: in the landing checks on a
+floorplan that the flow's own scripts build from the early netlist, and in
+``make own-checks``, and so in ``make signoff``, on the block's final
+database. Each rule prints one PASS, FAIL or NOT JUDGED line.
+
+The table lists the block's rules and the stage at which each is judged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 54 12 12
+
+   * - Rule
+     - What it holds
+     - Floorplan
+     - Final
+   * - ``design``
+     - the database holds kf_refit
+     - judged
+     - judged
+   * - ``routing_layer_setting``
+     - the flow's ``MAX_ROUTING_LAYER`` is the top layer of signoff/kf_refit.limits.toml (M7)
+     - judged
+     - judged
+   * - ``routing_layer_database``
+     - the database routes up to that layer
+     - judged
+     - judged
+   * - ``pin_layers``
+     - every signal pin has a shape, and none lies above M7
+     - judged
+     - judged
+   * - ``pin_west``
+     - every ``candidate_*`` and ``stub_*`` pin lies on the die's west edge (323 pins)
+     - judged
+     - judged
+   * - ``pin_east``
+     - every ``result_*`` pin lies on the east edge (130 pins)
+     - judged
+     - judged
+   * - ``pin_clock_corner``
+     - ``clk`` lies on the south or west edge, its centre at most 10 um from the southwest corner, the width of the west edge strip (``top_plan(edge_x)`` in top_geometry.tcl)
+     - judged
+     - judged
+   * - ``tile_count``
+     - 16 kf_tile instances
+     - judged
+     - judged
+   * - ``tile_orientation``
+     - u_tile_00 to u_tile_07 fixed in R0, u_tile_08 to u_tile_15 in MX
+     - judged
+     - judged
+   * - ``tile_rows``
+     - two aligned rows, each numbered west to east, u_tile_00 to u_tile_07 the north one
+     - judged
+     - judged
+   * - ``bank_orientation``
+     - the eight stub banks in pairs from the west, west bank MY and east bank R0, so that each pair's pins face a shared channel
+     - judged
+     - judged
+   * - ``scan_cells``, ``scan_chain_0`` to ``scan_chain_15``, ``scan_coverage``, ``scan_enable``
+     - scan flip-flops only, outside ``SCAN_EXCLUDE``, each on the chain from ``scan_in[i]`` to ``scan_out[i]`` through tile i, with SE from ``scan_en``
+     - not judged
+     - judged
+   * - ``keepout_macros``
+     - no standard cell inside a macro's halo (``MACRO_PLACE_HALO``, 2 um)
+     - not judged
+     - judged
+
+``make check-floorplan-early-top`` runs scripts/checks/floorplan_early.tcl
+through ORFS on flow/kf_refit/config.mk, so that the flow's own settings
+apply. The script reads the tech, cell, SRAM and tile LEFs that the config
+lists and links build/early/kf_refit_synth.v (``make early-top``). It then
+takes the flow's floorplan steps in the flow's order: top_floorplan.tcl,
+the die and core, the tracks, the routing layers, top_pins.tcl and then
+top_macros.tcl. It writes build/checks/floorplan/kf_refit_early.odb and
+runs the check on it with ``CHECK_STAGE=floorplan``. No routed tile exists
+in CI, so the tile's abstract is written from CI's placed tile
+(m6/3_place.odb) by ``write_abstract_lef``. The tile's outline and pins are
+fixed at its floorplan, so this abstract has the size and all 456 pins of
+the routed tile's view (t17). The block is built at 750.114 x 349.110 um,
+the outline of the specification, and its die, core, routing layer limit,
+489 pin shapes and 25 macro placements equal those of the flow's own
+2_2_floorplan_macro.odb of the block r22. The scan flip-flops are swapped
+in after the floorplan and the chains are stitched after global placement,
+and no standard cell is placed yet, so the scan rules and
+``keepout_macros`` print NOT JUDGED. Note that on an unplaced block
+``keepout_macros`` would pass, because every cell then sits at the origin.
+
+The target passes when every rule of ``FLOORPLAN_RULES`` prints PASS and
+the script reaches its own verdict. It fails with a FAIL line on a missing
+input, a script that stops and a log without a complete verdict.
+``FLOORPLAN_SCRIPTS`` names the folder of flow scripts to build from, while
+the check is always the project's own. ``make check-floorplan-top`` runs
+every rule, through the same config, on ``BLOCK_ODB`` (by default the final
+database of ``TOP_VARIANT``, r22iw in ``make signoff``), and a tile database
+in its place fails it (``make check-bad-inputs``). On the placed block of
+r22 (3_place.odb of make signoff's block stage) all 31 rules passed in
+31 s, with 13,710 scan flip-flops on the 16 chains (856 or 857 each).
+
+``make check-bad-inputs-floorplan`` runs the early check on copies of
+scripts/flow in build/checks/bad/floorplan, each with one script edited by
+``sed``. A copy that ``cmp`` finds unchanged stops the target. Each case
+must fail with the FAIL line of its rule, as the table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 20 44
+
+   * - Edit
+     - Rule
+     - FAIL line
+   * - results placed at the west edge (top_pins.tcl)
+     - ``pin_east``
+     - 130 result pins, 130 off the east edge
+   * - every west port placed at the east edge (top_pins.tcl)
+     - ``pin_west``
+     - 323 candidate and stub pins, 323 off the west edge
+   * - clock at the southeast corner (top_pins.tcl)
+     - ``pin_clock_corner``
+     - clk on M7 at 745.104 um east and 0.120 um north of the southwest corner
+   * - every second edge pin on M8 instead of M6 (top_pins.tcl)
+     - ``pin_layers``
+     - 228 signal pins above M7
+   * - north tile row numbered east to west (top_geometry.tcl)
+     - ``tile_rows``
+     - row 0 not numbered west to east
+   * - south tile row upright instead of mirrored (top_geometry.tcl)
+     - ``tile_orientation``
+     - 8 tiles not fixed in their row's orientation
+   * - west bank of each pair upright (top_geometry.tcl)
+     - ``bank_orientation``
+     - 8 banks, 4 pairs not facing
+
+Each case failed that one rule and no other. A missing early netlist and a
+pin script that stops on a Tcl error fail as well. In the landing checks
+the early check (step top-plan) took 13 s with the tile abstract and the
+bad inputs (step top-plan-bad) 61 s, one OpenROAD thread each.
+
+The floorplan stage judges the flow's scripts, not the flow's floorplan
+database, and the tile abstract comes from the placed tile, not from the
+routed views. The keep-out blockages, the rows that the flow cuts around
+the macros and the power grid are not among the block's rules.
