@@ -148,8 +148,11 @@ crossbar's bounded proof, the four-state reset simulation, the benches from rand
 these RTL checks (`make check-bad-inputs-rtl`), `signoff run --only
 lock,design,bench,coverage,mutants` at both levels (with the tile's planted
 faults), the tile flow through
-global placement with the floorplan and scan check, and `signoff run --early`
-on the placed tile and on the synthesized block. Other targets:
+global placement with the floorplan and scan check, `signoff run --early`
+on the placed tile and on the synthesized block, and the block's floorplan
+rules (pin sides and layers, clock corner, tile rows and orientation, bank
+pairs) on a floorplan that the flow's own scripts build from the early
+netlist, with their bad inputs. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -166,6 +169,7 @@ on the placed tile and on the synthesized block. Other targets:
 | `make top-repair-trial` | setup repair of the placed block in the sign-off view, as a trial |
 | `make signoff-function` | sign-off lock, design, bench, coverage and mutants at both levels, and the tile's planted faults |
 | `make early-top` | early sign-off of the block on a black-box netlist |
+| `make check-floorplan-early-top`, `make check-floorplan-top` | the block's floorplan rules on the early floorplan (landing checks) and on the final database (own checks) |
 | `make handoff` | the block's views for chip integration in `build/handoff/` from the final databases of `TOP_VARIANT` and `TILE_VARIANT` (by default r22iw and t17, the build that `make signoff` signs off): GDS, LEF, Liberty at SS, TT and FF, netlists with and without fill, decap and tap cells, SPEF, func and shift SDCs, the tile's netlist and SPEF for flat timing, and `MANIFEST.txt` |
 | `make handoff-readback` | the views read back: LEF against the GDS and both netlists, each Liberty against OpenSTA on the netlist and SPEF, each SDC against the netlist |
 
