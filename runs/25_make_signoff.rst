@@ -180,6 +180,34 @@ Memory: the tile's sign-off (7.5 minutes) ran beside the block's
 synthesis and placement with at most 15.7 GB in use on the machine; the
 block's detailed route alone peaked at 21.5 GB.
 
+Third start on another machine
+------------------------------
+
+Before the third day's work the machine was replaced again, and the build
+folder with the stages above was lost. ``make signoff`` was started at
+21:28 on 2026-12-27 at commit cbe2215 with an empty build folder; while it
+ran, commits that touch no layout stage's inputs were added (the step
+bound and floorplan rules of runs/26_step_bound_and_floorplan_rules.rst
+and document fixes), so the tile's sign-off stage ran on commit d47cedf.
+
+==============  =========  ==========  =========================================
+Stage           Started    Time        Result
+==============  =========  ==========  =========================================
+tile-layout     21:28      1:41:15     PASS; the figures compared equal run 17
+signoff-tile    23:09      0:10        PASS, 28 checks (background)
+top-layout      23:09      [TOP]       [TOPRESULT]
+==============  =========  ==========  =========================================
+
+The tile stage gave run 17's figures again (4,385 hold buffers after the
+tree, 174 at global route, final setup +22.94 ps at the slow corner). Its
+recorded sign-off gave **SIGNOFF PASS kf_tile, 28 checks**, now with
+``bench_max_step_latency_cycles`` 20 (at most 20) and the planted step
+fault caught twice, and left runs/signoff.csv unchanged
+(runs/excerpts/26_signoff_tile.txt). The block stage gave the second day's
+figures up to global route exactly: 3,206 hold buffers after the tree,
+1,610 at global route, setup -24.17 ps and hold +5.67 ps there.
+[DR]
+
 Landing checks on the new machine
 ---------------------------------
 

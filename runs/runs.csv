@@ -69,3 +69,5 @@ run,date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,uti
 25,2026-12-27,kf_refit,route (ECO r22ie),9bbfbde,-31.3,-40.2,-7.2,,0,,,second ECO pass at 12 threads: 290 cells and 584 nets; 0 violations in 1:36:03; hold -7.21 ps at FF on scan_in[9] into tile 9 (record +1.7 ps); flow final report
 25,2026-12-27,kf_refit,route (ECO r22if),0d09e30,-25.6,-25.6,-7.2,,0,,,third ECO pass at 14 threads: 24 cells and 49 nets; 0 violations after 8 iterations in 1:05:07; its hold repair left scan_in[9] at -5.6 ps in its view (-7.17 ps in the final report); flow final report
 25,2026-12-27,kf_refit,final (threshold swaps r22iw),62f589c,10.6,0,3.1,,,,,make signoff's r22if with 7 cells to SLVT for setup and 2 to RVT for hold (input237 on scan_in[9] in two steps; place23314); no cell moved and no wire routed; flow final report; not yet signed off
+26,2026-12-27,kf_tile,signoff,d47cedf,22.9,0,6.3,0,0,5885.5,57.8,make signoff started a third time from an empty build folder on another machine: t17 built afresh with run 17's figures (4385 and 174 hold buffers; final setup 22.94 ps); recorded sign-off with the 20-cycle bound over every bench run and the planted step fault: SIGNOFF PASS 28 checks; runs/signoff.csv unchanged
+26,2026-12-27,kf_refit,global route,cbe2215,-24.2,-209.1,5.7,,,,,make signoff's block r22 from synthesis again: 3206 and 1610 hold buffers as the second day; all 31 floorplan rules pass on its placement; detailed route's first pass 31041 violations in 1:10:48 at 8 threads as before; stopped in detailed route by the end of the day's work

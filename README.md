@@ -26,12 +26,14 @@ miss their limits, and `make signoff` has not yet run through from a clean
 checkout. The RTL was frozen at commit 8f6a435 and changed since only for
 reasons from run reports (specification section 8.8).
 
-* **Tile, t17:** **SIGNOFF PASS**, 27 checks, recorded (run 17). On
-  2026-12-27 `make signoff` built it again from an empty build folder with
-  the same figures; its recorded sign-off stage gave SIGNOFF PASS (27
-  checks) and left runs/signoff.csv unchanged, and `--release` on that
-  build gave **SIGNOFF PASS, 28 checks** (runs/25_make_signoff.rst,
-  runs/excerpts/25_signoff_tile.txt).
+* **Tile, t17:** **SIGNOFF PASS**, 27 checks, recorded (run 17). `make
+  signoff` has since built it again twice from an empty build folder, on
+  two machines, with the same figures. Its recorded sign-off stage at
+  commit d47cedf, which holds the worst step over every bench run to 20
+  cycles and plants a 22-cycle step fault, gave **SIGNOFF PASS, 28
+  checks** (runs/excerpts/26_signoff_tile.txt), and `--release` on the
+  earlier rebuild gave SIGNOFF PASS, 28 checks
+  (runs/excerpts/25_signoff_tile.txt).
 * **Block, r22iw** (run 22's routed block after three ECO passes and
   threshold swaps, runs/23_release_build.rst): whole sign-off with
   `--record` at commit 83dd480, with the func-mode scan input exception of
@@ -55,21 +57,24 @@ reasons from run reports (specification section 8.8).
   on the routed block (`hold_after_tree`), and the ECO's repair judges the
   nets it changes by placement estimates (`eco_route`).
 * **Not yet done:** `make signoff` has not run through
-  (runs/25_make_signoff.rst). From an empty build folder it has built the
-  tile (figures equal to run 17's; SIGNOFF PASS recorded and with
-  `--release`), the block r22 and its three ECO passes r22i, r22ie and
-  r22if, each routed with no violation. This block differs from the
-  recorded r22iw (its route ran at eight threads, and the ECO script has
-  grown since), and its third pass ends with setup -25.6 ps and a hold
-  miss of -7.2 ps at FF on `scan_in[9]` into tile 9, which the record did
-  not have. The threshold-swap stage now also repairs hold by swapping
-  data-path cells to a slower twin (commit 62f589c): its r22iw reads setup
-  +10.6 ps and hold +3.1 ps at FF in the flow's final report. The block's
-  sign-off and the own checks remain; the command continues from the saved
-  stages when it is run again on the same build folder. The databases of the
-  recorded r22iw were lost with the machine they were built on; its
-  figures stand in the records. The block's `--release` run with the scan
-  input exception and release 1.0 wait for the make signoff build.
+  (runs/25_make_signoff.rst). On its second day it had built the tile, the
+  block r22, its three ECO passes and the threshold swaps r22iw (setup
+  +10.6 ps, hold +3.1 ps at FF in the flow's final report; this block
+  differs from the recorded r22iw, as its route ran at eight threads and
+  the ECO script has grown since), but that build was lost with the
+  machine before the block's sign-off ran. On 2026-12-27 at 21:28 the
+  command started a third time from an empty build folder. It built the
+  tile again (run 17's figures; SIGNOFF PASS, 28 checks) and the block r22
+  up to global route with the second day's figures, and its detailed route
+  was stopped by the end of the day's work.
+  The stages are deterministic at their pinned thread counts, so the rest
+  of the chain (the block's detailed route, three ECO passes, threshold
+  swaps, the block's sign-off and the own checks, about 10 hours) is
+  expected to repeat the second day's figures; it continues from the saved
+  stages when the command runs again on the same build folder. The block's `--release` run, the
+  hand-off from this build and release 1.0 wait for it. The databases of
+  the recorded r22iw were lost with an earlier machine; its figures stand
+  in the records.
 
 ## Targets and measured results
 
