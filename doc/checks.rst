@@ -201,7 +201,9 @@ its cycles. A run that times no step fails as well.
 Each run prints its worst step as ``FIGURE step_latency_cycles``. Sign-off
 reads the workload run's figure as ``bench_step_latency_cycles`` and the
 worst over all runs as ``bench_max_step_latency_cycles``, and the tile's
-limits hold both to 20. Only the runs with late stubs reach 20.
+limits hold both to 20. Only the runs with late stubs reach 20, so
+``+test=delayed`` and ``+test=late`` each fail unless they time at least 20
+late steps (``LATE_STEPS_MIN``); they time 61 and 62.
 
 The table gives the steps timed in each run on commit 5b8e174, against the
 stubs sent, with the worst step.
@@ -265,7 +267,10 @@ in the rest. ``make signoff-function-tile``, and with it the landing checks,
 runs the faults check beside the bench, which added 21 s to the tile's 289 s
 with two threads. The test that a run times a step was seen to fail by hand,
 on a copy of the bench that times no step from a request, where every run
-but ``+test=lone`` failed with ``no step latency measured``.
+but ``+test=lone`` failed with ``no step latency measured``. The floor on
+late steps was seen to fail by hand on a copy of the bench that times only
+on-time steps, where both runs failed with ``only 0 late steps could be
+timed``.
 
 5 Block Floorplan
 =================

@@ -38,6 +38,10 @@ The bench times a step only at the pins, from the request that follows its
 issue, and only when nothing can have held that request, so it sees a
 sample of the steps (672 of 1,002 stubs in the workload run, 4 of 288 in
 the credit run). This is listed in signoff/pending (``step_latency_sample``).
+The two runs with late stubs, the only ones that reach 20, must each time
+at least 20 late steps (they time 61 and 62); a copy of the bench that
+times only on-time steps fails both with ``only 0 late steps could be
+timed``.
 
 Block floorplan rules
 ---------------------

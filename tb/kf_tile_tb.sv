@@ -22,6 +22,7 @@ module kf_tile_tb;
   // The specification's step latency cap (section 4.3), taken as a number
   // so that a schedule with a longer L or II fails rather than moving it
   localparam int STEP_LIMIT     = 20;
+  localparam int LATE_STEPS_MIN = 20;
 
   localparam int RESET_CYCLES   = 32;
   localparam int NEVER          = 32'h3fff_ffff;
@@ -137,6 +138,7 @@ module kf_tile_tb;
   int           tracks_loaded;
   int           last_event_cycle;
   int           on_time_checked;
+  int           late_checked;
   int           order_checked;
   int           last_activity_cycle;
   logic [31:0]  random_state;
@@ -221,8 +223,8 @@ module kf_tile_tb;
     end else begin
       fail("no step latency measured");
     end
-    $display("tile bench %s: %0d tracks loaded, %0d results, %0d steps measured of %0d stubs sent, %0d order checks, %0d errors",
-             test_name, tracks_loaded, results_taken, steps_measured, stubs_sent, order_checked, errors);
+    $display("tile bench %s: %0d tracks loaded, %0d results, %0d steps measured of %0d stubs sent (%0d late), %0d order checks, %0d errors",
+             test_name, tracks_loaded, results_taken, steps_measured, stubs_sent, late_checked, order_checked, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -365,6 +367,8 @@ module kf_tile_tb;
     end
     if (context_on_time[context_number][index]) begin
       on_time_checked++;
+    end else begin
+      late_checked++;
     end
     if (context_on_time[context_number][index] && wait_cycles != 0) begin
       fail($sformatf("context %0d step %0d: stub on time but issued %0d cycles after its slot",
@@ -743,6 +747,7 @@ module kf_tile_tb;
     conflict_max     = 16;
     stream_tracks(0, track_count - 1);
     idle_tail();
+    require_late_steps();
   endtask
 
   // One context at a time gets late stubs; on-time tracks keep their slots
@@ -756,6 +761,14 @@ module kf_tile_tb;
     idle_tail();
     if (on_time_checked < 100) begin
       fail($sformatf("only %0d on-time steps could be timed", on_time_checked));
+    end
+    require_late_steps();
+  endtask
+
+  // The runs with late stubs are the ones that reach the worst step
+  task automatic require_late_steps();
+    if (late_checked < LATE_STEPS_MIN) begin
+      fail($sformatf("only %0d late steps could be timed", late_checked));
     end
   endtask
 
@@ -955,6 +968,7 @@ module kf_tile_tb;
     tracks_loaded     = 0;
     last_event_cycle  = 0;
     on_time_checked   = 0;
+    late_checked      = 0;
     order_checked     = 0;
     last_activity_cycle = 0;
     last_load_cycle   = -NEVER;
