@@ -195,7 +195,7 @@ Stage           Started    Time        Result
 ==============  =========  ==========  =========================================
 tile-layout     21:28      1:41:15     PASS; the figures compared equal run 17
 signoff-tile    23:09      0:10        PASS, 28 checks (background)
-top-layout      23:09      [TOP]       [TOPRESULT]
+top-layout      23:09      stopped     stopped in detailed route at the day's end
 ==============  =========  ==========  =========================================
 
 The tile stage gave run 17's figures again (4,385 hold buffers after the
@@ -205,8 +205,19 @@ recorded sign-off gave **SIGNOFF PASS kf_tile, 28 checks**, now with
 fault caught twice, and left runs/signoff.csv unchanged
 (runs/excerpts/26_signoff_tile.txt). The block stage gave the second day's
 figures up to global route exactly: 3,206 hold buffers after the tree,
-1,610 at global route, setup -24.17 ps and hold +5.67 ps there.
-[DR]
+1,610 at global route, setup -24.17 ps and hold +5.67 ps there. The
+detailed route's first pass ended with 31,041 violations after 1:10:48 at
+eight threads, as on the second day, and the stage was stopped in the
+router's optimization iterations when the day's work ended. A stopped stage
+keeps its folders, so the next ``make signoff`` on the same build folder
+starts the block at its detailed route, from the global route's database.
+
+``.ci/run`` on a clean clone with an empty HOME, beside the block's
+detailed route: at commit 0d9704d 8 of 8 checks passed in 39.6 minutes
+(model 29 s, RTL checks 341 s, function 596 s with the tile's faults, tile
+placement 1,153 s, early tile 85 s, early block 99 s, the block's early
+floorplan rules 11 s and their bad inputs 55 s), and at commit 1e1c6d9,
+after the bench's floor on late steps, 8 of 8 in 38.2 minutes.
 
 Landing checks on the new machine
 ---------------------------------
